@@ -1,0 +1,330 @@
+Renamer interface
+=================
+
+The renamer (module ``renamer``) receives decoded uops from two decode clusters, restores program order, renames their registers and presents up to six renamed uops per cycle to allocate. This document states what is seen at the ports and registers, and is the reference for the testbench and the reference model.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``clk``
+     - in
+     - core clock, 1.111 ns in function mode, 10 ns in scan shift
+   * - ``rst_n``
+     - in
+     - core reset, active low, asserted asynchronously, released through a two-stage synchronizer
+   * - ``apb_clk``
+     - in
+     - APB clock, 10 ns, asynchronous to ``clk``
+   * - ``apb_rst_n``
+     - in
+     - APB reset, active low, asserted asynchronously, released through a two-stage synchronizer
+   * - ``scan_en``
+     - in
+     - scan shift enable, 0 in function mode
+   * - ``test_mode``
+     - in
+     - test mode, 0 in function mode
+   * - ``scan_in[23:0]``
+     - in
+     - scan chain inputs, chains 0 to 22 on ``clk`` and chain 23 on ``apb_clk``
+   * - ``scan_out[23:0]``
+     - out
+     - scan chain outputs
+
+Every flop of a domain is reset synchronously by the synchronized reset of that domain. The core domain is in reset from the assertion of ``rst_n`` until the third rising edge of ``clk`` after ``rst_n`` is released. In the same way the APB domain is in reset until the third rising edge of ``apb_clk`` after ``apb_rst_n`` is released.
+
+Uop payload
+-----------
+
+Each uop is 46 bits. Slot ``k`` of a bus occupies bits ``46*k+45`` to ``46*k``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 0
+     - destination valid
+   * - 1
+     - destination class (1 for FP)
+   * - 6:2
+     - destination index
+   * - 7
+     - source 1 valid
+   * - 8
+     - source 1 class
+   * - 13:9
+     - source 1 index
+   * - 14
+     - source 2 valid
+   * - 15
+     - source 2 class
+   * - 20:16
+     - source 2 index
+   * - 21
+     - branch
+   * - 45:22
+     - passed through unchanged
+
+Physical tags are 8 bits wide. Each class (integer and FP) has its own tag space of ``32 + FREE_TAGS`` tags, numbered from 0. ``FREE_TAGS`` is the number of tags in each free list (a multiple of 8, 128 to 192).
+
+Decode ports
+------------
+
+Ports of cluster ``C`` (C = 0, 1) use the prefix ``decC_``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``decC_valid[2:0]``
+     - in
+     - uop valid for slots 0 to 2, a prefix (``001``, ``011`` or ``111``) or zero
+   * - ``decC_uop[137:0]``
+     - in
+     - three uop payloads, slot 0 in bits 45:0
+   * - ``decC_seq[7:0]``
+     - in
+     - sequence number of the block that the transfer belongs to
+   * - ``decC_last``
+     - in
+     - the last valid uop of this transfer ends its block
+   * - ``decC_uop_credit[2:0]``
+     - out
+     - number of uop entries returned in this cycle, 0 to 7
+   * - ``decC_block_credit[2:0]``
+     - out
+     - number of block descriptors returned in this cycle, 0 to 7
+
+A transfer is a cycle with ``decC_valid`` not zero. It carries one to three uops of one block. A block is one or more transfers on one cluster with the same sequence number, the last of them with ``decC_last`` set, and it holds 1 to 32 uops. A cluster sends the transfers of a block back to back in the sense that it starts no other block before the block's last transfer, though idle cycles may lie between them. Blocks in program order carry consecutive sequence numbers, modulo 256, whichever cluster decodes them. Each cluster sends its own blocks in increasing sequence order. The first block after a core reset has sequence number 0, and the first block after a redirect has the sequence number that the redirect names.
+
+Each cluster has two credit pools at the sender: 128 uop entries and 16 block descriptors. A transfer of ``n`` uops needs ``n`` uop credits, and a transfer that starts a block needs one block credit as well. The sender's counters are zero when the core reset ends. From the first cycle after the core reset ends the renamer returns the full pools, at most 7 credits of each kind a cycle, so no transfer is accepted while the core domain is in reset. Afterwards the renamer returns a uop credit when its entry is read out of the queue and a block credit when the last uop of a complete block is read out.
+
+Redirect
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``redirect_valid``
+     - in
+     - a redirect in this cycle
+   * - ``redirect_checkpoint[5:0]``
+     - in
+     - checkpoint of the group that holds the mispredicted branch
+   * - ``redirect_slot[2:0]``
+     - in
+     - slot of the mispredicted uop in that group
+   * - ``redirect_seq[7:0]``
+     - in
+     - sequence number of the first block on the new path
+
+A redirect names a checkpoint that the allocate port has shown with a group, and that group must have been transferred on the allocate port in an earlier cycle than the redirect. The mapping returns to the state just after the named slot of that group: the checkpoint's map, followed by the destination writes of slots 0 to ``redirect_slot`` of that group, with tags taken again from the free-list heads recorded at the start of the group. Every younger uop is discarded, whether it is still queued, in the pipeline or in the output buffer.
+
+With a redirect in cycle ``t``:
+
+* a decode transfer in cycle ``t`` is discarded, and the sender sets both its pools to full at the end of cycle ``t``;
+* the credit counts shown in cycles ``t`` and ``t+1`` are void and are ignored by the sender, and any part of the post-reset grant still to come is cancelled;
+* groups shown on the allocate port in cycles ``t`` and ``t+1`` are void and are dropped by allocate, whether ``alloc_ready`` is high or low;
+* the first new-path transfer is accepted in cycle ``t+1``;
+* from cycle ``t+2`` the credit outputs count only entries of new-path blocks, and ``alloc_valid`` is zero until the first new-path group;
+* every checkpoint younger than the named one is freed, and the next checkpoint taken is the one after the named one;
+* no group is taken in cycles ``t+1`` to ``t+4`` while the map, the free-list heads and the checkpoint pointer are restored.
+
+A redirect in cycles ``t+1`` to ``t+4`` starts the restore again with its own checkpoint and slot. It must name a checkpoint that is still allocated.
+
+Allocate port
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``alloc_valid[5:0]``
+     - out
+     - uop valid for slots 0 to 5, a prefix or zero
+   * - ``alloc_uop[275:0]``
+     - out
+     - six uop payloads, unchanged from the decode port
+   * - ``alloc_src1_tag[47:0]``
+     - out
+     - physical tag of source 1, slot ``k`` in bits ``8*k+7`` to ``8*k``
+   * - ``alloc_src2_tag[47:0]``
+     - out
+     - physical tag of source 2
+   * - ``alloc_dst_tag[47:0]``
+     - out
+     - new physical tag of the destination
+   * - ``alloc_old_tag[47:0]``
+     - out
+     - previous physical tag of the destination, to be returned at retire
+   * - ``alloc_checkpoint[5:0]``
+     - out
+     - checkpoint taken for the group
+   * - ``alloc_checkpoint_valid``
+     - out
+     - the group holds at least one branch and took a checkpoint
+   * - ``alloc_ready``
+     - in
+     - allocate takes the group shown in this cycle
+
+A group is shown when ``alloc_valid`` is not zero, and is transferred in a cycle with ``alloc_ready`` high. A group that is not taken stays on the port unchanged, except in the void cycles of a redirect. Fields of a slot whose valid bit is 0 are zero. A source tag is zero when the source is not valid, and the destination and old tags are zero when the destination is not valid. ``alloc_checkpoint`` is zero when ``alloc_checkpoint_valid`` is 0.
+
+The source tags of a uop are the mapping just before the uop, so a source that an older uop of the same group writes gets that uop's new tag (the youngest such uop's, if several). The old tag is the mapping of the destination just before the uop. When two uops of one group write one register, the younger one's tag stays in the map and the older one's tag is the younger one's old tag.
+
+Renaming state
+--------------
+
+After a core reset, architectural register ``r`` of each class maps to tag ``r`` of that class. Each free list holds tags 32 to ``31 + FREE_TAGS`` of its class in that order, and checkpoint 0 is the next to be taken. Allocation takes tags from the head of its class's list in slot order, and checkpoints in increasing index order modulo 64, one for each group that holds a branch. Retire writes returned tags at the tail in lane order. These rules fix every tag on the allocate port.
+
+The checkpoint of a group records the map at the start of the group and both free-list heads at that point.
+
+Retire port
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``retire_valid[5:0]``
+     - in
+     - a tag is returned in lane ``k``; any subset
+   * - ``retire_fp[5:0]``
+     - in
+     - the tag in lane ``k`` is of the FP class
+   * - ``retire_tag[47:0]``
+     - in
+     - returned tags, lane ``k`` in bits ``8*k+7`` to ``8*k``
+   * - ``retire_checkpoint_free``
+     - in
+     - frees the oldest allocated checkpoint
+
+Allocate returns each old tag once, when its uop retires, and never returns a tag that is still mapped or one that belongs to a discarded uop. ``retire_checkpoint_free`` frees checkpoints in the order in which they were taken.
+
+Group formation
+---------------
+
+The uops of a transfer in cycle ``t`` are queued at the end of cycle ``t+1`` and can be taken into a group in cycle ``t+2``. The group taken in a cycle is the longest program-order prefix of the queued uops that meets every one of these conditions:
+
+* at most ``group_width`` uops (register CONTROL, reset value 6);
+* at most ``cluster_width`` uops from one cluster (register CONTROL, reset value 4);
+* a uop of block ``s+1`` is taken only if every uop of block ``s`` is queued, its last transfer included, and is in this group or an earlier one;
+* no more integer destinations than the integer tags available, and no more FP destinations than the FP tags available;
+* a checkpoint is available if the group holds a branch.
+
+A tag returned on the retire port in cycle ``t`` and a checkpoint freed in cycle ``t`` are available to groups taken from cycle ``t+2``. A group taken in cycle ``T`` is on the allocate port from cycle ``T+4`` when ``alloc_ready`` stays high, so a uop transferred into an empty queue is on the allocate port six cycles after its decode transfer.
+
+No group is taken in a cycle after one in which ``alloc_ready`` was low, because the registered ``alloc_ready`` holds every pipeline stage for that cycle. No group is taken during the restore of a redirect, nor after a core reset until the control values have been received from the APB side. When the queues hold the next uops in program order with at most four of them from one cluster, a group of six is taken every cycle.
+
+APB port
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - APB control
+   * - ``apb_paddr[11:0]``
+     - in
+     - byte address
+   * - ``apb_pwdata[31:0]``
+     - in
+     - write data
+   * - ``apb_prdata[31:0]``
+     - out
+     - read data, zero when ``apb_pslverr`` is set
+   * - ``apb_pready``
+     - out
+     - the access completes in this cycle
+   * - ``apb_pslverr``
+     - out
+     - the access failed
+
+The port follows the APB protocol with wait states. ``apb_pready`` is low while the APB domain is in reset, so an access started then completes after the reset ends. An access to an address that is not in the table, or with ``apb_paddr[1:0]`` not zero, completes with ``apb_pslverr`` and changes nothing. So does a write to a read-only register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+   * - 0x000
+     - ID
+     - read
+     - 31:0 constant 0x52454E01
+   * - 0x004
+     - CONTROL
+     - read, write
+     - 2:0 ``group_width`` (1 to 6, reset 6), 6:4 ``cluster_width`` (1 to 4, reset 4), other bits read 0
+   * - 0x008
+     - STATUS
+     - read, core
+     - 7:0 integer tags in the free list, 15:8 FP tags in the free list, 22:16 free checkpoints (0 to 64), 24 restore in progress
+   * - 0x010
+     - UOP_COUNT
+     - read, core
+     - uops renamed since the core reset, modulo 2^32
+   * - 0x014
+     - GROUP_COUNT
+     - read, core
+     - groups renamed since the core reset, modulo 2^32
+   * - 0x018
+     - STALL_COUNT
+     - read, core
+     - cycles in which a group was shown and ``alloc_ready`` was low, modulo 2^32
+   * - 0x01C
+     - REDIRECT_COUNT
+     - read, core
+     - redirects since the core reset, modulo 2^32
+
+A write to CONTROL with ``group_width`` outside 1 to 6 or ``cluster_width`` outside 1 to 4 completes with ``apb_pslverr`` and changes nothing. A valid write updates the APB copy at once and completes when the core has taken the new value. The core applies it between two groups. Reads of ID and CONTROL complete in the access cycle. Reads of registers marked core cross to the core domain and complete a few cycles later with the value seen there.
+
+A uop or group is counted as renamed when it enters the output buffer, so the counters include groups that are later dropped in the void cycles of a redirect.
+
+Reset of one domain alone
+-------------------------
+
+A core reset empties the queues, the pipeline and the output buffer, and returns the map, the free lists, the checkpoints and the counters to their reset state. While it lasts, ``alloc_valid`` and both credit outputs are zero, the retire and redirect inputs are ignored, and APB accesses to core registers complete with ``apb_pslverr``. A CONTROL write during a core reset updates the APB copy and completes at once without an error. When the APB side sees the end of a core reset, it sends every control value to the core again, and the core takes no group until that transfer has completed.
+
+An APB reset returns CONTROL to its reset values and sends them to the core, which keeps its previous values until they arrive. Traffic through the core goes on meanwhile.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - retire and allocation on one free list in one cycle
+     - both take effect; the returned tags are not allocated before the second cycle after their retire transfer
+   * - a redirect and ``retire_checkpoint_free`` in one cycle
+     - both take effect: the oldest checkpoint is freed and the younger ones than the named checkpoint are freed; the redirect never names the checkpoint that is freed
+   * - two slots of one group writing one map entry
+     - the younger slot's tag is kept, and the older slot's tag is its old tag
+   * - an APB access to a core register during a core reset
+     - completes with ``apb_pslverr`` and read data zero
+   * - a redirect during a restore
+     - the restore starts again with the new checkpoint and slot
+   * - a CONTROL write while another is still crossing
+     - the second write waits (``apb_pready`` low) until the first has been taken
