@@ -9,11 +9,11 @@ gds = "build/renamer/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["flow/constraints/func.sdc"]
+sdc = ["flow/constraints/renamer.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/constraints/shift.sdc"]
+sdc = ["flow/constraints/renamer.sdc"]
 
 [[macro]]
 name = "fakeregfile_32x46"
