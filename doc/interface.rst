@@ -37,7 +37,7 @@ Clocks and resets
      - out
      - scan chain outputs
 
-Every flop of a domain is reset synchronously by the synchronized reset of that domain. The core domain is in reset from the assertion of ``rst_n`` until the third rising edge of ``clk`` after ``rst_n`` is released. In the same way the APB domain is in reset until the third rising edge of ``apb_clk`` after ``apb_rst_n`` is released.
+Every flop of a domain is reset synchronously by the synchronized reset of that domain. The synchronized core reset is asserted with ``rst_n`` and is released by the second rising edge of ``clk`` after ``rst_n`` rises, so the flops are held in reset through that edge and the first transfer at a port of the domain can complete on the third edge. The APB domain behaves in the same way with ``apb_rst_n`` and ``apb_clk``.
 
 Uop payload
 -----------

@@ -4,22 +4,22 @@ module sync_cell (
   output logic data_out
 );
 
-  logic first_stage_n;
-  logic second_stage_n;
+  logic first_q_n;
+  logic second_q_n;
 
-  // each stage inverts, so two stages restore the polarity of data_in
+  // each stage inverts, so the second stage's QN has the polarity of data_in
   DFFHQNx1_ASAP7_75t_L u_first (
     .CLK (clk),
     .D   (data_in),
-    .QN  (first_stage_n)
+    .QN  (first_q_n)
   );
 
   DFFHQNx1_ASAP7_75t_L u_second (
     .CLK (clk),
-    .D   (first_stage_n),
-    .QN  (second_stage_n)
+    .D   (first_q_n),
+    .QN  (second_q_n)
   );
 
-  assign data_out = ~second_stage_n;
+  assign data_out = second_q_n;
 
 endmodule

@@ -1,0 +1,115 @@
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+NUM_CORES ?= 8
+
+BUILD := build/flow
+WORK := $(CURDIR)/$(BUILD)
+CELLS := $(BUILD)/cells
+PLAN := $(BUILD)/plan
+RESULTS := $(BUILD)/results/asap7/renamer/base
+LOGS := $(BUILD)/logs/asap7/renamer/base
+REPORTS := $(BUILD)/reports/asap7/renamer/base
+
+DONT_USE := $(CELLS)/dont_use.txt
+RTL := $(if $(VERILOG_FILES),$(VERILOG_FILES),$(sort $(wildcard rtl/*.sv)))
+SDC := flow/constraints/renamer.sdc
+SIGNOFF_CONFIG := signoff/renamer.toml
+PLACED ?= $(RESULTS)/3_place.odb
+
+# cells the flow avoids on top of the yield list: DFFHQx4 has no scan twin,
+# and flops and clock gates stay LVT
+FLOW_DONT_USE := DFFHQx4_ASAP7_75t_* DFF*_ASAP7_75t_R SDF*_ASAP7_75t_R ICG*_ASAP7_75t_R DHL*_ASAP7_75t_R DLL*_ASAP7_75t_R
+REQUIRED_CELLS := SDFHx1_ASAP7_75t_L ICGx1_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_L
+
+# the platform sets DONT_USE_CELLS itself, so the list goes on the command line
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) PLAN_DIR=$(CURDIR)/$(PLAN) \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(shell cat $(DONT_USE)) $(FLOW_DONT_USE)"
+
+OPENROAD_PYTHON = openroad -python -exit -no_splash
+
+.PHONY: ci cells synth floorplan global-place place early check-floorplan check-floorplan-case \
+	count-excluded count-excluded-case check-place picture model signoff clean
+
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	bash .ci/flow.sh
+
+cells: $(DONT_USE)
+
+$(DONT_USE): scripts/cell_list.py
+	python3 scripts/cell_list.py --out $(CELLS) --require $(REQUIRED_CELLS)
+
+# synthesis
+synth: $(RESULTS)/1_synth.odb
+	python3 scripts/count_excluded.py --list $(DONT_USE) $(RESULTS)/1_2_yosys.v
+
+$(RESULTS)/1_synth.odb: $(DONT_USE) $(RTL) $(SDC) flow/config.mk
+	$(ORFS) clean_synth synth
+
+# floorplan, scan swap and power grid
+$(PLAN)/plan.json: $(RESULTS)/1_synth.odb flow/floorplan.py flow/pins.py
+	$(OPENROAD_PYTHON) flow/floorplan.py $(RESULTS)/1_synth.odb $(PLAN)
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(PLAN)/plan.json flow/config.mk flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl
+	$(ORFS) clean_floorplan floorplan
+
+# placement, with the scan stitch after the first global placement
+global-place: $(RESULTS)/3_3_place_gp.odb
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/global_connect.tcl
+	$(ORFS) clean_place 3_3_place_gp
+
+place: $(RESULTS)/3_place.odb
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/global_connect.tcl
+	$(ORFS) place
+
+# checks
+check-place: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl ODB_FILE=$(CURDIR)/$(RESULTS)/3_3_place_gp.odb SDC_SOURCE=$(CURDIR)/$(SDC)
+
+early: $(PLACED)
+	@test -f $(SIGNOFF_CONFIG) || { echo "early: $(SIGNOFF_CONFIG) is missing"; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --early $(PLACED)
+
+check-floorplan: $(PLACED)
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(PLACED) --plan $(PLAN)/plan.json --config flow/config.mk \
+		--floorplan $(RESULTS)/2_floorplan.odb
+
+# a copy with one queue bank turned the wrong way must fail the floorplan check
+check-floorplan-case: $(RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/turned_bank.tcl ODB_FILE=$(CURDIR)/$(RESULTS)/3_place.odb CASE_ODB=$(WORK)/cases/turned_bank.odb
+	@if $(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/cases/turned_bank.odb --plan $(PLAN)/plan.json --config flow/config.mk \
+		> $(BUILD)/cases/turned_bank.log 2>&1; then \
+		echo "check-floorplan-case: the turned bank passed"; exit 1; fi
+	@grep "orientation" $(BUILD)/cases/turned_bank.log
+	@echo "check-floorplan-case: failed as expected"
+
+count-excluded: $(PLACED)
+	python3 scripts/count_excluded.py --list $(DONT_USE) $(RESULTS)/1_2_yosys.v
+	python3 scripts/count_excluded.py --list $(DONT_USE) $(RESULTS)/2_floorplan.odb
+	python3 scripts/count_excluded.py --list $(DONT_USE) $(PLACED)
+
+count-excluded-case: $(DONT_USE)
+	@if python3 scripts/count_excluded.py --list $(DONT_USE) tests/cases/excluded_cells.v; then \
+		echo "count-excluded-case: excluded cells were not found"; exit 1; fi
+	@echo "count-excluded-case: failed as expected"
+
+picture: $(RESULTS)/3_place.odb
+	mkdir -p doc/figures
+	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_PNG=doc/figures/placed.png \
+		xvfb-run -a -s "-screen 0 1600x1200x24" openroad -no_init -no_splash -exit flow/picture.tcl
+
+model:
+	@test -f model/Makefile || { echo "model: model/Makefile is missing"; exit 1; }
+	$(MAKE) -C model
+
+signoff:
+	@echo "signoff: the flow is scripted up to placement; clock tree, routing, ECO and hand-off are not written yet"
+	@exit 1
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,655 @@
+Renamer specification
+=====================
+
+The renamer (module ``renamer``) sits between the two decode clusters and allocate in the efficiency core. Each cluster decodes its own predicted blocks, so the uops of consecutive blocks arrive on different ports and out of order. The renamer queues each cluster's uops in SRAM, merges the two queues by block sequence number, renames a group of up to six uops per cycle against one map table, allocates destination tags from two free lists and takes map checkpoints in SRAM for branch recovery. Up to six renamed uops per cycle leave on the allocate port.
+
+The block is closed flat on ASAP7 with the yield-approved cell list, at 900 MHz on the core clock. It holds about 50,000 placed instances and ten SRAM macros. What is seen at the ports and registers is specified in Renamer interface, and this document does not repeat it. The review findings and their fixes are kept in Renamer design review.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+     - reason
+   * - block-order queue
+     - 128 uop entries and 16 block descriptors per cluster
+     - four banks of 32 rows, equal to the sender's credit pools
+   * - map table
+     - 64 entries (32 integer, 32 FP) of 8 bits, 512 flops
+     - one entry per architectural register
+   * - ``FREE_TAGS``
+     - 128 to 192 tags per class, a multiple of 8, planned 160
+     - set from the first synthesis count (see Units)
+   * - physical tags
+     - 8 bits, ``32 + FREE_TAGS`` tags per class
+     - at most 224 tags at 192
+   * - free list
+     - ``FREE_TAGS + 8`` positions in eight interleaved banks, 168 at 160
+     - see Free lists
+   * - checkpoints
+     - 64, one SRAM row each per class (32 entries of 8 bits, 256 bits)
+     - 6-bit checkpoint number on the allocate and redirect ports
+   * - checkpoint record
+     - 58 bits per checkpoint in flops, 3,712 flops
+     - six destination fields (42 bits) and two free-list heads (16 bits)
+
+Pipeline
+--------
+
+Every stage takes one core cycle. Cycle numbers are counted from a decode transfer in cycle ``t``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - units
+     - work
+   * - ``t``
+     - I
+     - ``decode_port``
+     - transfer captured in the port registers
+   * - ``t+1``
+     - W
+     - ``block_queue``
+     - bank write, descriptor, side flops and block summaries updated
+   * - ``t+2``
+     - A
+     - ``order_arbiter``
+     - group formed from registered state only, bank read addresses and enables presented at the end of the cycle
+   * - ``t+3``
+     - R
+     - ``slot_align``
+     - bank read, eight bank outputs (four per cluster) aligned into six slots and registered as the M registers
+   * - ``t+4``
+     - M
+     - ``map_table``, ``dependence``
+     - 18 map reads (source 1, source 2 and old destination of six slots), intra-group compares
+   * - ``t+5``
+     - N
+     - ``rename_stage``, ``free_list``, ``checkpoint``
+     - previous-group bypass and select, tag allocation, map write, checkpoint write, group written into the output buffer
+   * - ``t+6``
+     -
+     - ``alloc_port``
+     - group shown on the allocate port from the head entry of the output buffer
+
+A uop written into an empty queue is therefore shown on the allocate port six cycles after its decode transfer. The requirement bounds this at eight cycles without contention, which leaves two cycles of margin. The bench reports the figure ``rename_latency_cycles`` as the number of cycles from a decode transfer into empty queues to the first cycle in which its uops are shown, and the specification's goal holds it at 8 or less.
+
+``alloc_ready`` selects the pop of the two-entry output buffer directly and has no other unregistered use. Its registered copy (``stall``) holds every stage from A to N in the cycle after each cycle in which ``alloc_ready`` was low. A held stage keeps its registers, takes no group at A and does not fire at N (no map write, no free-list pop, no checkpoint write). The second buffer entry takes the group that N wrote in the cycle before the stall was seen. The port registers, the W stage and the retire path keep working during a stall. No path runs from a port to a clock gate of the pipeline.
+
+A returned tag is registered at the retire port in cycle ``r``, appended to its free list in ``r+1`` and counted at A from ``r+2``. A redirect in cycle ``t`` is registered in ``t+1`` (``flush``). The restore runs from ``t+1`` to ``t+4`` and groups are taken again at A from ``t+5`` (see Checkpoints and restore).
+
+Throughput
+----------
+
+Consecutive entries of a queue lie in consecutive banks (see Memories), and every bank has one read and one write port. A transfer writes at most three consecutive entries, so three different banks, and a group reads at most four consecutive entries of a cluster, so four different banks. Banks therefore never conflict, and the bank count sets the cap of four uops from one cluster per group. The map, free lists and checkpoints accept one group every cycle, and the previous-group bypass removes the only one-cycle dependence between groups. A group is therefore taken every cycle whenever the queued uops, the free tags and the free checkpoints allow one and allocate is ready.
+
+With the four-per-cluster cap, a block of five or more uops limits its own groups (Renamer design review, R1). The throughput requirement is read as six uops per cycle whenever the next six uops in program order are queued with at most four of them from one cluster. This is the rule of Renamer interface, section Group formation.
+
+A decode transfer carries at most three uops of one block, so a cluster delivers ``L`` uops in ``ceil(L/3)`` cycles and two clusters alternating deliver ``2L / ceil(L/3)`` uops per cycle. The sustained rate is the lesser of that and the group rate with full queues. Rates for blocks of equal length alternating between clusters, with allocate always ready and tags returned at rate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - block length
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+   * - groups with full queues (uops per cycle)
+     - 6
+     - 6
+     - 6
+     - 6
+     - 5
+     - 6
+     - 5.25
+     - 5.33
+     - 4.5
+   * - delivery of the two decode ports
+     - 2
+     - 4
+     - 6
+     - 4
+     - 5
+     - 6
+     - 4.67
+     - 5.33
+     - 6
+   * - sustained (uops per cycle)
+     - 2
+     - 4
+     - 6
+     - 4
+     - 5
+     - 6
+     - 4.67
+     - 5.33
+     - 4.5
+
+With full queues, blocks of 7 settle into groups of 5, 6, 6, 4 (5.25 uops per cycle), blocks of 8 into 6, 6, 4 (5.33) and blocks of 9 into 4, 5 (4.5). The reference model predicts every group's size, and a run with random block lengths compares each group with it.
+
+The workload run (``+test=workload``) sends three-uop blocks alternating between the clusters for about 2,000 cycles, with allocate always ready and retire returning tags at rate. Every group then holds six uops. The bench reports ``uops_per_cycle`` as the uops transferred on the allocate port divided by the cycles from the first transfer to the last, inclusive, and the specification's goal holds it at 6.0 or more. The same run gives the activity for power.
+
+Units
+-----
+
+The RTL has one module per unit and one file per module. Counts cover every instance of a unit and rest on the planned ``FREE_TAGS`` of 160.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+     - instances (estimate)
+   * - decode ports (2)
+     - ``decode_port``
+     - input registers, credit counters, post-reset credit grant
+     - 1,200
+   * - block-order queues (2)
+     - ``block_queue``
+     - four ``sram_1r1w_32x46`` banks, 16 descriptors, per-entry side flops (destination valid, FP class, branch flag), block summaries, pointers
+     - 3,500
+   * - ordering arbiter
+     - ``order_arbiter``
+     - group formation in program order, resource counters, bank read addresses
+     - 2,000
+   * - slot alignment
+     - ``slot_align``
+     - eight bank outputs to six slots
+     - 2,500
+   * - map table
+     - ``map_table``
+     - 64 entries, 18 read and 6 write ports, restore load
+     - 17,000
+   * - dependence logic
+     - ``dependence``
+     - intra-group check within each block segment, group prefix across block boundaries
+     - 3,000
+   * - free lists (2)
+     - ``free_list``
+     - FIFO of ``FREE_TAGS + 8`` positions, six allocations and six returns per cycle
+     - 10,000
+   * - checkpoints
+     - ``checkpoint``
+     - two ``sram_1rw_64x256``, checkpoint records, checkpoint pointers, restore sequencer, redirect registers
+     - 7,000
+   * - rename stage and output
+     - ``rename_stage``, ``alloc_port``
+     - N-stage registers, previous-group bypass, two-entry output buffer
+     - 2,500
+   * - APB registers
+     - ``apb_regs``
+     - registers, counters, handshake crossing
+     - 1,000
+   * - wrappers
+     - ``clock_gate``, ``sync_cell``, ``reset_sync``, ``sram_1r1w_32x46``, ``sram_1rw_64x256``
+     - kit ICG, synchronizer and SRAM cells behind project wrappers
+     - in the units above
+   * - hold buffers at SRAM inputs
+     -
+     - 992 inputs, 3 to 5 ``BUFx2_ASAP7_75t_L`` each
+     - 3,000 to 5,000
+   * - scan-shift hold, clock tree, repair
+     -
+     - about 2,800 hold cells on chain links, tree buffers and gates, repair
+     - 3,500
+   * - total
+     -
+     -
+     - about 57,000
+
+The units sum to 49,700 instances, close to the requirement's 50,000. The last three lines (Renamer design review, R11) add 4,000 (the middle of the hold-buffer range) and 3,500, for about 57,200. The 992 SRAM inputs are 58 per bank (read and write addresses, enables and 46 data bits, with ``wmask_in`` tied) and 264 per checkpoint SRAM: 8 x 58 + 2 x 264 = 992. The hold cells are ``BUFx2`` because the cell list removes every ``HB`` cell, all of which have fractional drive.
+
+About 10,800 of the instances are flops: map 512, checkpoint records 3,712, free lists 2,688, queue side flops and descriptors 1,400, pipeline and port registers 2,200, control 300. As ``SDFHx1_ASAP7_75t_L`` (0.3645 µm²) they take 10,812 x 0.3645 = 3,941 µm².
+
+``FREE_TAGS`` is set from the first synthesis count to the value that brings the placed count nearest 50,000. The free lists cost about 10,000 / (2 x 168) = 30 instances per position and list, so each step of 8 tags moves the block by about 8 x 2 x 30 = 480 instances. At 128 tags the estimate is still about 57,200 - 4 x 480 = 55,300, so unless synthesis comes in well below the estimate the rule gives 128. If the design is still off 50,000 at 128, the planned size in this document is corrected to the measured count.
+
+Internal boundaries
+~~~~~~~~~~~~~~~~~~~
+
+The front end (``decode_port``, ``block_queue``, ``order_arbiter``, ``slot_align``) ends at the M registers. The back end (``map_table``, ``dependence``, ``rename_stage``, ``free_list``, ``checkpoint``, ``alloc_port``) owns the retire, redirect and allocate ports. Every unit takes ``clk`` and the synchronous active-high ``reset`` of its domain, and every unit with clock gates takes ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - meaning
+   * - ``m_valid``, ``m_slot_valid[5:0]``, ``m_uop[275:0]``
+     - front end
+     - back end
+     - the group in M, slot ``k`` in bits ``46k+45`` to ``46k``, held during a stall, cleared by ``flush`` and reset
+   * - ``stall``
+     - ``alloc_port``
+     - every stage from A to N
+     - registered complement of ``alloc_ready``
+   * - ``flush``, ``flush_seq[7:0]``
+     - ``checkpoint``
+     - front end, back end
+     - registered redirect, a one-cycle pulse in ``t+1``, with the sequence number of the first new-path block
+   * - ``restore_busy``
+     - ``checkpoint``
+     - top
+     - high from ``t+1`` to ``t+4`` of a restore
+   * - ``hold``
+     - top
+     - ``order_arbiter``
+     - no group at A, the OR of ``restore_busy`` and the inverse of ``control_valid``
+   * - ``int_return[2:0]``, ``fp_return[2:0]``, ``ckpt_return``
+     - back end
+     - ``order_arbiter``
+     - tags (0 to 6) and a checkpoint returned in this cycle, added at its end
+   * - ``resource_load``, ``int_free[7:0]``, ``fp_free[7:0]``, ``ckpt_free[6:0]``
+     - back end
+     - ``order_arbiter``
+     - counter load in ``t+4`` of a restore, including that cycle's returns
+   * - ``group_width[2:0]``, ``cluster_width[2:0]``, ``control_valid``
+     - ``apb_regs``
+     - core
+     - control values, static between groups, ``control_valid`` low from a core reset until the first control transfer completes
+   * - ``status_int_free[7:0]``, ``status_fp_free[7:0]``, ``status_ckpt_free[6:0]``
+     - back end
+     - ``apb_regs``
+     - registered free counts for STATUS
+   * - ``event_group``, ``event_uops[2:0]``, ``event_stall``, ``event_redirect``
+     - back end
+     - ``apb_regs``
+     - counter events
+
+Group formation
+~~~~~~~~~~~~~~~
+
+The arbiter forms the group that Renamer interface, section Group formation defines. Its loop runs from the head state to the pointer update in one cycle. Per-cluster summaries of the next blocks (length, complete, cluster of the successor) are registered a cycle ahead, in W from the port registers and in A from consumption, so the loop holds only the prefix walk and the pointer add (Renamer design review, R12).
+
+Stage A counts free tags of each class and free checkpoints in its own counters (``avail_int``, ``avail_fp``, ``avail_ckpt``). A group taken at A subtracts its destinations of each class and one checkpoint if it holds a branch. The side flops give each entry's destination valid, class and branch flag before the bank read. Groups in R, M and N are therefore already charged when A decides (Renamer design review, R4).
+
+Renaming and bypass
+~~~~~~~~~~~~~~~~~~~
+
+The group in M reads a map that lacks the writes of the group in N. In its own N cycle it compares its sources and old destination with the destinations of the previous fired group (registered) and selects that group's new tags (registered). The youngest older slot of the same group wins, then the youngest matching slot of the previous group, then the map read. The previous-group registers are invalidated by a restore. The loop runs from register to compare to select to register, contains no map read and must close with no SLVT sequential and no gate of four devices in series.
+
+Free lists
+~~~~~~~~~~
+
+Each class has a FIFO of ``FREE_TAGS + 8`` positions in eight interleaved banks (21 positions each at 160). Six allocations take consecutive positions at the head in slot order, and six returns write consecutive positions at the tail in lane order, so each bank sees at most one read and one write a cycle. Equal pointers mean empty. At reset the list holds tags 32 to ``31 + FREE_TAGS`` in order.
+
+A list holds at most ``FREE_TAGS`` tags. The eight spare positions protect the positions that a restore replays (Renamer design review, R3). Let ``I`` be the number of destinations in flight when a group records its head ``h``. The list then holds ``FREE_TAGS - I`` tags from ``h``. Until a redirect to that group, at most ``I`` older uops and five slots of the group itself retire, so the tail stays at or before ``h + FREE_TAGS + 5``. That is at least three positions short of ``h + FREE_TAGS + 8``, where ``h`` lies after one wrap. The six positions from ``h`` keep their tags until the replay reads them.
+
+Checkpoints and restore
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A checkpoint is taken for each group that holds at least one branch, one SRAM write a cycle. The SRAM row is the map of its class at the start of the group, written from the map flops at the end of the group's N cycle. The record holds the group's six destination fields and both free-list heads at the start of the group. Checkpoints are allocated and freed in order, and a redirect also frees every checkpoint younger than the one it names. Exception recovery is outside this block.
+
+With a redirect in cycle ``t``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - restore step
+   * - ``t+1``
+     - ``flush`` empties both queues and descriptors, clears A, R and M and the output buffer, and presents the checkpoint SRAM read address
+   * - ``t+2``
+     - map loaded from both rows, free-list heads loaded from the record
+   * - ``t+3``
+     - destination writes of slots 0 to ``redirect_slot`` replayed through the normal map write path, with tags from the restored heads
+   * - ``t+4``
+     - ``resource_load`` sets the counters at A
+   * - ``t+5``
+     - groups taken again at A
+
+The group in N during ``t+1`` is younger than the redirected one and must not fire. The checkpoint SRAM is single-port, and a write in that cycle would replace the restore read. A redirect during ``t+1`` to ``t+4`` restarts the restore with its own checkpoint and slot. The port behaviour around a redirect is specified in Renamer interface, section Redirect.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - wrapper
+     - macro
+     - count
+     - size (µm)
+     - clocks
+   * - queue banks, 32 x 46, one read and one write port
+     - ``sram_1r1w_32x46``
+     - ``fakeregfile_32x46``
+     - 8
+     - 6.08 x 16.80
+     - ``rclk`` and ``wclk``, both on ``clk``
+   * - checkpoints, 64 x 256, single port
+     - ``sram_1rw_64x256``
+     - ``fakeram7_64x256``
+     - 2
+     - 33.25 x 46.80
+     - ``clk``
+
+Entry ``e`` of a cluster's queue lives in bank ``e mod 4``, row ``e div 4``. Read data appears after the read clock edge and holds while ``ren_in`` is low. ``wmask_in`` is tied high. The project writes its own behavioural models of both macros, because the kit's are a stub and a file with a malformed port list.
+
+Both macros have typical Liberty only (0.7 V, 25 °C). Their timing is derated by 10% at every corner, and every figure in this document that rests on them is marked as an estimate. The Liberty gives a clock-to-output delay of 218 ps (240 ps derated) and 50 ps of setup and hold on every input. Signal pins lie on the west edge in R0 orientation, on M4.
+
+Clocks, resets and scan
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode ``func``
+     - mode ``shift``
+     - entry
+   * - ``clk``
+     - 1.111 ns (900 MHz)
+     - 10 ns
+     - north-west corner, from the core spine
+   * - ``apb_clk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+     - east edge
+
+Uncertainty is 33 ps for setup and 8 ps for hold on both clocks in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - checked
+   * - ``func``
+     - 0
+     - 0
+     - setup at SS, hold at SS and FF, port budgets
+   * - ``shift``
+     - 1
+     - 1
+     - setup and hold of the chains at SS and FF
+
+Both test inputs are set by case analysis in each mode.
+
+Clock tree and gating
+~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` enters at the north-west corner. A placed trunk of clock buffers on M5 and M6, with a non-default rule, carries it to the centre of the sinks, and the tree is built below the trunk. Every register group of a pipeline stage, and every array entry or row, has a ``clock_gate`` (``ICGx1_ASAP7_75t_L``) with ``scan_en`` on its test enable. The flow clones each gate so that every clone drives one leaf cluster of about 25 flops, which gives about 10,800 / 25 = 430 leaf gates. Every gated net is listed for the tree builder, so all sinks sit at the same depth, and the gate is the leaf driver (Renamer design review, R8). The SRAM clock pins (18 in all) hang on the register tree, not on a tree of their own.
+
+The requirement limits insertion delay to 350 ps and skew to 80 ps over every register and macro clock pin. The project's own scripts measure both at the tree stage and on the final database. Insertion delay is budgeted as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - budget (ps)
+     - review chain (ps)
+   * - trunk (port driver and trunk buffers)
+     - 110
+     - 24 + 84 = 108
+   * - tree (three levels and cluster driver)
+     - 180
+     - 108 + 57 = 165
+   * - gate (ICG driving its leaf cluster)
+     - 60
+     - 65
+   * - total
+     - 350
+     - 338
+
+The chain of Renamer design review, R9 came to 383 ps with a separate 45 ps leaf buffer below the gate. Driving the leaf cluster from the gate removes that buffer, which leaves 338 ps. Tree buffers may be SLVT within the SLVT cap. If the trunk keeps skew above 80 ps at the tree stage, it is dropped and the tree is built from the port. Hold at SRAM inputs may be met partly by clocking the SRAMs early from the register tree, within the skew limit.
+
+Resets
+~~~~~~
+
+``rst_n`` and ``apb_rst_n`` are released through ``reset_sync`` in their own domains. Flops reset synchronously, because ASAP7 scan flops have no asynchronous reset. The synchronized reset of each domain is ORed into every ICG enable of that domain, so a reset reaches flops behind a closed gate (Renamer design review, R6). In ``test_mode`` the reset comes straight from the pin.
+
+Control values and core register reads cross between the domains by request and acknowledge, through ``sync_cell`` two-flop synchronizers. The core reset state reaches the APB side through a ``sync_cell`` as well. After a core reset the APB side sends every control value again, and ``control_valid`` holds A until that transfer completes (Renamer design review, R7). The port behaviour is specified in Renamer interface, section Reset of one domain alone.
+
+Scan
+~~~~
+
+Every flop is on a scan chain except the first stage of each ``sync_cell`` and the two ``DFFASRHQNx1`` flops of each ``reset_sync``, which have no scan form. The project's own odb script swaps flops to ``SDFHx1_ASAP7_75t_L`` and stitches the chains after placement, since ``scan_replace`` fails on ASAP7. There are 24 chains: chains 0 to 22 on ``clk`` and chain 23 on ``apb_clk``, each of at most 600 flops. At 192 tags the core holds about 11,300 flops, which needs at least 19 chains and puts about 490 on each of 23. ``SDFHx1`` has only a QN output, so every link inverts, and a bit arrives at ``scan_out`` inverted when its chain has an odd number of flops. A scan shift simulation passes a pattern through every chain.
+
+Cell list and threshold voltages
+--------------------------------
+
+A script run at build time reads the kit's cell netlists and Liberty and removes these cells:
+
+* every logic cell with fractional drive (``xp33``, ``xp5``, ``xp67``, ``x1p5``, ``x2p67`` and the like), fillers excepted
+* every cell with four or more transistors in series in either network
+* every SLVT flop, latch and clock gate
+
+It writes the DONT_USE list and a removal report that gives each cell's reason. The kit's LEF, rules and decks are not touched. The list binds synthesis, placement, clock tree, hold repair and every ECO. A second script counts excluded-cell instances in every netlist that the flow writes, and the count must be zero. ``SDFHx1``, ``ICGx1`` and ``DFFASRHQNx1`` survive the series rule.
+
+Flops, synchronizers and clock gates are LVT. Combinational cells and clock buffers may be SLVT, up to 35% of placed instances, counted by the project's own script. LVT is unrestricted.
+
+Floorplan
+---------
+
+The core is a 1.5:1 rectangle, wider along the north and south edges, at 52% starting utilization. Utilization is the area of standard cells (scan flops included) and macros in the floorplan database over the core area. The outline is fixed at RTL freeze from the measured area. The estimate of Units at 160 tags gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (µm²)
+   * - flops, 10,812 x 0.3645
+     - 3,941
+   * - other synthesized cells, about 38,900 at 0.10 each
+     - 3,960
+   * - hold cells, (4,000 + 2,800) x 0.0729 (``BUFx2``)
+     - 496
+   * - queue banks, 8 x 6.08 x 16.80
+     - 817
+   * - checkpoint SRAMs, 2 x 33.25 x 46.80
+     - 3,112
+   * - total
+     - 12,326
+
+The core area is 12,326 / 0.52 = 23,700 µm². The width is the square root of 1.5 x 23,700 = 188.6 µm and the height 188.6 / 1.5 = 125.7 µm. Rounded to the ASAP7 site (0.054 µm) and row (0.27 µm), the core is 3,500 sites by 467 rows, 189.0 by 126.1 µm. Cell rows outside the macros are then 8,400 / (23,830 - 3,929) = 42% full.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+   * - north
+     - ``clk`` and ``rst_n`` at the west end, ``dec0_`` on the west half, ``dec1_`` on the east half
+     - 2 + 156 + 156 = 314
+   * - south
+     - ``retire_`` on the west third, ``alloc_`` on the middle and east thirds
+     - 61 + 482 = 543
+   * - east
+     - ``apb_p`` ports, ``apb_clk`` and ``apb_rst_n`` on the north half, ``redirect_`` on the south half
+     - 83 + 18 = 101
+   * - west
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 50
+
+The densest run is the allocate port, 482 pins over 126 µm, which is one pin in about five tracks at the 48 nm pitch of M4 and M5.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The queue banks stand upright in a band below the decode port registers. They form mirrored pairs (MY on the west, R0 on the east) whose pin edges face a shared channel of at least 6 µm. A pair is 6.08 + 6 + 6.08 = 18.2 µm wide, and its 304 signal pins leave the channel at both ends on 166 M3, 125 M5 and 93 M7 tracks per end. The four pairs are spread along the band, at most one pair in any 50 µm bump cell, with the cluster 0 pairs in the west half and the cluster 1 pairs in the east half, and the band lies under a bump row. Hold buffers for bank inputs sit in rows beside each pair, outside the channel. Slot alignment sits below the band on the vertical centre line of the core.
+
+The checkpoint SRAMs stand one above the other on the east side, in R0 with their pins facing west to the map table, at least 10 µm from the east edge so that the redirect and APB wiring passes. The column is 93.6 µm tall and the band 16.8 µm, which leaves 15.7 µm of the core height for the decode registers and the halos. The free lists sit south-west between the retire pins and the map table. The floorplan script places macros on the manufacturing grid, flush with row boundaries, with halos that leave no row shorter than 14 µm beside them.
+
+::
+
+     clk, rst_n     dec0 pins                        dec1 pins
+     +-----------------------------------------------------------------+
+     | dec0 port registers, credits   |  dec1 port registers, credits  |
+     |  [B> <B]          [B> <B]      |   [B> <B]          [B> <B]     |  APB pins
+     |  Q0 descriptors, side flops    |   Q1 descriptors    apb_regs   |
+     |   ordering arbiter       slot alignment         +-------------+ |
+     | free list INT |    map table          |         |< ckpt INT   | |
+     |               |                       |         |   (R0)      | |
+     |               |    dependence         |         +-------------+ |
+     | free list FP  |    rename stage       |         |< ckpt FP    | |  redirect pins
+     |               |                       |         |   (R0)      | |
+     | retire regs   |    output buffer      |         +-------------+ |
+     |               |                  checkpoint records, control    |
+     +-----------------------------------------------------------------+
+        retire pins              alloc pins
+
+``[B> <B]`` is a bank pair with its pins facing the channel, and ``<`` marks the pin edge of a checkpoint SRAM. Test pins are on the west edge.
+
+Power grid and IR drop
+----------------------
+
+M1 and M2 carry the rails, M5 and M6 carry straps, and M8 and M9 form a power-only mesh with the block's supply pins on M9. Signals and clocks route on M1 to M7, as the specification's limits state. M6 to M7 and M8 to M9 connections use the cut pitches that the DRC deck accepts. The M4 power pins of each macro are joined by M5 straps over the macro.
+
+The IR sources are the core's bumps, one grid per rail on a 50 µm square pitch, the two interleaved, landing as 16 µm pads on the M9 straps. Their coordinates are listed in the sign-off configuration. The specification's limit is a static drop of 3% per rail, 21 mV at the typical 0.7 V. For that analysis the specification's limits set 2.0 mW per ``fakeregfile_32x46`` and 4.5 mW per ``fakeram7_64x256``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - source (estimate)
+     - basis
+     - mW
+   * - queue banks
+     - 8 x 2.0
+     - 16.0
+   * - checkpoint SRAMs
+     - 2 x 4.5
+     - 9.0
+   * - clocked flops
+     - about 3,500 flops clocked per cycle x 1.8 fJ x 900 MHz
+     - 5.7
+   * - ungated trunk, tree and leaf gates
+     - about 430 gates and the trunk
+     - 1.0
+   * - other cells
+     - 46,000 x 0.1 toggles x 0.7 fJ x 900 MHz
+     - 2.9
+   * - total
+     -
+     - 34.6
+
+The 1.8 fJ covers a flop's clock pin (about 0.9 fJ per cycle in the kit's TT Liberty) and its share of leaf wire and gate. Most array flops (checkpoint records, map entries, free-list rows) sit behind closed gates in a given cycle, which is why only about a third of the flops are clocked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - area
+     - power
+     - density (W/mm²)
+     - to block average
+   * - block, 189 x 126 µm
+     - 34.6 mW over 0.0238 mm²
+     - 1.45
+     - 1
+   * - one bank pair in a 50 µm bump cell
+     - 4.0 mW of macros and 1.0 mW of logic over 0.0025 mm²
+     - 2.0
+     - 1.4
+   * - one checkpoint SRAM in a 50 µm bump cell
+     - 4.5 mW and 1.0 mW over 0.0025 mm²
+     - 2.2
+     - 1.5
+   * - eight banks within 85 µm (rejected)
+     - 16 mW over 85 x 50 µm, and logic
+     - 4.2
+     - 2.9
+
+Spreading the pairs brings the band down from 2.9 to 1.4 times the block average (Renamer design review, R10). The checkpoint column is then at least as dense as the band, and the estimate reports both.
+
+The drop is estimated on the floorplan database before placement. The macros are placed, the grid is built, and each rail is fed at its bump sources. Each macro draws its power above, and the logic power is spread at its average density of 9.6 / 0.0238 = 0.40 W/mm² over the rows. A static solve of each rail gives the worst node. The solve is linear in current, so the estimate is rescaled by the ratio of the workload's measured power to 34.6 mW once that is known. If either rail exceeds 21 mV over the band or the checkpoint column, the M8 and M9 straps are made denser there. The sign-off IR check on the final database, at the workload's power, gives the figure that counts.
+
+Timing budgets
+--------------
+
+Setup is timed at SS, 0.63 V, 100 °C, and hold at SS and FF. Every budget below starts from the 1,111 ps period less 33 ps of uncertainty and the endpoint's setup, and divides by 1.05 for the 5% late derate on the data path. It then subtracts the launching flop's clock-to-output delay where a flop launches. The kit's SS Liberty gives ``SDFHx1`` about 90 ps from clock to QN and about 30 ps of setup at the slews expected here, and ``ICGx1`` about 50 ps of enable setup. SRAM figures are derated by 10% instead of 5% and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - stages
+     - derivation (ps)
+     - logic and wire (ps)
+   * - register to register
+     - W, M, N, A to pointer registers, bypass loop
+     - (1,111 - 33 - 30) / 1.05 - 90
+     - 908
+   * - register to SRAM input (estimate)
+     - A to bank addresses, W to bank write, N to checkpoint write
+     - (1,111 - 33 - 55) / 1.05 - 90 - 73 of hold buffers
+     - 811
+   * - SRAM output to register (estimate)
+     - R, restore load in ``t+2``
+     - (1,111 - 33 - 30 - 240) / 1.05
+     - 770
+   * - register to clock-gate enable
+     - ``stall`` and reset to the gates of A to N
+     - (1,111 - 60 of gate delay - 33 - 50) / 1.05 - 90
+     - 832
+
+Between flops under distant leaf gates, the 5% early and late derates on the unshared part of the tree (at most 180 + 60 ps) take up to a further 24 ps. The arbiter loop ends at both the pointer registers (908 ps) and the bank address pins (811 ps). Without the registered summaries it came to about 1.05 to 1.1 ns (Renamer design review, R12).
+
+Port budgets are external delays against the mean clock arrival at the block's registers, so insertion delay does not enter them. The port registers must sit near that mean. Every budgeted port is driven by ``BUFx2_ASAP7_75t_L`` and loaded with 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - external (ps)
+     - internal share (ps)
+     - derivation (ps)
+     - input to register or register to pin (ps)
+   * - ``decC_`` inputs
+     - 500
+     - 1,111 - 500 = 611
+     - (611 - 33 - 30) / 1.05
+     - 522
+   * - ``decC_`` credit outputs
+     - 500
+     - 611
+     - (611 - 33) / 1.05 - 90
+     - 460
+   * - ``alloc_`` outputs
+     - 555
+     - 1,111 - 555 = 556
+     - (556 - 33) / 1.05 - 90
+     - 408
+   * - ``alloc_ready``
+     - 555
+     - 556
+     - (556 - 33 - 30) / 1.05
+     - 470
+   * - ``retire_`` inputs
+     - 610
+     - 1,111 - 610 = 501
+     - (501 - 33 - 30) / 1.05
+     - 417
+   * - ``redirect_`` inputs
+     - 555
+     - 1,111 - 555 = 556
+     - (556 - 33 - 30) / 1.05
+     - 470
+   * - ``apb_p`` ports on ``apb_clk``
+     - 4,000
+     - 10,000 - 4,000 = 6,000
+     -
+     - not critical
+
+``alloc_ready`` drives the pop select of both output buffer entries, 2 x 481 = 962 flops, from the south edge within its 470 ps.
+
+Hold is met with 8 ps of uncertainty at SS and FF. At SRAM inputs the Liberty asks 50 ps of hold on top (an estimate), which 3 to 5 ``BUFx2`` of about 14.5 ps each cover together with the launching flop's own delay. In ``shift`` the links of a chain that cross leaf clusters need hold cells against the skew, about 2,800 in all.
+
+Placed timing at SS, with scan flops, clock gates, OCV and uncertainty in, must come within 5% of the period (worst slack no worse than -56 ps) before routing starts. A longer path is fixed in the RTL, not in the flow.

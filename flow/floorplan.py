@@ -1,0 +1,284 @@
+"""Floorplan of the renamer, computed from the synthesized database.
+
+Run inside OpenROAD:  openroad -python -exit flow/floorplan.py 1_synth.odb PLAN_DIR
+"""
+
+import argparse
+import collections
+import json
+import math
+import os
+import sys
+
+import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import pins  # noqa: E402
+
+UTILIZATION = 0.52
+ASPECT = 1.5
+CORE_MARGIN = 1.08
+
+BANK_MASTER = "fakeregfile_32x46"
+CHECKPOINT_MASTER = "fakeram7_64x256"
+SCAN_MASTER = "SDFHx1_ASAP7_75t_L"
+SCAN_CANDIDATE = "DFFHQN"
+
+# queue band, below a strip for the decode port registers where height allows
+NORTH_STRIP = 8.1
+PAIR_CHANNEL = 6.48
+BUMP_PITCH = 50.0
+
+# checkpoint column
+EAST_CLEARANCE = 10.8
+CHECKPOINT_GAP = 0.54
+BAND_GAP = 1.08
+
+MACRO_HALO = 2.0
+MIN_ROW = 14.0
+
+# supply mesh, VDD and VSS straps alternate every half pitch
+MESH_PITCH = 10.0
+MESH_WIDTH = 1.6
+STRAP_PITCH = 20.0
+STRAP_OFFSET = 2.5
+PAD_SIZE = 16.0
+
+
+def snap_down(value, step, origin=0.0):
+    return origin + math.floor(round((value - origin) / step, 6)) * step
+
+
+def snap_up(value, step, origin=0.0):
+    return origin + math.ceil(round((value - origin) / step, 6)) * step
+
+
+def load_block(path):
+    database = odb.dbDatabase.create()
+    odb.read_db(database, path)
+    return database, database.getChip().getBlock()
+
+
+def find_master(database, name):
+    for library in database.getLibs():
+        master = library.findMaster(name)
+        if master:
+            return master
+    sys.exit(f"floorplan: master {name} is not in the database")
+
+
+def core_site(database):
+    for library in database.getLibs():
+        for site in library.getSites():
+            if site.getClass() == "CORE":
+                return site
+    sys.exit("floorplan: no core site")
+
+
+def decode_ports(inst, pin_prefix, limit=40):
+    """Decode ports found by walking back from the instance's pins, nearest first."""
+    seen_nets = set()
+    frontier = [iterm.getNet() for iterm in inst.getITerms()
+                if iterm.getMTerm().getName().startswith(pin_prefix) and iterm.getNet()]
+    for _depth in range(limit):
+        ports = set()
+        next_frontier = []
+        for net in frontier:
+            if net.getId() in seen_nets:
+                continue
+            seen_nets.add(net.getId())
+            for bterm in net.getBTerms():
+                if bterm.getName().startswith(("dec0_", "dec1_")):
+                    ports.add(bterm.getName())
+            for iterm in net.getITerms():
+                if not iterm.isOutputSignal():
+                    continue
+                for other in iterm.getInst().getITerms():
+                    if other.isInputSignal() and other.getNet() and other.getMTerm().getSigType() != "CLOCK":
+                        next_frontier.append(other.getNet())
+        if ports:
+            return ports
+        frontier = next_frontier
+    return set()
+
+
+def bank_cluster(inst):
+    ports = decode_ports(inst, "wdata_in")
+    clusters = {name[:4] for name in ports}
+    if len(clusters) != 1:
+        sys.exit(f"floorplan: can't tell the decode cluster of {inst.getName()} (ports {sorted(ports)[:4]})")
+    return int(clusters.pop()[3])
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("odb")
+    parser.add_argument("plan_dir")
+    args = parser.parse_args()
+
+    database, block = load_block(args.odb)
+    dbu = block.getDbUnitsPerMicron()
+    site = core_site(database)
+    site_width = site.getWidth() / dbu
+    row_height = site.getHeight() / dbu
+
+    # area
+    cell_area = 0.0
+    macro_area = 0.0
+    banks = []
+    checkpoints = []
+    scan_master = find_master(database, SCAN_MASTER)
+    scan_area = scan_master.getWidth() * scan_master.getHeight() / dbu ** 2
+    scan_growth = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        area = master.getWidth() * master.getHeight() / dbu ** 2
+        if master.isBlock():
+            macro_area += area
+            if master.getName() == BANK_MASTER:
+                banks.append(inst)
+            elif master.getName() == CHECKPOINT_MASTER:
+                checkpoints.append(inst)
+            else:
+                sys.exit(f"floorplan: no place planned for macro {inst.getName()} ({master.getName()})")
+            continue
+        cell_area += area
+        if master.getName().startswith(SCAN_CANDIDATE) and not inst.getName().endswith("u_first"):
+            scan_growth += scan_area - area
+    if len(banks) != 8 or len(checkpoints) != 2:
+        sys.exit(f"floorplan: expected 8 queue banks and 2 checkpoint SRAMs, found {len(banks)} and {len(checkpoints)}")
+
+    # outline, 1.5:1 die
+    placed_area = cell_area + scan_growth + macro_area
+    core_target = placed_area / UTILIZATION
+    die_height = math.sqrt(core_target / ASPECT) + 2 * CORE_MARGIN
+    for _ in range(50):
+        core_height = snap_up(die_height - 2 * CORE_MARGIN, row_height)
+        core_width = snap_up(ASPECT * die_height - 2 * CORE_MARGIN, site_width)
+        if core_width * core_height >= core_target:
+            break
+        die_height += row_height
+    die_width = core_width + 2 * CORE_MARGIN
+    die_height = core_height + 2 * CORE_MARGIN
+    core_x0, core_y0 = CORE_MARGIN, CORE_MARGIN
+    core_x1, core_y1 = core_x0 + core_width, core_y0 + core_height
+
+    bank_master = banks[0].getMaster()
+    bank_width = bank_master.getWidth() / dbu
+    bank_height = bank_master.getHeight() / dbu
+
+    checkpoint_master = checkpoints[0].getMaster()
+    checkpoint_width = checkpoint_master.getWidth() / dbu
+    checkpoint_height = checkpoint_master.getHeight() / dbu
+
+    # queue band: two mirrored pairs a cluster, pin edges facing a shared channel
+    pair_width = 2 * bank_width + PAIR_CHANNEL
+    pitch = (core_width - pair_width) / 3
+    if pitch < BUMP_PITCH:
+        sys.exit(f"floorplan: core width {core_width:.2f} um leaves {pitch:.2f} um between bank pairs, below one bump cell")
+    # the outer pairs sit flush with the core edges, all on the site grid
+    pair_left = [snap_down(core_x0 + k * pitch, site_width, core_x0) for k in range(3)]
+    pair_left.append(snap_down(core_x1 - pair_width - site_width, site_width, core_x0))
+    column_height = BAND_GAP + 2 * checkpoint_height + CHECKPOINT_GAP
+    spare = core_height - bank_height - column_height
+    if spare < 0:
+        sys.exit(f"floorplan: core height {core_height:.2f} um can't hold the queue band above both checkpoint SRAMs")
+    north_strip = min(NORTH_STRIP, spare / 2)
+    band_y = snap_down(core_y1 - north_strip - bank_height, row_height, core_y0)
+
+    # bump cells: VDD bumps at cell centres, VSS bumps at cell corners, one bank pair a cell
+    slack_low = max(x + pair_width - (k + 1) * BUMP_PITCH for k, x in enumerate(pair_left))
+    slack_high = min(x - k * BUMP_PITCH for k, x in enumerate(pair_left))
+    if slack_low > slack_high:
+        sys.exit("floorplan: bank pairs can't each sit inside one bump cell")
+    bump_x0 = round((slack_low + slack_high) / 2, 3)
+    bump_row = round(band_y + bank_height / 2, 3)
+
+    clusters = collections.defaultdict(list)
+    for inst in banks:
+        clusters[bank_cluster(inst)].append(inst)
+    if sorted(len(members) for members in clusters.values()) != [4, 4] or set(clusters) != {0, 1}:
+        sys.exit(f"floorplan: banks don't split four a cluster: { {c: len(m) for c, m in clusters.items()} }")
+
+    macros = []
+    for cluster in (0, 1):
+        members = sorted(clusters[cluster], key=lambda inst: inst.getName())
+        for pair in range(2):
+            left = pair_left[2 * cluster + pair]
+            west, east = members[2 * pair], members[2 * pair + 1]
+            macros.append((west.getName(), left, band_y, "MY"))
+            macros.append((east.getName(), snap_up(left + bank_width + PAIR_CHANNEL, site_width, core_x0), band_y, "R0"))
+
+    # checkpoint SRAMs one above the other on the east side, pins facing west
+    column_x = snap_down(core_x1 - EAST_CLEARANCE - checkpoint_width, site_width, core_x0)
+    upper_y = snap_down(band_y - BAND_GAP - checkpoint_height, row_height, core_y0)
+    lower_y = snap_down(upper_y - CHECKPOINT_GAP - checkpoint_height, row_height, core_y0)
+    if lower_y < core_y0:
+        sys.exit(f"floorplan: core height {core_height:.2f} um can't hold the queue band and both checkpoint SRAMs")
+    print(f"floorplan: north strip {core_y1 - band_y - bank_height:.2f} um, south strip {lower_y - core_y0:.2f} um")
+    upper, lower = sorted(checkpoints, key=lambda inst: inst.getName(), reverse=True)
+    macros.append((upper.getName(), column_x, upper_y, "R0"))
+    macros.append((lower.getName(), column_x, lower_y, "R0"))
+
+    # supply mesh: a VDD strap under every VDD bump column, VSS straps between
+    vdd_column = bump_x0 + BUMP_PITCH / 2
+    mesh_offset_x = round((vdd_column - core_x0) % MESH_PITCH, 3)
+    mesh_offset_y = round((bump_row - core_y0) % MESH_PITCH, 3)
+    bumps = {"VDD": [], "VSS": []}
+    for column in range(-1, int(die_width // BUMP_PITCH) + 2):
+        for row in range(-int(die_height // BUMP_PITCH) - 2, int(die_height // BUMP_PITCH) + 2):
+            for net, dx, dy in (("VDD", BUMP_PITCH / 2, 0.0), ("VSS", 0.0, BUMP_PITCH / 2)):
+                x = bump_x0 + column * BUMP_PITCH + dx
+                y = bump_row + row * BUMP_PITCH + dy
+                if core_x0 + MESH_WIDTH <= x <= core_x1 - MESH_WIDTH and core_y0 <= y <= core_y1:
+                    bumps[net].append((round(x, 3), round(y, 3)))
+
+    os.makedirs(args.plan_dir, exist_ok=True)
+    with open(os.path.join(args.plan_dir, "floorplan.mk"), "w") as handle:
+        handle.write(f"export DIE_AREA = 0 0 {die_width:.3f} {die_height:.3f}\n")
+        handle.write(f"export CORE_AREA = {core_x0:.3f} {core_y0:.3f} {core_x1:.3f} {core_y1:.3f}\n")
+
+    with open(os.path.join(args.plan_dir, "macros.tcl"), "w") as handle:
+        for name, x, y, orientation in macros:
+            handle.write(f"place_macro -macro_name {{{name}}} -location {{{x:.3f} {y:.3f}}} -orientation {orientation} -exact\n")
+
+    with open(os.path.join(args.plan_dir, "grid.tcl"), "w") as handle:
+        handle.write(f"set mesh_pitch {MESH_PITCH}\n")
+        handle.write(f"set mesh_width {MESH_WIDTH}\n")
+        handle.write(f"set mesh_offset_x {mesh_offset_x}\n")
+        handle.write(f"set mesh_offset_y {mesh_offset_y}\n")
+        handle.write(f"set strap_pitch {STRAP_PITCH}\n")
+        handle.write(f"set m7_offset {STRAP_OFFSET}\n")
+
+    region_file = os.path.join(args.plan_dir, "pins.tcl")
+    pins.write_constraints(block, die_width, die_height, region_file)
+
+    plan = {
+        "die": [0.0, 0.0, die_width, die_height],
+        "core": [core_x0, core_y0, core_x1, core_y1],
+        "utilization": UTILIZATION,
+        "cell_area_um2": round(cell_area, 1),
+        "scan_growth_um2": round(scan_growth, 1),
+        "macro_area_um2": round(macro_area, 1),
+        "macro_halo_um": MACRO_HALO,
+        "min_row_um": MIN_ROW,
+        "pair_channel_um": PAIR_CHANNEL,
+        "east_clearance_um": EAST_CLEARANCE,
+        "bump_pitch_um": BUMP_PITCH,
+        "bump_origin": [bump_x0, bump_row],
+        "pad_um": PAD_SIZE,
+        "bumps": bumps,
+        "banks": {str(c): sorted(inst.getName() for inst in clusters[c]) for c in (0, 1)},
+        "macros": [{"name": n, "x": x, "y": y, "orient": o} for n, x, y, o in macros],
+        "pins": pins.sides(block),
+    }
+    with open(os.path.join(args.plan_dir, "plan.json"), "w") as handle:
+        json.dump(plan, handle, indent=1)
+
+    print(f"floorplan: cells {cell_area:.0f} um2 + scan {scan_growth:.0f} + macros {macro_area:.0f} "
+          f"-> core {core_width:.2f} x {core_height:.2f} um, die {die_width:.2f} x {die_height:.2f} um")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

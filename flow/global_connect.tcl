@@ -1,0 +1,2 @@
+# cells added by buffering and repair join the supply nets
+global_connect

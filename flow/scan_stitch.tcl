@@ -1,0 +1,117 @@
+# chains by location after global placement: chains 0 to 22 on clk and 23
+# on apb_clk; each chain runs east along the upper half of its strip and
+# back west along the lower half, so both ends lie near the west edge
+set block [ord::get_db_block]
+set core_chains 23
+set max_chain 600
+
+# clock of a net, traced back through buffers and clock gates to a port
+proc clock_source {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set next "NULL"
+    foreach pin {CLK A} {
+      set input [$inst findITerm $pin]
+      if {$input ne "NULL"} {
+        set next [$input getNet]
+        break
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+set flops {clk {} apb_clk {}}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set source [clock_source [[$inst findITerm CLK] getNet]]
+  if {![dict exists $flops $source]} {
+    error "scan stitch: [$inst getName] is clocked from '$source'"
+  }
+  lassign [$inst getLocation] x y
+  dict lappend flops $source [list $inst $x $y]
+}
+
+# strips of equal count by y, then the U path through each
+proc chain_order {members} {
+  set by_y [lsort -integer -index 2 $members]
+  set half [expr {[llength $by_y] / 2}]
+  set lower [lsort -integer -decreasing -index 1 [lrange $by_y 0 [expr {$half - 1}]]]
+  set upper [lsort -integer -index 1 [lrange $by_y $half end]]
+  return [concat $upper $lower]
+}
+
+set chains {}
+set core_flops [lsort -integer -index 2 [dict get $flops clk]]
+set count [llength $core_flops]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set first [expr {$chain * $count / $core_chains}]
+  set last [expr {($chain + 1) * $count / $core_chains - 1}]
+  lappend chains [chain_order [lrange $core_flops $first $last]]
+}
+lappend chains [chain_order [dict get $flops apb_clk]]
+
+proc output_net {inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_q"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  set members [lindex $chains $chain]
+  if {[llength $members] == 0 || [llength $members] > $max_chain} {
+    error "scan stitch: chain $chain has [llength $members] flops"
+  }
+
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $previous
+  }
+  foreach member $members {
+    set inst [lindex $member 0]
+    [$inst findITerm SI] connect $previous
+    set previous [output_net $inst]
+  }
+
+  # scan_out is tied low in the RTL; the tie cell goes and the last QN drives the port
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $previous
+  if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
+    set loads 0
+    foreach iterm [$tied getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      foreach iterm [$tied getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $tied
+    }
+  }
+  puts "scan stitch: chain $chain [llength $members] flops"
+}

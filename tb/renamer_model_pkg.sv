@@ -1,0 +1,141 @@
+package renamer_model_pkg;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int LIST_SLOTS = 4096;
+  localparam int CHECKPOINTS = 64;
+
+  // Positions in a free list are absolute and never reused within a run, so a
+  // restored head always finds the tags that were at those positions when the
+  // checkpoint was taken. Each entry carries the first cycle in which a group
+  // may take it.
+  class rename_state;
+
+    int free_tags;
+
+    logic [7:0] map [2][32];
+    logic [7:0] list_tag [2][LIST_SLOTS];
+    int list_visible [2][LIST_SLOTS];
+    int head [2];
+    int tail [2];
+
+    logic [7:0] checkpoint_map [CHECKPOINTS][2][32];
+    int checkpoint_head [CHECKPOINTS][2];
+    int checkpoint_visible [CHECKPOINTS];
+    int oldest;
+    int next;
+
+    function new(int tags);
+      free_tags = tags;
+      reset();
+    endfunction
+
+    function void reset();
+      for (int c = 0; c < 2; c++) begin
+        for (int r = 0; r < 32; r++) begin
+          map[c][r] = 8'(r);
+        end
+        for (int p = 0; p < free_tags; p++) begin
+          list_tag[c][p] = 8'(32 + p);
+          list_visible[c][p] = 0;
+        end
+        head[c] = 0;
+        tail[c] = free_tags;
+      end
+      for (int k = 0; k < CHECKPOINTS; k++) begin
+        checkpoint_visible[k] = 0;
+      end
+      oldest = 0;
+      next = 0;
+    endfunction
+
+    function int tags_free(int cls);
+      return tail[cls] - head[cls];
+    endfunction
+
+    // tags of a class that a group taken in this cycle may use
+    function int tags_available(int cls, int cycle);
+      int count = tail[cls] - head[cls];
+      for (int p = tail[cls] - 1; p >= head[cls]; p--) begin
+        if (list_visible[cls][p % LIST_SLOTS] <= cycle) break;
+        count--;
+      end
+      return count;
+    endfunction
+
+    function int checkpoints_free();
+      return CHECKPOINTS - (next - oldest);
+    endfunction
+
+    // freed checkpoints count only from the second cycle after their free
+    function int checkpoints_available(int cycle);
+      int count = CHECKPOINTS - (next - oldest);
+      for (int a = oldest - 1; a >= 0 && a >= oldest - CHECKPOINTS; a--) begin
+        if (checkpoint_visible[a % CHECKPOINTS] <= cycle) break;
+        count--;
+      end
+      return count;
+    endfunction
+
+    function bit allocate(int cls, int cycle, output logic [7:0] tag);
+      tag = 8'h00;
+      if (head[cls] == tail[cls]) return 1'b0;
+      if (list_visible[cls][head[cls] % LIST_SLOTS] > cycle) return 1'b0;
+      tag = list_tag[cls][head[cls] % LIST_SLOTS];
+      head[cls]++;
+      return 1'b1;
+    endfunction
+
+    // returns 0 when the list would overrun the oldest recorded head
+    function bit give_back(int cls, logic [7:0] tag, int cycle);
+      int low = (next > oldest) ? checkpoint_head[oldest % CHECKPOINTS][cls] : head[cls];
+      if (tail[cls] - low >= LIST_SLOTS) return 1'b0;
+      list_tag[cls][tail[cls] % LIST_SLOTS] = tag;
+      list_visible[cls][tail[cls] % LIST_SLOTS] = cycle + 2;
+      tail[cls]++;
+      return 1'b1;
+    endfunction
+
+    function bit holds_tag(int cls, logic [7:0] tag);
+      for (int r = 0; r < 32; r++) begin
+        if (map[cls][r] == tag) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    // records the map and both heads at the start of a group; -1 when none is free
+    function int take_checkpoint(int cycle);
+      int index;
+      if (checkpoints_available(cycle) < 1) return -1;
+      index = next % CHECKPOINTS;
+      for (int c = 0; c < 2; c++) begin
+        for (int r = 0; r < 32; r++) begin
+          checkpoint_map[index][c][r] = map[c][r];
+        end
+        checkpoint_head[index][c] = head[c];
+      end
+      next++;
+      return next - 1;
+    endfunction
+
+    function void free_checkpoint(int cycle);
+      checkpoint_visible[oldest % CHECKPOINTS] = cycle + 2;
+      oldest++;
+    endfunction
+
+    // back to the start of the group that took this checkpoint; younger ones are freed
+    function void restore(int checkpoint);
+      int index = checkpoint % CHECKPOINTS;
+      for (int c = 0; c < 2; c++) begin
+        for (int r = 0; r < 32; r++) begin
+          map[c][r] = checkpoint_map[index][c][r];
+        end
+        head[c] = checkpoint_head[index][c];
+      end
+      next = checkpoint + 1;
+    endfunction
+
+  endclass
+
+endpackage
