@@ -86,20 +86,21 @@ module dependence (
   assign int_write = dst_valid & ~dst_fp;
   assign fp_write  = dst_valid & dst_fp;
 
-  always_comb begin
-    for (int k = 0; k < 7; k++) begin
-      logic [2:0] int_before;
-      logic [2:0] fp_before;
+  for (genvar k = 0; k < 7; k++) begin : g_position
+    logic [2:0] int_before;
+    logic [2:0] fp_before;
 
+    always_comb begin
       int_before = '0;
       fp_before  = '0;
       for (int j = 0; j < k; j++) begin
         int_before = int_before + 3'(int_write[j]);
         fp_before  = fp_before + 3'(fp_write[j]);
       end
-      int_position[k] = 7'b0000001 << int_before;
-      fp_position[k]  = 7'b0000001 << fp_before;
     end
+
+    assign int_position[k] = 7'b0000001 << int_before;
+    assign fp_position[k]  = 7'b0000001 << fp_before;
   end
 
   assign int_count = int_position[6];

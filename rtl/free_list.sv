@@ -151,7 +151,9 @@ module free_list #(
       end
     end
 
-    assign storage[r] = position_tag;
+    for (genvar b = 0; b < 8; b++) begin : g_storage
+      assign storage[r][b] = position_tag[b];
+    end
   end
 
   // the twelve tags from the head are read from registered state alone, so the pop count
@@ -201,21 +203,19 @@ module free_list #(
                       pop_select[1] | pop_select[3] | pop_select[5]};
   assign head_sum  = {1'b0, head_offset} + {1'b0, pop_count};
 
+  for (genvar r = 0; r < ROWS; r++) begin : g_load_row
+    assign load_row[r] = head_load_position[7:3] == 5'(r);
+  end
+
   always_comb begin
     head_row_number = '0;
     for (int r = 0; r < ROWS; r++) begin
-      load_row[r]     = head_load_position[7:3] == 5'(r);
       head_row_number = head_row_number | ({5{head_row[r]}} & 5'(r));
     end
-    if (head_load) begin
-      head_row_next    = load_row;
-      head_offset_next = head_load_position[2:0];
-    end
-    else begin
-      head_row_next    = head_sum[3] ? read_row[1] : head_row;
-      head_offset_next = head_sum[2:0];
-    end
   end
+
+  assign head_row_next    = head_load ? load_row : (head_sum[3] ? read_row[1] : head_row);
+  assign head_offset_next = head_load ? head_load_position[2:0] : head_sum[2:0];
 
   // count, taken from the pointers in the cycle after a head load
   logic [8:0] distance;
@@ -262,7 +262,9 @@ module free_list #(
       tail_row    <= tail_row_next;
       tail_offset <= tail_sum[2:0];
       count       <= count_next;
-      window      <= window_next;
+      for (int i = 0; i < 6; i++) begin
+        window[i] <= window_next[i];
+      end
     end
   end
 

@@ -143,8 +143,8 @@ module rename_stage (
   // new tags from the registered heads
   logic [7:0] new_tag [6];
 
-  always_comb begin
-    for (int k = 0; k < 6; k++) begin
+  for (genvar k = 0; k < 6; k++) begin : g_new_tag
+    always_comb begin
       new_tag[k] = '0;
       for (int i = 0; i <= k; i++) begin
         new_tag[k] = new_tag[k] | ({8{n_tag_select[k*(k+1)+i]}} & int_head_tags[8*i +: 8]);
