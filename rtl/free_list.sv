@@ -1,5 +1,5 @@
 module free_list #(
-  parameter int FREE_TAGS = 160,
+  parameter int FREE_TAGS = 128,
   parameter bit FP_CLASS  = 1'b0
 ) (
   input  logic        clk,

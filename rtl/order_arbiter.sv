@@ -1,5 +1,5 @@
 module order_arbiter #(
-  parameter int FREE_TAGS = 160
+  parameter int FREE_TAGS = 128
 ) (
   input  logic        clk,
   input  logic        reset,

@@ -1,5 +1,5 @@
 module renamer #(
-  parameter int FREE_TAGS = 160
+  parameter int FREE_TAGS = 128
 ) (
   input  logic          clk,
   input  logic          rst_n,
