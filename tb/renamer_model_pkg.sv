@@ -6,10 +6,8 @@ package renamer_model_pkg;
   localparam int LIST_SLOTS = 4096;
   localparam int CHECKPOINTS = 64;
 
-  // Positions in a free list are absolute and never reused within a run, so a
-  // restored head always finds the tags that were at those positions when the
-  // checkpoint was taken. Each entry carries the first cycle in which a group
-  // may take it.
+  // free list positions are absolute and never reused, so a restored head finds
+  // the tags that were there when its checkpoint was taken
   class rename_state;
 
     int free_tags;
@@ -104,7 +102,7 @@ package renamer_model_pkg;
       return 1'b0;
     endfunction
 
-    // records the map and both heads at the start of a group; -1 when none is free
+    // map and heads at the start of a group, or -1 with none free
     function int take_checkpoint(int cycle);
       int index;
       if (checkpoints_available(cycle) < 1) return -1;
@@ -124,7 +122,7 @@ package renamer_model_pkg;
       oldest++;
     endfunction
 
-    // back to the start of the group that took this checkpoint; younger ones are freed
+    // younger checkpoints are freed
     function void restore(int checkpoint);
       int index = checkpoint % CHECKPOINTS;
       for (int c = 0; c < 2; c++) begin

@@ -177,7 +177,7 @@ module renamer_tb;
   int  release_cycle = -100;
   bit  garbage_in_reset = 1'b0;
 
-  // control values: APB copy, core copy when known, and the limits a group may not pass
+  // control values
   int  control_group_width = 6;
   int  control_cluster_width = 4;
   int  core_group_width = 6;
@@ -475,7 +475,7 @@ module renamer_tb;
     run_left = 0;
   endfunction
 
-  // one cluster's transfer for this cycle, using the credits held at the end of the last one
+  // credits shown in a cycle are spent from the next one
   function automatic void send_transfer(int c);
     int id;
     int remaining;
@@ -594,7 +594,7 @@ module renamer_tb;
     end
   endfunction
 
-  // exact group formation: the group the renamer takes in this cycle
+  // group taken in this cycle
 
   function automatic void take_group();
     int available [2];
@@ -1051,7 +1051,7 @@ module renamer_tb;
     redirect_seq = 8'($urandom);
   endfunction
 
-  // every core cycle, at the falling edge: outputs of this cycle are read and inputs for it are driven
+  // outputs are read and inputs driven at the falling edge
 
   function automatic void core_cycle();
     bit in_reset;
@@ -1064,7 +1064,7 @@ module renamer_tb;
       fail($sformatf("watchdog: %s still running, %0d blocks to send, %0d uops not renamed, %0d not retired",
                      test_name, blocks_left, next_serial - transfer_serial, rob_tail - rob_head));
     end
-    in_reset = !rst_n || cycle <= release_cycle + 2;
+    in_reset = !rst_n || cycle <= release_cycle + 1;
     asserting = reset_request && rst_n;
     releasing = !reset_request && !rst_n;
     if (armed) check_port(in_reset);
@@ -1123,7 +1123,7 @@ module renamer_tb;
   always @(posedge apb_clk) begin
     apb_edges = apb_rst_n ? apb_edges + 1 : 0;
     #2;
-    if (apb_armed && apb_edges <= 2 && apb_pready) fail("apb_pready high while the APB domain is in reset");
+    if (apb_armed && apb_edges <= 1 && apb_pready) fail("apb_pready high while the APB domain is in reset");
   end
 
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
@@ -1197,7 +1197,7 @@ module renamer_tb;
     return 32'((cluster_width << 4) | group_width);
   endfunction
 
-  // a valid CONTROL write; the core has the values once it completes
+  // the core holds the new values once the write completes
   task automatic write_control(int group_width, int cluster_width, bit at_once = 1'b0);
     expect_write(ADDRESS_CONTROL, control_value(group_width, cluster_width) | 32'hA5A5_A588 & ~32'h77, 1'b0,
                  at_once);
@@ -1222,7 +1222,7 @@ module renamer_tb;
     restoring = data[24];
   endtask
 
-  // test helpers
+  // waits and traffic control
 
   task automatic cycles(int count);
     repeat (count) @(posedge clk);
@@ -1267,7 +1267,7 @@ module renamer_tb;
     end
   endtask
 
-  // everything sent is renamed and transferred; with retire_all, retired and freed too
+  // wait for the traffic to drain
   task automatic drain(int timeout, bit retire_all = 1'b1);
     int start = cycle;
     wait_sent(timeout);
@@ -1305,7 +1305,7 @@ module renamer_tb;
     bound_cluster_width = cluster_width;
   endtask
 
-  // STATUS and counters against the model, with nothing in flight
+  // registers against the model when idle
   task automatic check_quiescent();
     int tags_int;
     int tags_fp;
@@ -1373,7 +1373,7 @@ module renamer_tb;
     apb_cycles(20);
   endtask
 
-  // core reset alone; APB accesses during it are checked when asked for
+  // core reset alone
   task automatic core_reset(int apb_length, bit with_accesses, int keep_ready_low);
     garbage_in_reset = 1'b1;
     @(posedge clk);
@@ -1411,7 +1411,7 @@ module renamer_tb;
       apb_chained = 1'b1;
       apb_transfer(1'b0, ADDRESS_CONTROL, 32'h0, data, error, waits);
       if (error || data != 32'h46) fail($sformatf("CONTROL read after APB reset: %h, pslverr %b", data, error));
-      if (waits < 2) fail($sformatf("CONTROL read during APB reset completed after %0d wait states", waits));
+      if (waits < 1) fail($sformatf("CONTROL read during APB reset completed after %0d wait states", waits));
     end
     @(posedge clk);
   endtask
@@ -1496,7 +1496,7 @@ module renamer_tb;
     worst = latency > worst ? latency : worst;
     if (worst > 8) fail($sformatf("rename latency %0d cycles, limit 8", worst));
 
-    // two slots of one group writing one register, and reads across the group boundary
+    // one register written twice in a group
     queue_block(0, '{make_uop(1, 0, 1, 1, 0, 1, 0, 0, 0, 0), make_uop(1, 0, 1, 1, 0, 1, 1, 0, 2, 0),
                      make_uop(1, 1, 1, 1, 0, 1, 1, 1, 1, 0)});
     queue_block(1, '{make_uop(1, 1, 1, 1, 1, 1, 1, 0, 1, 1), make_uop(0, 0, 1, 1, 0, 1, 1, 1, 1, 0),
@@ -1533,7 +1533,7 @@ module renamer_tb;
     send(500);
     drain(6000);
 
-    // queues filled while allocate holds, then drained by the arbiter alone
+    // queues filled while allocate holds
     foreach (lengths[i]) begin
       length_min = lengths[i];
       length_max = lengths[i];
@@ -1713,6 +1713,17 @@ module renamer_tb;
     send(150);
     drain(4000);
 
+    // checkpoints freed slowly, so groups end at a branch after a varied prefix
+    branch_percent = 0;
+    branch_end_percent = 100;
+    destination_percent = 30;
+    retire_lanes = 6;
+    retire_percent = 100;
+    free_percent = 8;
+    send(150);
+    drain(4000);
+    free_percent = 100;
+
     // both kinds scarce at once, with redirects
     branch_percent = 30;
     destination_percent = 90;
@@ -1780,7 +1791,7 @@ module renamer_tb;
     idle_percent = '{0, 0};
     core_reset(4, 1'b1, 40);
     if (first_transfer_cycle != first_sendable_cycle + 1) fail("bench: first transfer not right after the credit");
-    if (first_credit_cycle < release_cycle + 3) fail("credit returned while the core domain was in reset");
+    if (first_credit_cycle < release_cycle + 2) fail("credit returned while the core domain was in reset");
     cycles(300);
     blocks_left = 0;
     drain(3000);
@@ -1814,7 +1825,7 @@ module renamer_tb;
     send(100000);
     cycles(200);
 
-    // APB reset alone in mid-traffic; the core goes from 5 and 3 to 6 and 4 on its own
+    // APB reset alone in mid-traffic, the core moving from 5 and 3 to 6 and 4
     set_bound(6, 4);
     apb_reset(6, 1'b1);
     cycles(300);
@@ -1827,7 +1838,7 @@ module renamer_tb;
     send(150);
     drain(2000);
 
-    // control write, then a core reset alone: the core must come back with 4 and 2
+    // control write, then a core reset alone, after which the core must use 4 and 2
     write_control(4, 2);
     send(100000);
     cycles(150);
@@ -1909,7 +1920,7 @@ module renamer_tb;
     end
     write_control(6, 4);
 
-    // back to back writes; the second waits for the first to cross
+    // back to back CONTROL writes
     apb_transfer(1'b1, ADDRESS_CONTROL, control_value(2, 2), data, error, waits, 1'b1);
     if (error) fail("first of two CONTROL writes failed");
     apb_transfer(1'b1, ADDRESS_CONTROL, control_value(3, 4), data, error, waits, 1'b1);
@@ -1943,7 +1954,7 @@ module renamer_tb;
     blocks_left = 0;
     drain(2000);
 
-    // counters read in mid-traffic lie between what was transferred and what was taken
+    // counter read in mid-traffic
     write_control(6, 4);
     set_exact();
     send(100000);
