@@ -104,9 +104,9 @@ Ports of cluster ``C`` (C = 0, 1) use the prefix ``decC_``.
      - out
      - number of block descriptors returned in this cycle, 0 to 7
 
-A transfer is a cycle with ``decC_valid`` not zero. It carries one to three uops of one block. A block is one or more transfers on one cluster with the same sequence number, the last of them with ``decC_last`` set, and it holds 1 to 32 uops. A cluster sends the transfers of a block back to back in the sense that it starts no other block before the block's last transfer, though idle cycles may lie between them. Blocks in program order carry consecutive sequence numbers, modulo 256, whichever cluster decodes them. Each cluster sends its own blocks in increasing sequence order. The first block after a core reset has sequence number 0, and the first block after a redirect has the sequence number that the redirect names.
+A transfer is a cycle with ``decC_valid`` not zero. It carries one to three uops of one block. A block is one or more transfers on one cluster with the same sequence number, the last of them with ``decC_last`` set, and it holds 1 to 32 uops. A cluster sends the transfers of a block back to back in the sense that it starts no other block before the block's last transfer, though idle cycles may lie between them. Blocks in program order carry consecutive sequence numbers, modulo 256, whichever cluster decodes them. Each cluster sends its own blocks in increasing sequence order, and fewer than 128 sequence numbers lie between the oldest block that is not yet read out completely and the youngest block sent. The first block after a core reset has sequence number 0, and the first block after a redirect has the sequence number that the redirect names.
 
-Each cluster has two credit pools at the sender: 128 uop entries and 16 block descriptors. A transfer of ``n`` uops needs ``n`` uop credits, and a transfer that starts a block needs one block credit as well. The sender's counters are zero when the core reset ends. From the first cycle after the core reset ends the renamer returns the full pools, at most 7 credits of each kind a cycle, so no transfer is accepted while the core domain is in reset. Afterwards the renamer returns a uop credit when its entry is read out of the queue and a block credit when the last uop of a complete block is read out.
+Each cluster has two credit pools at the sender: 128 uop entries and 16 block descriptors. A transfer of ``n`` uops needs ``n`` uop credits, and a transfer that starts a block needs one block credit as well. The sender's counters are zero when the core reset ends. From the first cycle after the core reset ends the renamer returns the full pools, at most 7 credits of each kind a cycle, so no transfer is accepted while the core domain is in reset. Afterwards the renamer returns a uop credit when its entry is read out of the queue and a block credit when the last uop of a complete block is read out. A credit is shown two cycles after the cycle in which its entry is read out. While the post-reset grant lasts, the read-out credits of a cycle are shown first and the grant fills the rest of the 7.
 
 Redirect
 --------
@@ -142,7 +142,7 @@ With a redirect in cycle ``t``:
 * every checkpoint younger than the named one is freed, and the next checkpoint taken is the one after the named one;
 * no group is taken in cycles ``t+1`` to ``t+4`` while the map, the free-list heads and the checkpoint pointer are restored.
 
-A redirect in cycles ``t+1`` to ``t+4`` starts the restore again with its own checkpoint and slot. It must name a checkpoint that is still allocated.
+A redirect in cycles ``t+1`` to ``t+4`` starts the restore again with its own checkpoint and slot. It must name a checkpoint that is still allocated. During a restore, retire goes on as usual: the uops of the named group up to the named slot can retire and return their old tags, and the named checkpoint can be freed by ``retire_checkpoint_free``.
 
 Allocate port
 -------------
@@ -229,7 +229,7 @@ The uops of a transfer in cycle ``t`` are queued at the end of cycle ``t+1`` and
 
 A tag returned on the retire port in cycle ``t`` and a checkpoint freed in cycle ``t`` are available to groups taken from cycle ``t+2``. A group taken in cycle ``T`` is on the allocate port from cycle ``T+4`` when ``alloc_ready`` stays high, so a uop transferred into an empty queue is on the allocate port six cycles after its decode transfer.
 
-No group is taken in a cycle after one in which ``alloc_ready`` was low, because the registered ``alloc_ready`` holds every pipeline stage for that cycle. No group is taken during the restore of a redirect, nor after a core reset until the control values have been received from the APB side. When the queues hold the next uops in program order with at most four of them from one cluster, a group of six is taken every cycle.
+No group is taken in a cycle after one in which ``alloc_ready`` was low, because the registered ``alloc_ready`` holds every pipeline stage for that cycle. No group is taken during the restore of a redirect, nor after a core reset until the control values have been received from the APB side. When the queues hold the next uops in program order with at most four of them from one cluster, and enough tags and checkpoints are available, a group of six is taken every cycle. With ``FREE_TAGS`` at 128 this needs every uop to retire within 15 cycles of its allocate transfer, because six groups a cycle hold ``6 * (D + 6)`` tags for a retire delay of ``D`` cycles.
 
 APB port
 --------

@@ -1,5 +1,3 @@
--- two decode clusters, their credit pools and the block-order queues, cycle by cycle
-
 const
   UOP_POOL: 3;
   BLOCK_POOL: 3;
@@ -12,7 +10,7 @@ const
   DECODED_BLOCKS: 1;
   RESTORE_CYCLES: 4;
 
-  -- changed only to reproduce the counterexamples in the documentation
+  -- changed only by make counterexamples
   LEAD: 4;
   VOID_CYCLES: 2;
   CANCEL_GRANT: true;

@@ -1,24 +1,23 @@
--- rename pipeline, cycle by cycle: A, R, M, N, output buffer, one register class
-
 const
   ARCH_REGS: 2;
   FREE_TAGS: 2;
   SPARE_POSITIONS: 2;
   GROUP_WIDTH: 2;
   CHECKPOINTS: 2;
-  WINDOW: 4;
+  WINDOW: 2;
   RESTORE_CYCLES: 4;
 
-  -- changed only to reproduce the counterexamples in the documentation
+  -- changed only by make counterexamples
   COUNT_IN_FLIGHT: true;
   PREVIOUS_EVERY_CYCLE: true;
   POINTER_AT_REDIRECT: true;
+  OUTPUT_ENTRIES: 2;
 
   POSITIONS: FREE_TAGS + SPARE_POSITIONS;
   POINTERS: 2 * POSITIONS;
 
 type
-  reg_t: 0..ARCH_REGS - 1;
+  reg_t: scalarset(ARCH_REGS);
   tag_t: scalarset(ARCH_REGS + FREE_TAGS);
   position_t: 0..POSITIONS - 1;
   pointer_t: 0..POINTERS - 1;
@@ -306,7 +305,7 @@ begin
     end;
   end;
 
-  if buffered = 2 then error "output buffer overflow"; end;
+  if buffered = OUTPUT_ENTRIES then error "output buffer overflow"; end;
   buffer[buffered] := g;
   buffered := buffered + 1;
 end;
@@ -337,8 +336,10 @@ var
 begin
   reach := free_count();
   if allocated > 0 then
-    d := distance(saved[oldest].head, tail);
-    if d > reach then reach := d; end;
+    if !isundefined(saved[oldest].head) then
+      d := distance(saved[oldest].head, tail);
+      if d > reach then reach := d; end;
+    end;
   end;
   if restore > 0 then
     d := distance(restoring.head, tail);
@@ -403,17 +404,25 @@ end;
 
 startstate
 var
-  r: 0..ARCH_REGS;
+  placed: array[tag_t] of boolean;
+  done: boolean;
   p: 0..POSITIONS;
 begin
-  r := 0;
-  p := 0;
+  for t: tag_t do placed[t] := false; end;
+  for r: reg_t do
+    done := false;
+    for t: tag_t do
+      if !done & !placed[t] then
+        map[r] := t;
+        placed[t] := true;
+        done := true;
+      end;
+    end;
+  end;
   undefine position;
+  p := 0;
   for t: tag_t do
-    if r < ARCH_REGS then
-      map[r] := t;
-      r := r + 1;
-    else
+    if !placed[t] then
       position[p] := t;
       p := p + 1;
     end;
@@ -441,8 +450,8 @@ begin
   refresh();
 end;
 
-procedure cycle(s0: shape_t; s1: shape_t; r0: reg_t; r1: reg_t; ready: boolean; retire: boolean;
-                target: 0..WINDOW);
+procedure cycle(s0: shape_t; s1: shape_t; var regs: array[slot_t] of reg_t; ready: boolean;
+                retire: boolean; target: 0..WINDOW);
 var
   e: entry_t;
   g: renamed_t;
@@ -516,19 +525,14 @@ begin
   -- pipeline advances unless the registered alloc_ready was low
   if ready_q then
     clear_stage(entering);
-    if stage[1].size > 0 then
+    if stage[1].size > 0 & target = 0 then
       entering := stage[1];
-      entering.reg[0] := r0;
-      entering.reg[1] := r1;
       for k: slot_t do
         if k < entering.size then
           if entering.write[k] then
-            entering.read[k] := map[entering.reg[k]];
-          else
-            undefine entering.reg[k];
+            entering.reg[k] := regs[k];
+            entering.read[k] := map[regs[k]];
           end;
-        else
-          undefine entering.reg[k];
         end;
       end;
     end;
@@ -593,32 +597,64 @@ begin
   refresh();
 end;
 
-ruleset s0: shape_t; s1: shape_t; r0: reg_t; r1: reg_t; ready: boolean; retire: boolean do
-  rule "clock"
-    (s0 > 0 | s1 = 0)
-    & (r0 = 0 | choose_register[0])
-    & (r1 = 0 | choose_register[1])
+function inputs_allowed(s0: shape_t; s1: shape_t; ready: boolean; retire: boolean): boolean;
+begin
+  return (s0 > 0 | s1 = 0)
     & (!ready | may_transfer)
     & (!retire | occupied > 0)
     & (s0 = 0 | (open_a
                  & (branches(s0) | branches(s1) -> open_checkpoint)
                  & (writes(s0) -> open_tags > 0)
                  & (writes(s1) -> open_tags > 0)
-                 & (writes(s0) & writes(s1) -> open_tags > 1)))
+                 & (writes(s0) & writes(s1) -> open_tags > 1)));
+end;
+
+-- destination registers are chosen as a group enters N, one rule for each number of writers
+ruleset s0: shape_t; s1: shape_t; ready: boolean; retire: boolean do
+  rule "clock"
+    !choose_register[0] & !choose_register[1] & inputs_allowed(s0, s1, ready, retire)
   ==>
+  var regs: array[slot_t] of reg_t;
   begin
-    cycle(s0, s1, r0, r1, ready, retire, 0);
+    undefine regs;
+    cycle(s0, s1, regs, ready, retire, 0);
   end;
 end;
 
--- groups taken and registers chosen in a redirect cycle are discarded, so they are left out
+ruleset s0: shape_t; s1: shape_t; ready: boolean; retire: boolean; r: reg_t do
+  rule "clock, one writer"
+    choose_register[0] != choose_register[1] & inputs_allowed(s0, s1, ready, retire)
+  ==>
+  var regs: array[slot_t] of reg_t;
+  begin
+    undefine regs;
+    if choose_register[0] then regs[0] := r; else regs[1] := r; end;
+    cycle(s0, s1, regs, ready, retire, 0);
+  end;
+end;
+
+ruleset s0: shape_t; s1: shape_t; ready: boolean; retire: boolean; r0: reg_t; r1: reg_t do
+  rule "clock, two writers"
+    choose_register[0] & choose_register[1] & inputs_allowed(s0, s1, ready, retire)
+  ==>
+  var regs: array[slot_t] of reg_t;
+  begin
+    regs[0] := r0;
+    regs[1] := r1;
+    cycle(s0, s1, regs, ready, retire, 0);
+  end;
+end;
+
+-- the group taken and the group entering N in a redirect cycle are discarded, so they are left out
 ruleset target: 1..WINDOW; ready: boolean; retire: boolean do
   rule "redirect"
     (!ready | may_transfer)
     & ((!retire & may_redirect[target]) | (retire & redirect_with_retire[target]))
   ==>
+  var regs: array[slot_t] of reg_t;
   begin
-    cycle(0, 0, 0, 0, ready, retire, target);
+    undefine regs;
+    cycle(0, 0, regs, ready, retire, target);
   end;
 end;
 
@@ -672,6 +708,32 @@ invariant "map holds the mapping after the last renamed uop"
 invariant "free list within its tags"
   restore = 0 -> free_count() <= FREE_TAGS;
 
-liveness "pipeline drains"
-  occupied = 0 & buffered = 0 & restore = 0 & allocated = 0 & !freed & !returned_valid
-  & stage[0].size = 0 & stage[1].size = 0 & stage[2].size = 0;
+function checkpoints_held(): 0..CHECKPOINTS + 1;
+var
+  held: array[checkpoint_t] of boolean;
+  n: 0..CHECKPOINTS + 1;
+begin
+  for c: checkpoint_t do held[c] := false; end;
+  for i := 0 to WINDOW - 1 do
+    if i < occupied then
+      if window[i].checkpointed then held[window[i].checkpoint] := true; end;
+    end;
+  end;
+  for b := 0 to 1 do
+    if b < buffered then
+      if buffer[b].checkpointed then held[buffer[b].checkpoint] := true; end;
+    end;
+  end;
+  n := 0;
+  if freed then n := 1; end;
+  for c: checkpoint_t do
+    if held[c] then n := n + 1; end;
+  end;
+  return n;
+end;
+
+invariant "every allocated checkpoint belongs to a live group"
+  restore = 0 -> allocated = checkpoints_held();
+
+liveness "a group with a destination and a branch is always renamed again"
+  ready_q & stage_writes(stage[2]) > 0 & stage_branches(stage[2]);

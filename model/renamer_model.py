@@ -9,6 +9,7 @@ from fractions import Fraction
 from pathlib import Path
 
 ARCH_REGS = 32
+FREE_TAGS = 128
 CHECKPOINTS = 64
 SPARE_POSITIONS = 8
 SEQ_MODULUS = 256
@@ -133,7 +134,7 @@ class CheckpointRecord:
 class RenameState:
     """Map, free lists and checkpoints; every tag on the allocate port follows from these."""
 
-    def __init__(self, free_tags=160, positions=None):
+    def __init__(self, free_tags=FREE_TAGS, positions=None):
         if positions is None:
             positions = free_tags + SPARE_POSITIONS
         self.free_tags = free_tags
@@ -142,6 +143,7 @@ class RenameState:
         self.records = [None] * CHECKPOINTS
         self.live = deque()
         self.next_checkpoint = 0
+        self.pending_restore = None
 
     def free_count(self, cls):
         return self.free[cls].count
@@ -190,9 +192,23 @@ class RenameState:
         self.live.popleft()
 
     def redirect(self, checkpoint, slot):
+        self.begin_restore(checkpoint, slot)
+        self.finish_restore()
+
+    def begin_restore(self, checkpoint, slot):
+        """Frees the younger checkpoints now; the map and heads follow in finish_restore."""
         if checkpoint not in self.live:
             raise AssertionError(f"redirect to checkpoint {checkpoint} that is not allocated")
-        record = self.records[checkpoint]
+        while self.live[-1] != checkpoint:
+            self.live.pop()
+        self.next_checkpoint = (checkpoint + 1) % CHECKPOINTS
+        self.pending_restore = (self.records[checkpoint], slot)
+
+    def finish_restore(self):
+        if self.pending_restore is None:
+            return
+        record, slot = self.pending_restore
+        self.pending_restore = None
         self.map = [list(record.map[INT]), list(record.map[FP])]
         for cls in (INT, FP):
             self.free[cls].head = record.heads[cls]
@@ -201,10 +217,6 @@ class RenameState:
         for valid, cls, index in record.dests[:slot + 1]:
             if valid:
                 self.map[cls][index] = self.free[cls].pop()
-
-        while self.live[-1] != checkpoint:
-            self.live.pop()
-        self.next_checkpoint = (checkpoint + 1) % CHECKPOINTS
 
 
 @dataclass
@@ -234,7 +246,7 @@ class Taken:
 class CycleModel:
     """Queues, group formation, the A-R-M-N pipeline and the two-entry output buffer."""
 
-    def __init__(self, free_tags=160, group_width=GROUP_WIDTH, cluster_width=CLUSTER_WIDTH,
+    def __init__(self, free_tags=FREE_TAGS, group_width=GROUP_WIDTH, cluster_width=CLUSTER_WIDTH,
                  positions=None):
         self.rename = RenameState(free_tags, positions)
         self.group_width = group_width
@@ -355,7 +367,7 @@ class CycleModel:
             checkpoint, slot, seq = redirect
             if checkpoint_free:
                 self.rename.free_checkpoint()
-            self.rename.redirect(checkpoint, slot)
+            self.rename.begin_restore(checkpoint, slot)
             self.rename.retire(returns)
             self.blocks.clear()
             self.ports = [None, None]
@@ -363,7 +375,7 @@ class CycleModel:
             self.outbuf.clear()
             self.next_seq = seq % SEQ_MODULUS
             self.restore = RESTORE_CYCLES
-            self.void = 2
+            self.void = 1
             self.pending_credits = [[0, 0], [0, 0]]
             self.credits = [[0, 0], [0, 0]]
             self.recent_returns = [sum(1 for cls, _ in returns if cls == c) for c in (INT, FP)]
@@ -387,9 +399,6 @@ class CycleModel:
                     raise AssertionError("output buffer overflow")
             if taken is not None:
                 self.taken.append(taken)
-        elif self.restore:
-            pass
-        self.restore = max(0, self.restore - 1)
 
         for cluster in (0, 1):
             if self.ports[cluster] is not None:
@@ -402,6 +411,12 @@ class CycleModel:
         self.recent_frees = int(checkpoint_free)
         if checkpoint_free:
             self.rename.free_checkpoint()
+
+        # the replay takes its tags in the last restore cycle, after that cycle's returns
+        if self.restore:
+            self.restore -= 1
+            if self.restore == 0:
+                self.rename.finish_restore()
         self.ready_q = ready
         self.void = max(0, self.void - 1)
         self.cycle += 1
@@ -468,7 +483,7 @@ def alternating_blocks(length, count, first_seq=0):
 class Allocate:
     """Takes every group and retires it a fixed number of cycles later."""
 
-    def __init__(self, delay=16):
+    def __init__(self, delay=8):
         self.delay = delay
         self.pending = deque()
 
@@ -483,23 +498,23 @@ class Allocate:
         return returns, group.checkpoint_valid
 
 
-def run_queues_full(length, cycles=2520, warmup=120, **options):
+def run_queues_full(length, cycles=2520, warmup=120, retire_delay=8, **options):
     model = CycleModel(**options)
     blocks = deque(alternating_blocks(length, (cycles + warmup) * 6 // length + 8))
-    return measure(model, cycles, warmup, blocks=blocks)
+    return measure(model, cycles, warmup, retire_delay, blocks=blocks)
 
 
-def run_from_ports(length, cycles=2520, warmup=400, **options):
+def run_from_ports(length, cycles=2520, warmup=400, retire_delay=8, **options):
     model = CycleModel(**options)
     senders = [Sender(0), Sender(1)]
     for seq, cluster, uops in alternating_blocks(length, (cycles + warmup) * 6 // length + 8):
         senders[cluster].blocks.append((seq, uops))
-    return measure(model, cycles, warmup, senders=senders)
+    return measure(model, cycles, warmup, retire_delay, senders=senders)
 
 
-def measure(model, cycles, warmup, senders=None, blocks=None):
+def measure(model, cycles, warmup, retire_delay, senders=None, blocks=None):
     """Runs with allocate always ready; blocks, if given, keep the queues topped up."""
-    allocate = Allocate()
+    allocate = Allocate(retire_delay)
     for cycle in range(warmup + cycles):
         while blocks and len(model.blocks) < 32:
             model.preload([blocks.popleft()])
@@ -568,6 +583,19 @@ def r3_sequence(free_tags=128, positions=None):
     return state.map[INT][1]
 
 
+def retire_during_restore(free_tags=128, positions=None, width=GROUP_WIDTH):
+    """Every slot writes, the last is the branch; all retire before the restore replays."""
+    state = RenameState(free_tags, positions)
+    uops = [Uop(dst_valid=True, dst=slot + 1) for slot in range(width)]
+    uops[-1].branch = True
+    group = state.rename(uops)
+    state.begin_restore(group.checkpoint, width - 1)
+    state.retire([(INT, renamed.old_tag) for renamed in group.uops])
+    state.free_checkpoint()
+    state.finish_restore()
+    return [state.map[INT][slot + 1] for slot in range(width)]
+
+
 def parse_uop(text):
     uop = Uop()
     words = text.split()
@@ -606,6 +634,8 @@ def run_case(path, verbose=True):
         if state is None:
             state = RenameState()
 
+        if command in ("group", "fill", "expect"):
+            state.finish_restore()
         if command in ("group", "fill"):
             repeat = 1
             if command == "fill":
@@ -630,7 +660,7 @@ def run_case(path, verbose=True):
         elif command == "redirect":
             index = int(words[0])
             slot = int(words[1])
-            state.redirect(groups[index].checkpoint, slot)
+            state.begin_restore(groups[index].checkpoint, slot)
             in_order = deque(entry for entry in in_order if entry[:2] <= (index, slot))
             if verbose:
                 print(f"redirect to group {index} slot {slot}, "
@@ -675,6 +705,9 @@ def main(argv=None):
     rates = commands.add_parser("rates", help="uops per cycle by block length against the plan")
     rates.add_argument("--group-width", type=int, default=GROUP_WIDTH)
     rates.add_argument("--cluster-width", type=int, default=CLUSTER_WIDTH)
+    rates.add_argument("--retire-delay", type=int, default=8,
+                       help="cycles from the allocate transfer to the retire of a group")
+    rates.add_argument("--free-tags", type=int, default=FREE_TAGS)
     r3 = commands.add_parser("r3", help="restore after an old tag lands on a replayed position")
     r3.add_argument("--free-tags", type=int, default=128)
     case = commands.add_parser("case", help="run transaction-level case files")
@@ -683,7 +716,8 @@ def main(argv=None):
 
     if arguments.command == "rates":
         rows = rate_table(group_width=arguments.group_width,
-                          cluster_width=arguments.cluster_width)
+                          cluster_width=arguments.cluster_width,
+                          retire_delay=arguments.retire_delay, free_tags=arguments.free_tags)
         mismatches = print_rates(rows)
         return 1 if mismatches and arguments.group_width == GROUP_WIDTH \
             and arguments.cluster_width == CLUSTER_WIDTH else 0
@@ -692,6 +726,10 @@ def main(argv=None):
         tags = arguments.free_tags
         for positions in (tags, tags + SPARE_POSITIONS):
             print(f"{positions} positions: r1 maps to tag {r3_sequence(tags, positions)}")
+        for spare in (GROUP_WIDTH - 1, GROUP_WIDTH, SPARE_POSITIONS):
+            tags_after = retire_during_restore(tags, tags + spare)
+            print(f"{tags + spare} positions, six writers retired during the restore: "
+                  f"r1 to r6 map to {tags_after}")
         return 0
 
     failures = 0

@@ -41,13 +41,26 @@ def test_payload_fields():
 
 
 def test_reset_tags_in_slot_order():
-    state = RenameState(160)
+    state = RenameState()
     group = state.rename([writes(1, 2), writes(2, 1), Uop(), writes(3, fp=True)])
     tags = [(r.dst_tag, r.old_tag) for r in group.uops]
     assert tags == [(32, 1), (33, 2), (0, 0), (32, 3)]
     assert group.uops[1].src1_tag == 32
     assert group.uops[2].src1_tag == 0
     assert not group.checkpoint_valid
+
+
+def test_allocate_port_fields():
+    state = RenameState(128)
+    group = state.rename([writes(1, 2), branch(1)])
+    valid, uops, src1, src2, dst, old, checkpoint, checkpoint_valid = group.alloc_fields()
+    assert valid == 0b11
+    assert uops >> model.UOP_BITS == group.uops[1].uop.encode()
+    assert src1 == 2 | 32 << 8
+    assert src2 == 0
+    assert dst == 32
+    assert old == 1
+    assert (checkpoint, checkpoint_valid) == (0, 1)
 
 
 def test_two_writes_of_one_register():
@@ -97,6 +110,13 @@ def test_r3_spare_row(free_tags):
     assert model.r3_sequence(free_tags, None) == 32
 
 
+def test_spare_positions_cover_a_whole_group():
+    expected = list(range(32, 32 + model.GROUP_WIDTH))
+    assert model.retire_during_restore(128, 128 + model.GROUP_WIDTH - 1) != expected
+    assert model.retire_during_restore(128, 128 + model.GROUP_WIDTH) == expected
+    assert model.retire_during_restore(128) == expected
+
+
 def test_retire_of_mapped_tag_is_refused():
     state = RenameState(128)
     with pytest.raises(AssertionError):
@@ -108,6 +128,13 @@ def test_rate_table_matches_plan():
     for name, results in rows.items():
         for (rate, _), planned in zip(results, model.PLAN_RATES[name]):
             assert float(rate) == pytest.approx(planned, abs=0.005), name
+
+
+def test_retire_loop_limits_the_rate():
+    rate, _ = model.run_queues_full(3, cycles=420, retire_delay=15)
+    assert rate == 6
+    rate, _ = model.run_queues_full(3, cycles=420, retire_delay=16)
+    assert float(rate) == pytest.approx(128 / 22, abs=0.05)
 
 
 def test_empty_queue_latency():
@@ -275,7 +302,7 @@ def test_random_traffic_with_redirects(seed):
                 sender.blocks.clear()
                 sender.sent = 0
                 sender.reset_pools()
-            void = 2
+            void = 1
         elif void:
             void -= 1
         elif credits is not None:
@@ -324,9 +351,6 @@ def test_no_group_during_restore():
     assert cycle_model.taken[-1].cycle == 8 + 5
 
 
-@pytest.mark.parametrize("path", sorted(CASES.glob("*.txt")), ids=lambda p: p.stem)
+@pytest.mark.parametrize("path", sorted(CASES.glob("*.case")), ids=lambda p: p.stem)
 def test_case_files(path):
-    text = path.read_text()
-    if "group" not in text:
-        pytest.skip("description only")
     assert model.run_case(path, verbose=False) == 0
