@@ -1,0 +1,61 @@
+First placement at size
+=======================
+
+The whole block was taken through synthesis, floorplan, scan swap, power grid and placement at 1.111 ns with ``FREE_TAGS`` at 128.
+
+Timing-driven global placement
+-------------------------------
+
+With ORFS's timing-driven global placement on, the placer stopped in its first timing-driven iteration, inside the virtual ``repair_design``, and printed nothing for 25 minutes::
+
+    [INFO GPL-0100] Timing-driven iteration 1/2, virtual: false.
+    [INFO GPL-0101]    Iter: 246, overflow: 0.631, keep resizer changes at: 1, HPWL: 361217435
+    Iteration |   Area    | Resized | Buffers | Nets repaired | Remaining
+            0 |     +0.0% |       0 |       0 |             0 |     66178
+
+The run was stopped. The same netlist placed without the timing-driven mode finished global placement in about five minutes, and the ordinary ``repair_design`` after it took 46 seconds (508 buffers in 263 nets), so the next runs use ``GPL_TIMING_DRIVEN=0``.
+
+Placement without the timing-driven mode
+----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - synthesized cells
+     - 71,780 (13,240 µm² with the macros)
+   * - placed instances
+     - 76,721, of which 10 macros
+   * - standard-cell area
+     - 10,647 µm²
+   * - utilization after global placement
+     - 52.3%
+   * - die
+     - 206.2 x 137.7 µm
+   * - WNS, TNS at SS
+     - -448 ps, -74.2 ns
+   * - SLVT share of the synthesized cells
+     - 31.9% (``scripts/vt_share.py``)
+
+The stage's report has no ``repair_timing`` yet, so the figures are before sizing. The failing endpoints group as follows (``report_checks`` by start and end register group, worst 3,000 endpoints)::
+
+    7   -448.0 u_checkpoint/event_redirect -> u_queue0/merge_pointer
+   25   -426.7 u_checkpoint/event_redirect -> u_queue0/window
+    7   -169.9 u_decode1/port_seq -> u_arbiter/order_valid
+   39   -104.4 scan_en -> u_queue0/g_side
+  132    -77.0 scan_en -> u_decode0/port_uop
+
+Every endpoint below -100 ps lies in the front end's merge, which appends newly queued uops to the arbiter's order list in the cycle after their decode transfer. The loop runs from the port registers' sequence numbers through a compare in one queue, the other queue and the arbiter, and back into the first queue's merge pointer: about 1,420 ps of cells and wire against 1,050 ps. The registered redirect joins this loop early and carries a fanout of several thousand. The back end, with the map table and the group-to-group bypass, has no endpoint in the worst 3,000.
+
+The scan enable is free in the flow's function mode with half a period of input delay, and reaches every scan flop and clock gate, so it shows up to -104 ps. It is a static test control in function mode.
+
+Size
+----
+
+The plan estimated about 50,000 placed instances. At 128 tags, the smallest setting, the block has 76,721 before the clock tree and hold repair. About 7,900 of the synthesized cells are buffers. The rest of the difference has not been broken down by unit yet. The specification's planned size is corrected to the measured figure. No function was cut and nothing was added to reach a size.
+
+Next
+----
+
+The merge loop is restructured in the RTL so that the sequence-number relations are registered one cycle ahead and the redirect acts only at register inputs. ``GPL_TIMING_DRIVEN`` is off in the flow settings. The scan enable is held by case analysis in function mode.
