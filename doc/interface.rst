@@ -219,7 +219,7 @@ Allocate returns each old tag once, when its uop retires, and never returns a ta
 Group formation
 ---------------
 
-The uops of a transfer in cycle ``t`` are queued at the end of cycle ``t+1`` and can be taken into a group in cycle ``t+2``. The group taken in a cycle is the longest program-order prefix of the queued uops that meets every one of these conditions:
+The uops of a transfer in cycle ``t`` are queued at the end of cycle ``t+2`` and can be taken into a group in cycle ``t+3``. The group taken in a cycle is the longest program-order prefix of the queued uops that meets every one of these conditions:
 
 * at most ``group_width`` uops (register CONTROL, reset value 6);
 * at most ``cluster_width`` uops from one cluster (register CONTROL, reset value 4);
@@ -227,7 +227,7 @@ The uops of a transfer in cycle ``t`` are queued at the end of cycle ``t+1`` and
 * no more integer destinations than the integer tags available, and no more FP destinations than the FP tags available;
 * a checkpoint is available if the group holds a branch.
 
-A tag returned on the retire port in cycle ``t`` and a checkpoint freed in cycle ``t`` are available to groups taken from cycle ``t+2``. A group taken in cycle ``T`` is on the allocate port from cycle ``T+4`` when ``alloc_ready`` stays high, so a uop transferred into an empty queue is on the allocate port six cycles after its decode transfer.
+A tag returned on the retire port in cycle ``t`` and a checkpoint freed in cycle ``t`` are available to groups taken from cycle ``t+2``. A group taken in cycle ``T`` is on the allocate port from cycle ``T+4`` when ``alloc_ready`` stays high, so a uop transferred into an empty queue is on the allocate port seven cycles after its decode transfer.
 
 No group is taken in a cycle after one in which ``alloc_ready`` was low, because the registered ``alloc_ready`` holds every pipeline stage for that cycle. No group is taken during the restore of a redirect, nor after a core reset until the control values have been received from the APB side. When the queues hold the next uops in program order with at most four of them from one cluster, and enough tags and checkpoints are available, a group of six is taken every cycle. With ``FREE_TAGS`` at 128 this needs every uop to retire within 15 cycles of its allocate transfer, because six groups a cycle hold ``6 * (D + 6)`` tags for a retire delay of ``D`` cycles.
 

@@ -6,7 +6,7 @@ The renamer has three models outside the RTL. A Python reference model predicts 
 Reference model
 ---------------
 
-``model/renamer_model.py`` has two layers. ``RenameState`` is transaction level. It holds the map of each class, a FIFO free list of ``FREE_TAGS`` + 8 positions for each class, and the 64 checkpoints, and it renames a group, returns retired tags in lane order, frees the oldest checkpoint and restores to a slot. Because the free lists are FIFOs that start in a fixed order, these operations alone fix every tag. ``CycleModel`` wraps it with the block-order queues, group formation as stated in the Renamer interface (section Group formation), the A, R, M and N stages, the two-entry output buffer, the post-reset credit grant and the redirect timing. A uop transferred into an empty queue is shown six cycles later.
+``model/renamer_model.py`` has two layers. ``RenameState`` is transaction level. It holds the map of each class, a FIFO free list of ``FREE_TAGS`` + 8 positions for each class, and the 64 checkpoints, and it renames a group, returns retired tags in lane order, frees the oldest checkpoint and restores to a slot. Because the free lists are FIFOs that start in a fixed order, these operations alone fix every tag. ``CycleModel`` wraps it with the block-order queues, group formation as stated in the Renamer interface (section Group formation), the A, R, M and N stages, the two-entry output buffer, the post-reset credit grant and the redirect timing. A uop transferred into an empty queue is shown seven cycles later.
 
 The command line gives the rate table (``rates``), the free-list restore sequences (``r3``), and the tags of a transaction-level case file (``case FILE``). Case files in ``tests/cases`` with the suffix ``.case`` are run by the model's tests, and their ``expect`` lines are the values the testbench must see.
 
@@ -73,7 +73,7 @@ The free list sets a second limit. Each uop with a destination holds one tag, co
 Decode credit model
 -------------------
 
-``model/decode_credit.m`` models two senders, the port registers, the block-order queues with their descriptors, the arbiter's longest prefix, the credit flops with the post-reset grant, and the redirect. A rule for the predictor hands the next block to either cluster, and one clock rule per cycle chooses each cluster's transfer size, the number of uops the arbiter takes (any number up to the longest legal prefix, which stands for allocate stalls and missing tags) and whether a redirect arrives. The transfer of cycle *t* is in the port register in *t* + 1 and is written to the queue at the end of *t* + 1, so it can be taken in *t* + 2.
+``model/decode_credit.m`` models two senders, the port registers, the block-order queues with their descriptors, the arbiter's longest prefix, the credit flops with the post-reset grant, and the redirect. A rule for the predictor hands the next block to either cluster, and one clock rule per cycle chooses each cluster's transfer size, the number of uops the arbiter takes (any number up to the longest legal prefix, which stands for allocate stalls and missing tags) and whether a redirect arrives. The transfer of cycle *t* is in the port register in *t* + 1 and is written to the queue at the end of *t* + 1, so it can be taken in *t* + 2. The RTL holds each transfer one cycle more in a staging register, where its sequence relations are computed, and takes it from *t* + 3. The model leaves that cycle out, because it delays every transfer of a cluster alike and changes no order, credit count or void cycle.
 
 .. list-table:: Sizes
    :header-rows: 1

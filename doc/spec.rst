@@ -53,31 +53,35 @@ Every stage takes one core cycle. Cycle numbers are counted from a decode transf
      - ``decode_port``
      - transfer captured in the port registers
    * - ``t+1``
+     - S
+     - ``block_queue``
+     - transfer staged, its sequence relations to the queue state and to the other cluster registered
+   * - ``t+2``
      - W
      - ``block_queue``
      - bank write, descriptor, side flops and block summaries updated
-   * - ``t+2``
+   * - ``t+3``
      - A
      - ``order_arbiter``
      - group formed from registered state only, bank read addresses and enables presented at the end of the cycle
-   * - ``t+3``
+   * - ``t+4``
      - R
      - ``slot_align``
      - bank read, eight bank outputs (four per cluster) aligned into six slots and registered as the M registers
-   * - ``t+4``
+   * - ``t+5``
      - M
      - ``map_table``, ``dependence``
      - 18 map reads (source 1, source 2 and old destination of six slots), intra-group compares
-   * - ``t+5``
+   * - ``t+6``
      - N
      - ``rename_stage``, ``free_list``, ``checkpoint``
      - previous-group bypass and select, tag allocation, map write, checkpoint write, group written into the output buffer
-   * - ``t+6``
+   * - ``t+7``
      -
      - ``alloc_port``
      - group shown on the allocate port from the head entry of the output buffer
 
-A uop written into an empty queue is therefore shown on the allocate port six cycles after its decode transfer. The requirement bounds this at eight cycles without contention, which leaves two cycles of margin. The bench reports the figure ``rename_latency_cycles`` as the number of cycles from a decode transfer into empty queues to the first cycle in which its uops are shown, and the specification's goal holds it at 8 or less.
+A uop written into an empty queue is therefore shown on the allocate port seven cycles after its decode transfer. The requirement bounds this at eight cycles without contention, which leaves one cycle of margin. The bench reports the figure ``rename_latency_cycles`` as the number of cycles from a decode transfer into empty queues to the first cycle in which its uops are shown, and the specification's goal holds it at 8 or less.
 
 ``alloc_ready`` selects the pop of the two-entry output buffer directly and has no other unregistered use. Its registered copy (``stall``) holds every stage from A to N in the cycle after each cycle in which ``alloc_ready`` was low. A held stage keeps its registers, takes no group at A and does not fire at N (no map write, no free-list pop, no checkpoint write). The second buffer entry takes the group that N wrote in the cycle before the stall was seen. The port registers, the W stage and the retire path keep working during a stall. No path runs from a port to a clock gate of the pipeline.
 

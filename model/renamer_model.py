@@ -253,6 +253,7 @@ class CycleModel:
         self.cluster_width = cluster_width
         self.blocks = {}
         self.ports = [None, None]
+        self.staged = [None, None]
         self.stages = [None, None, None]
         self.outbuf = deque()
         self.ready_q = True
@@ -371,6 +372,7 @@ class CycleModel:
             self.rename.retire(returns)
             self.blocks.clear()
             self.ports = [None, None]
+            self.staged = [None, None]
             self.stages = [None, None, None]
             self.outbuf.clear()
             self.next_seq = seq % SEQ_MODULUS
@@ -400,9 +402,11 @@ class CycleModel:
             if taken is not None:
                 self.taken.append(taken)
 
+        # port registers, then the staged copy with its sequence relations, then the bank write
         for cluster in (0, 1):
-            if self.ports[cluster] is not None:
-                self._write_queue(cluster, self.ports[cluster])
+            if self.staged[cluster] is not None:
+                self._write_queue(cluster, self.staged[cluster])
+            self.staged[cluster] = self.ports[cluster]
             self.ports[cluster] = transfers[cluster]
             self.credits[cluster] = self._grant(cluster)
 

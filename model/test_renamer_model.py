@@ -146,7 +146,7 @@ def test_empty_queue_latency():
         shown, _, _ = cycle_model.step((transfer if cycle == 0 else None, None))
         if shown is not None and shown_at is None:
             shown_at = cycle
-    assert shown_at == 6
+    assert shown_at == 7
 
 
 def test_block_order_waits_for_last_transfer():
@@ -159,7 +159,7 @@ def test_block_order_waits_for_last_transfer():
     for transfers in steps + [(None, None)] * 4:
         cycle_model.step(transfers)
     sizes = [(t.cycle, len(t.uops)) for t in cycle_model.taken]
-    assert sizes == [(2, 3), (4, 3)]
+    assert sizes == [(3, 3), (5, 3)]
 
 
 def test_group_width_control():

@@ -45,8 +45,10 @@ module block_queue (
   logic [6:0]  read_pointer;
   logic [6:0]  merge_pointer;
   logic [7:0]  pending_count;
-  logic [5:0]  window_count;
   logic [4:0]  window [5];
+  logic [4:0]  window_present;
+  logic [4:0]  window_arrival;
+  logic [4:0]  window_linked;
   logic        block_open;
   logic [7:0]  next_seq;
   logic        successor_seen;
@@ -57,11 +59,21 @@ module block_queue (
   logic [2:0]  freed_blocks;
   logic [4:0]  side [128];
 
+  logic [2:0]   staged_valid;
+  logic [137:0] staged_uop;
+  logic [4:0]   staged_side [3];
+  logic [7:0]   staged_seq;
+  logic         staged_last;
+  logic         staged_start;
+  logic         staged_follows;
+  logic         staged_hit;
+  logic         staged_successor;
+
   logic        write;
   logic [1:0]  write_count;
   logic        seq_follows;
-  logic [7:0]  port_seq_next;
-  logic [4:0]  incoming [3];
+  logic [7:0]  staged_seq_next;
+  logic [4:0]  port_side [3];
 
   // one more than earlier, modulo 256, without a carry chain
   function automatic logic follows(input logic [7:0] later, input logic [7:0] earlier);
@@ -81,41 +93,91 @@ module block_queue (
     return found;
   endfunction
 
-  // transfer in the port registers
-  assign write       = (|port_valid) && !flush;
-  assign write_count = port_valid[2] ? 2'd3 : (port_valid[1] ? 2'd2 : {1'b0, port_valid[0]});
-  assign block_start = write && !block_open;
-  assign seq_follows = (port_seq == next_seq);
+  // sequence relations of the transfer in the port registers, against the state that the staged
+  // transfer leaves behind. other_seq is the other cluster's port register
+  logic open_ahead;
+  logic start_ahead;
+  logic follows_ahead;
+  logic successor_ahead;
+
+  assign open_ahead      = write ? !staged_last : block_open;
+  assign start_ahead     = (|port_valid) && !open_ahead;
+  assign follows_ahead   = block_start ? follows(port_seq, staged_seq) : (port_seq == next_seq);
+  assign successor_ahead = block_start ? follows(other_seq, staged_seq) : (other_seq == next_seq);
 
   always_comb begin
+    logic [1:0] port_count;
+    port_count = port_valid[2] ? 2'd3 : (port_valid[1] ? 2'd2 : {1'b0, port_valid[0]});
     for (int i = 0; i < 3; i++) begin
-      incoming[i][INT_BIT]    = port_uop[46*i] && !port_uop[46*i+1];
-      incoming[i][FP_BIT]     = port_uop[46*i] && port_uop[46*i+1];
-      incoming[i][BRANCH_BIT] = port_uop[46*i+21];
-      incoming[i][END_BIT]    = port_last && (2'(i + 1) == write_count);
-      incoming[i][LINKED_BIT] = (i != 0) || block_open || seq_follows;
+      port_side[i][INT_BIT]    = port_uop[46*i] && !port_uop[46*i+1];
+      port_side[i][FP_BIT]     = port_uop[46*i] && port_uop[46*i+1];
+      port_side[i][BRANCH_BIT] = port_uop[46*i+21];
+      port_side[i][END_BIT]    = port_last && (2'(i + 1) == port_count);
+      port_side[i][LINKED_BIT] = (i != 0) || open_ahead || follows_ahead;
     end
   end
 
   // descriptors keep the number one below their own sequence number, so the other queue's probe
   // needs no adder
   always_comb begin
-    seq_hit = 1'b0;
+    seq_hit = block_start && follows(staged_seq, other_seq);
     for (int d = 0; d < 16; d++) begin
       seq_hit = seq_hit || (descriptor_valid[d] && (descriptor_prior[d] == other_seq));
     end
   end
 
-  // successor of the newest block
-  always_comb begin
-    if (block_start) begin
-      successor_ready = other_hit || (other_start && follows(other_seq, port_seq));
+  // staged transfer
+  logic staged_clk;
+
+  always_ff @(posedge clk) begin
+    if (reset || flush) begin
+      staged_valid <= 3'b000;
+      staged_start <= 1'b0;
     end else begin
-      successor_ready = successor_seen || (other_start && (other_seq == next_seq));
+      staged_valid <= port_valid;
+      staged_start <= start_ahead;
     end
   end
 
-  assign port_seq_next = port_seq + 8'd1;
+  always_ff @(posedge clk) begin
+    if (reset || flush) begin
+      staged_hit <= 1'b0;
+    end else begin
+      staged_hit <= start_ahead && other_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    staged_successor <= start_ahead ? follows(other_seq, port_seq) : successor_ahead;
+  end
+
+  clock_gate u_staged_gate (
+    .clk         (clk),
+    .enable      (|port_valid),
+    .test_enable (scan_en),
+    .gated_clk   (staged_clk)
+  );
+
+  always_ff @(posedge staged_clk) begin
+    staged_uop     <= port_uop;
+    staged_seq     <= port_seq;
+    staged_last    <= port_last;
+    for (int i = 0; i < 3; i++) begin
+      staged_side[i] <= port_side[i];
+    end
+    staged_follows <= follows_ahead;
+  end
+
+  assign write       = |staged_valid;
+  assign write_count = staged_valid[2] ? 2'd3 : (staged_valid[1] ? 2'd2 : {1'b0, staged_valid[0]});
+  assign block_start = staged_start;
+  assign seq_follows = staged_follows;
+
+  // successor of the newest block. the flags are sorted by the staged block start a cycle ahead,
+  // so that no select sits at the head of the merge
+  assign successor_ready = staged_hit || successor_seen || (other_start && staged_successor);
+
+  assign staged_seq_next = staged_seq + 8'd1;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -128,12 +190,12 @@ module block_queue (
       successor_seen <= 1'b0;
     end else begin
       if (write) begin
-        block_open <= !port_last;
+        block_open <= !staged_last;
       end
       if (block_start) begin
-        next_seq <= port_seq_next;
+        next_seq <= staged_seq_next;
       end
-      successor_seen <= successor_ready;
+      successor_seen <= successor_ready && !start_ahead;
     end
   end
 
@@ -172,7 +234,7 @@ module block_queue (
     );
 
     always_ff @(posedge descriptor_clk) begin
-      prior <= port_seq - 8'd1;
+      prior <= staged_seq - 8'd1;
     end
 
     assign descriptor_prior[d] = prior;
@@ -191,14 +253,14 @@ module block_queue (
       bank_write[b]      = write && (bank_write_slot[b] < write_count);
       bank_write_row[b]  = 5'((write_pointer + 7'(bank_write_slot[b])) >> 2);
       case (bank_write_slot[b])
-        2'd1:    bank_side[b] = incoming[1];
-        2'd2:    bank_side[b] = incoming[2];
-        default: bank_side[b] = incoming[0];
+        2'd1:    bank_side[b] = staged_side[1];
+        2'd2:    bank_side[b] = staged_side[2];
+        default: bank_side[b] = staged_side[0];
       endcase
       case (bank_write_slot[b])
-        2'd1:    bank_uop[b] = port_uop[91:46];
-        2'd2:    bank_uop[b] = port_uop[137:92];
-        default: bank_uop[b] = port_uop[45:0];
+        2'd1:    bank_uop[b] = staged_uop[91:46];
+        2'd2:    bank_uop[b] = staged_uop[137:92];
+        default: bank_uop[b] = staged_uop[45:0];
       endcase
     end
   end
@@ -242,67 +304,112 @@ module block_queue (
     );
   end
 
-  // the window holds the first five entries after the merge pointer. four of them can merge in a
-  // cycle, and the fifth only tells whether the fourth ends a run
+  // the window holds the first five entries after the merge pointer, the staged transfer included.
+  // four of them can merge in a cycle, and the fifth only tells whether the fourth ends a run
   logic [4:0] stream [9];
   logic [8:0] stream_present;
   logic [8:0] stream_arrival;
   logic [6:0] refill_base;
+  logic [4:0] refill_row [4][2];
+  logic [4:0] refill_row_next [4][2];
+  logic [4:0] refill_near [4][2];
+  logic [4:0] refill_read [8];
+  logic [4:0] refill_ahead [8];
+  logic [4:0] refill_shift;
   logic [4:0] refill [4];
 
   assign refill_base = merge_pointer + 7'd5;
 
+  // entries five to twelve after the merge pointer are read a cycle ahead, so that the refill
+  // behind the merge is only a shift by the last merge count. an entry written in the same cycle is
+  // taken from the staged transfer
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      logic [4:0] row;
-      row       = 5'((refill_base + 7'(2'(b - refill_base[1:0]))) >> 2);
-      refill[b] = side[{row, 2'(b)}];
+      refill_near[b][0] = side[{refill_row[b][0], 2'(b)}];
+      refill_near[b][1] = side[{refill_row[b][1], 2'(b)}];
+    end
+    for (int k = 0; k < 8; k++) begin
+      logic [6:0] offset;
+      offset = refill_base + 7'(k) - write_pointer;
+      if (write && (offset < 7'(write_count))) begin
+        refill_read[k] = (offset[1:0] == 2'd0) ? staged_side[0] : ((offset[1:0] == 2'd1) ? staged_side[1] : staged_side[2]);
+      end else begin
+        refill_read[k] = refill_near[2'(refill_base[1:0] + 2'(k))][k/4];
+      end
+    end
+  end
+
+  // rows of the two entries of each bank in that span, kept in flops beside the merge pointer
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      logic step;
+      step = 1'b0;
+      for (int a = 1; a < 5; a++) begin
+        step = step || (merge_count[a] && (3'(2'(b - refill_base[1:0])) < 3'(a)));
+      end
+      refill_row_next[b][0] = step ? refill_row[b][1] : refill_row[b][0];
+      refill_row_next[b][1] = step ? refill_row[b][1] + 5'd1 : refill_row[b][1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || flush) begin
+      for (int b = 0; b < 4; b++) begin
+        refill_row[b][0] <= (b == 0) ? 5'd2 : 5'd1;
+        refill_row[b][1] <= (b == 0) ? 5'd3 : 5'd2;
+      end
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        refill_row[b][0] <= refill_row_next[b][0];
+        refill_row[b][1] <= refill_row_next[b][1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    refill_shift <= merge_count;
+    for (int k = 0; k < 8; k++) begin
+      refill_ahead[k] <= refill_read[k];
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      refill[k] = 5'd0;
+      for (int a = 0; a < 5; a++) begin
+        refill[k] = refill[k] | ({5{refill_shift[a]}} & refill_ahead[k+a]);
+      end
     end
   end
 
   always_comb begin
     for (int j = 0; j < 5; j++) begin
-      stream[j]         = 5'd0;
-      stream_present[j] = 1'b0;
-      stream_arrival[j] = 1'b0;
-      for (int k = 0; k < 6; k++) begin
-        if (k > j) begin
-          stream[j]         = stream[j] | ({5{window_count[k]}} & window[j]);
-          stream_present[j] = stream_present[j] || window_count[k];
-        end else if (j - k < 3) begin
-          stream[j]         = stream[j] | ({5{window_count[k] && port_valid[(j-k)%3]}} & incoming[(j-k)%3]);
-          stream_arrival[j] = stream_arrival[j] || (window_count[k] && port_valid[(j-k)%3]);
-        end
-      end
-      stream_present[j] = stream_present[j] || stream_arrival[j];
+      stream[j]         = window[j];
+      stream_present[j] = window_present[j];
+      stream_arrival[j] = window_arrival[j];
     end
     for (int j = 5; j < 9; j++) begin
       logic queued;
       queued            = pending_count > 8'(j);
-      stream[j]         = {5{queued}} & refill[2'(refill_base[1:0] + 2'(j - 5))];
+      stream[j]         = {5{queued}} & refill[j-5];
       stream_present[j] = queued;
       stream_arrival[j] = 1'b0;
       for (int i = 0; i < 3; i++) begin
         logic arriving;
-        arriving          = (pending_count == 8'(j - i)) && port_valid[i];
-        stream[j]         = stream[j] | ({5{arriving}} & incoming[i]);
+        arriving          = (pending_count == 8'(j - i)) && staged_valid[i];
+        stream[j]         = stream[j] | ({5{arriving}} & staged_side[i]);
         stream_present[j] = stream_present[j] || arriving;
       end
     end
   end
 
-  // an arriving entry is shown as linked, and the break ahead of an arriving block comes late on
+  // an arriving entry is shown as linked, and the break ahead of an arriving block is given on
   // pending_break
   always_comb begin
     for (int j = 0; j < 5; j++) begin
-      logic window_linked;
-      window_linked = 1'b0;
-      for (int k = j + 1; k < 6; k++) begin
-        window_linked = window_linked || (window_count[k] && window[j][LINKED_BIT]);
-      end
       pending_present[j] = stream_present[j];
       pending_arrival[j] = stream_arrival[j];
-      pending_linked[j]  = window_linked || stream_arrival[j];
+      pending_linked[j]  = window_linked[j];
     end
     for (int j = 0; j < 4; j++) begin
       pending_end[j]    = stream[j][END_BIT];
@@ -318,16 +425,17 @@ module block_queue (
   // pointers and window after the merge
   logic [7:0] pending_total;
   logic [7:0] pending_next;
-  logic [5:0] window_next;
   logic [6:0] merge_next;
   logic [6:0] read_next;
   logic [4:0] window_fill [5];
+  logic [4:0] present_next;
+  logic [4:0] arrival_next;
+  logic [4:0] linked_next;
 
   assign pending_total = pending_count + {6'd0, write ? write_count : 2'd0};
 
   always_comb begin
     pending_next = 8'd0;
-    window_next  = 6'd0;
     merge_next   = 7'd0;
     read_next    = 7'd0;
     for (int a = 0; a < 5; a++) begin
@@ -335,17 +443,39 @@ module block_queue (
       left         = pending_total - 8'(a);
       pending_next = pending_next | ({8{merge_count[a]}} & left);
       merge_next   = merge_next | ({7{merge_count[a]}} & (merge_pointer + 7'(a)));
-      for (int k = 0; k < 6; k++) begin
-        window_next[k] = window_next[k] || (merge_count[a] && ((k == 5) ? (left >= 8'd5) : (left == 8'(k))));
-      end
     end
     for (int k = 0; k < 5; k++) begin
       read_next = read_next | ({7{read_count[k]}} & (read_pointer + 7'(k)));
     end
+  end
+
+  // next window, with the transfer in the port registers placed behind the entries left over. only
+  // the merge count is late here
+  always_comb begin
     for (int j = 0; j < 5; j++) begin
-      window_fill[j] = 5'd0;
+      window_fill[j]  = 5'd0;
+      present_next[j] = 1'b0;
+      arrival_next[j] = 1'b0;
+      linked_next[j]  = 1'b0;
       for (int a = 0; a < 5; a++) begin
-        window_fill[j] = window_fill[j] | ({5{merge_count[a]}} & stream[j+a]);
+        logic       left_over;
+        logic       landed;
+        logic [4:0] entry;
+        left_over = pending_total > 8'(j + a);
+        landed    = 1'b0;
+        entry     = {5{left_over}} & stream[j+a];
+        for (int i = 0; i < 3; i++) begin
+          if (i <= j) begin
+            logic lands;
+            lands  = (pending_total == 8'(j - i + a)) && port_valid[i];
+            entry  = entry | ({5{lands}} & port_side[i]);
+            landed = landed || lands;
+          end
+        end
+        window_fill[j]  = window_fill[j] | ({5{merge_count[a]}} & entry);
+        present_next[j] = present_next[j] || (merge_count[a] && (left_over || landed));
+        arrival_next[j] = arrival_next[j] || (merge_count[a] && landed);
+        linked_next[j]  = linked_next[j] || (merge_count[a] && ((left_over && stream[j+a][LINKED_BIT]) || landed));
       end
     end
   end
@@ -356,7 +486,6 @@ module block_queue (
       read_pointer  <= 7'd0;
       merge_pointer <= 7'd0;
       pending_count <= 8'd0;
-      window_count  <= 6'b000001;
     end else begin
       if (write) begin
         write_pointer <= write_pointer + 7'(write_count);
@@ -364,7 +493,18 @@ module block_queue (
       read_pointer  <= read_next;
       merge_pointer <= merge_next;
       pending_count <= pending_next;
-      window_count  <= window_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || flush) begin
+      window_present <= 5'd0;
+      window_arrival <= 5'd0;
+      window_linked  <= 5'd0;
+    end else begin
+      window_present <= present_next;
+      window_arrival <= arrival_next;
+      window_linked  <= linked_next;
     end
   end
 

@@ -259,7 +259,7 @@ module order_arbiter #(
   assign successor[1]     = successor1_ready;
 
   // runs of each stream. the tail's cluster counts a break before its first entry. the break ahead
-  // of an arriving block is late, so it shifts the finished count instead of entering the chain
+  // of an arriving block shifts the finished count instead of entering the chain
   logic [4:0] run [2][4];
 
   always_comb begin

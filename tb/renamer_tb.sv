@@ -612,7 +612,7 @@ module renamer_tb;
       int s = serial % UOP_SLOTS;
       logic [45:0] uop = uop_payload[s];
       int cluster = int'(uop_cluster[s]);
-      if (uop_sent[s] > cycle - 2) break;
+      if (uop_sent[s] > cycle - 3) break;
       if (per_cluster[cluster] == core_cluster_width) break;
       if (uop[0] && dests[uop[1]] >= available[uop[1]]) break;
       if (uop[21] && !branch && checkpoints < 1) break;
@@ -680,10 +680,10 @@ module renamer_tb;
         fail($sformatf("group taken in cycle %0d shown in cycle %0d, expected %0d with alloc_ready high", take,
                        shown, take + 4));
       end
-      sent_limit = take - 2;
+      sent_limit = take - 3;
     end else begin
       take = shown - 4;
-      sent_limit = shown - 6;
+      sent_limit = shown - 7;
       taken_known = 1'b0;
       if (count > bound_group_width) begin
         show_group();
@@ -1477,7 +1477,7 @@ module renamer_tb;
     send(0);
     drain(200);
     latency = probe_latency;
-    if (latency != 6) fail($sformatf("uop into an empty queue reached allocate after %0d cycles, expected 6", latency));
+    if (latency != 7) fail($sformatf("uop into an empty queue reached allocate after %0d cycles, expected 7", latency));
   endtask
 
   task automatic test_latency();
