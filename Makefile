@@ -29,11 +29,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD_PYTHON = openroad -python -exit -no_splash
 
 .PHONY: ci cells synth floorplan global-place place early check-floorplan check-floorplan-case \
-	count-excluded count-excluded-case check-place picture model signoff clean
+	count-excluded count-excluded-case vt-share vt-share-case check-place picture model signoff clean
 
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
-	bash .ci/flow.sh
+	bash .ci/checks.sh
 
 cells: $(DONT_USE)
 
@@ -44,8 +43,13 @@ $(DONT_USE): scripts/cell_list.py
 synth: $(RESULTS)/1_synth.odb
 	python3 scripts/count_excluded.py --list $(DONT_USE) $(RESULTS)/1_2_yosys.v
 
-$(RESULTS)/1_synth.odb: $(DONT_USE) $(RTL) $(SDC) flow/config.mk
+$(RESULTS)/1_2_yosys.v: $(DONT_USE) $(RTL) flow/config.mk
 	$(ORFS) clean_synth synth
+
+# a constraint change needs only the database step, not Yosys again
+$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(SDC)
+	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
 
 # floorplan, scan swap and power grid
 $(PLAN)/plan.json: $(RESULTS)/1_synth.odb flow/floorplan.py flow/pins.py
@@ -59,7 +63,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(PLAN)/plan.json flow/config
 # placement, with the scan stitch after the first global placement
 global-place: $(RESULTS)/3_3_place_gp.odb
 
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/global_connect.tcl
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_enable.tcl flow/scan_stitch.tcl flow/global_connect.tcl
 	$(ORFS) clean_place 3_3_place_gp
 
 place: $(RESULTS)/3_place.odb
@@ -98,6 +102,15 @@ count-excluded-case: $(DONT_USE)
 		echo "count-excluded-case: excluded cells were not found"; exit 1; fi
 	@echo "count-excluded-case: failed as expected"
 
+vt-share: $(PLACED)
+	python3 scripts/vt_share.py $(PLACED)
+
+# a netlist that is two thirds SLVT must fail the share count
+vt-share-case:
+	@if python3 scripts/vt_share.py tests/cases/slvt_heavy.v; then \
+		echo "vt-share-case: the SLVT-heavy netlist passed"; exit 1; fi
+	@echo "vt-share-case: failed as expected"
+
 picture: $(RESULTS)/3_place.odb
 	mkdir -p doc/figures
 	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_PNG=doc/figures/placed.png \
@@ -113,3 +126,7 @@ signoff:
 
 clean:
 	rm -rf $(BUILD)
+
+# any other target of the flow, such as flow-run RUN_SCRIPT=... or flow-gui_3_place
+flow-%: $(DONT_USE)
+	$(ORFS) $*

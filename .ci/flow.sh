@@ -10,3 +10,4 @@ make check-place NUM_CORES=8
 make count-excluded PLACED=$placed
 make check-floorplan PLACED=$placed
 make early PLACED=$placed
+make vt-share PLACED=$placed

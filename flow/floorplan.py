@@ -12,6 +12,7 @@ import sys
 
 import odb
 
+sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import pins  # noqa: E402
 
@@ -28,14 +29,13 @@ SCAN_CANDIDATE = "DFFHQN"
 NORTH_STRIP = 8.1
 PAIR_CHANNEL = 6.48
 BUMP_PITCH = 50.0
+MACRO_HALO = 2.0
+MIN_ROW = 14.0
 
 # checkpoint column
 EAST_CLEARANCE = 10.8
 CHECKPOINT_GAP = 0.54
 BAND_GAP = 1.08
-
-MACRO_HALO = 2.0
-MIN_ROW = 14.0
 
 # supply mesh, VDD and VSS straps alternate every half pitch
 MESH_PITCH = 10.0
@@ -173,12 +173,6 @@ def main():
 
     # queue band: two mirrored pairs a cluster, pin edges facing a shared channel
     pair_width = 2 * bank_width + PAIR_CHANNEL
-    pitch = (core_width - pair_width) / 3
-    if pitch < BUMP_PITCH:
-        sys.exit(f"floorplan: core width {core_width:.2f} um leaves {pitch:.2f} um between bank pairs, below one bump cell")
-    # the outer pairs sit flush with the core edges, all on the site grid
-    pair_left = [snap_down(core_x0 + k * pitch, site_width, core_x0) for k in range(3)]
-    pair_left.append(snap_down(core_x1 - pair_width - site_width, site_width, core_x0))
     column_height = BAND_GAP + 2 * checkpoint_height + CHECKPOINT_GAP
     spare = core_height - bank_height - column_height
     if spare < 0:
@@ -186,12 +180,25 @@ def main():
     north_strip = min(NORTH_STRIP, spare / 2)
     band_y = snap_down(core_y1 - north_strip - bank_height, row_height, core_y0)
 
-    # bump cells: VDD bumps at cell centres, VSS bumps at cell corners, one bank pair a cell
-    slack_low = max(x + pair_width - (k + 1) * BUMP_PITCH for k, x in enumerate(pair_left))
-    slack_high = min(x - k * BUMP_PITCH for k, x in enumerate(pair_left))
-    if slack_low > slack_high:
-        sys.exit("floorplan: bank pairs can't each sit inside one bump cell")
-    bump_x0 = round((slack_low + slack_high) / 2, 3)
+    # four bump cells centred on the core, a pair centred in each; a pair that
+    # would leave a row under 14 um to the core edge goes flush with it
+    if core_width < 3 * BUMP_PITCH + pair_width:
+        sys.exit(f"floorplan: core width {core_width:.2f} um can't spread four bank pairs over four bump cells")
+    bump_x0 = round(core_x0 + (core_width - 4 * BUMP_PITCH) / 2, 3)
+    edge_gap = MIN_ROW + MACRO_HALO
+    pair_left = []
+    for cell in range(4):
+        low = max(bump_x0 + cell * BUMP_PITCH, core_x0)
+        high = min(bump_x0 + (cell + 1) * BUMP_PITCH, core_x1 - site_width) - pair_width
+        left = bump_x0 + cell * BUMP_PITCH + (BUMP_PITCH - pair_width) / 2
+        if left - core_x0 < edge_gap:
+            left = core_x0 if core_x0 >= low else core_x0 + edge_gap
+        if core_x1 - (left + pair_width) < edge_gap:
+            left = high if core_x1 - site_width - pair_width <= high else core_x1 - edge_gap - pair_width
+        left = snap_down(left, site_width, core_x0)
+        if not low - 1e-6 <= left <= high + 1e-6:
+            sys.exit(f"floorplan: bank pair {cell} can't sit inside its bump cell")
+        pair_left.append(left)
     bump_row = round(band_y + bank_height / 2, 3)
 
     clusters = collections.defaultdict(list)
@@ -233,7 +240,26 @@ def main():
                 if core_x0 + MESH_WIDTH <= x <= core_x1 - MESH_WIDTH and core_y0 <= y <= core_y1:
                     bumps[net].append((round(x, 3), round(y, 3)))
 
+    # feed points for the drop analysis: the straps of each bump's net under its pad
+    sources = {"VDD": [], "VSS": []}
+    for net, points in bumps.items():
+        first_strap = core_x0 + mesh_offset_x + (0.0 if net == "VDD" else MESH_PITCH / 2)
+        for x, y in points:
+            for strap in range(-3, 4):
+                strap_x = round(x + strap * MESH_PITCH / 2, 3)
+                on_net = abs(((strap_x - first_strap) / MESH_PITCH) - round((strap_x - first_strap) / MESH_PITCH)) < 1e-6
+                if not on_net or abs(strap_x - x) > PAD_SIZE / 2:
+                    continue
+                for step in (-PAD_SIZE / 2, -PAD_SIZE / 4, 0.0, PAD_SIZE / 4, PAD_SIZE / 2):
+                    point_y = round(y + step, 3)
+                    if core_y0 <= point_y <= core_y1:
+                        sources[net].append(["M9", strap_x, point_y])
+
     os.makedirs(args.plan_dir, exist_ok=True)
+    with open(os.path.join(args.plan_dir, "sources.toml"), "w") as handle:
+        for net in ("VDD", "VSS"):
+            points = ", ".join(f'["{layer}", {x}, {y}]' for layer, x, y in sources[net])
+            handle.write(f"sources.{net} = [{points}]\n")
     with open(os.path.join(args.plan_dir, "floorplan.mk"), "w") as handle:
         handle.write(f"export DIE_AREA = 0 0 {die_width:.3f} {die_height:.3f}\n")
         handle.write(f"export CORE_AREA = {core_x0:.3f} {core_y0:.3f} {core_x1:.3f} {core_y1:.3f}\n")
@@ -260,8 +286,6 @@ def main():
         "cell_area_um2": round(cell_area, 1),
         "scan_growth_um2": round(scan_growth, 1),
         "macro_area_um2": round(macro_area, 1),
-        "macro_halo_um": MACRO_HALO,
-        "min_row_um": MIN_ROW,
         "pair_channel_um": PAIR_CHANNEL,
         "east_clearance_um": EAST_CLEARANCE,
         "bump_pitch_um": BUMP_PITCH,

@@ -30,10 +30,11 @@ add_pdn_connect -grid core -layers {M7 M8}
 # default V8 arrays on 1.6 um straps break the GDS wire check
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# SRAMs: their supply pins are M4 bars, joined by M5 straps over each macro
+# SRAMs: their supply pins are M4 bars, joined by M5 straps over each macro.
+# The grid keeps no halo: the rows already stop short of the macros, and a
+# halo edge next to a rail made pdngen drop that row's only vias to M5.
 define_pdn_grid -name sram -voltage_domains CORE -macro \
-  -cells {fakeregfile_32x46 fakeram7_64x256} \
-  -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
+  -cells {fakeregfile_32x46 fakeram7_64x256} -halo {0 0 0 0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.2 -pitch 2.0 -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

@@ -1,6 +1,7 @@
-# chains by location after global placement: chains 0 to 22 on clk and 23
-# on apb_clk; each chain runs east along the upper half of its strip and
-# back west along the lower half, so both ends lie near the west edge
+# chains by location after global placement: 23 chains on clk and one on
+# apb_clk; each clk chain takes a strip of equal count by y, runs east along
+# its upper half and back west along its lower half, so both ends lie near
+# the test pins on the west edge
 set block [ord::get_db_block]
 set core_chains 23
 set max_chain 600
@@ -34,6 +35,24 @@ proc clock_source {net} {
   return ""
 }
 
+proc pin_y {bterm} {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      return [$box yMin]
+    }
+  }
+  error "scan stitch: [$bterm getName] is not placed"
+}
+
+# the U path through one strip
+proc chain_order {members} {
+  set by_y [lsort -integer -index 2 $members]
+  set half [expr {[llength $by_y] / 2}]
+  set lower [lsort -integer -decreasing -index 1 [lrange $by_y 0 [expr {$half - 1}]]]
+  set upper [lsort -integer -index 1 [lrange $by_y $half end]]
+  return [concat $upper $lower]
+}
+
 set flops {clk {} apb_clk {}}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -47,24 +66,22 @@ foreach inst [$block getInsts] {
   dict lappend flops $source [list $inst $x $y]
 }
 
-# strips of equal count by y, then the U path through each
-proc chain_order {members} {
-  set by_y [lsort -integer -index 2 $members]
-  set half [expr {[llength $by_y] / 2}]
-  set lower [lsort -integer -decreasing -index 1 [lrange $by_y 0 [expr {$half - 1}]]]
-  set upper [lsort -integer -index 1 [lrange $by_y $half end]]
-  return [concat $upper $lower]
+# strip k from the south takes the k-th scan_in port from the south
+set ports {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  lappend ports [list $chain [pin_y [$block findBTerm "scan_in\[$chain\]"]]]
 }
+set ports [lmap entry [lsort -integer -index 1 $ports] { lindex $entry 0 }]
 
-set chains {}
+set chains [dict create]
 set core_flops [lsort -integer -index 2 [dict get $flops clk]]
 set count [llength $core_flops]
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set first [expr {$chain * $count / $core_chains}]
-  set last [expr {($chain + 1) * $count / $core_chains - 1}]
-  lappend chains [chain_order [lrange $core_flops $first $last]]
+for {set strip 0} {$strip < $core_chains} {incr strip} {
+  set first [expr {$strip * $count / $core_chains}]
+  set last [expr {($strip + 1) * $count / $core_chains - 1}]
+  dict set chains [lindex $ports $strip] [chain_order [lrange $core_flops $first $last]]
 }
-lappend chains [chain_order [dict get $flops apb_clk]]
+dict set chains $core_chains [chain_order [dict get $flops apb_clk]]
 
 proc output_net {inst} {
   set iterm [$inst findITerm QN]
@@ -76,8 +93,7 @@ proc output_net {inst} {
   return $net
 }
 
-for {set chain 0} {$chain < [llength $chains]} {incr chain} {
-  set members [lindex $chains $chain]
+dict for {chain members} $chains {
   if {[llength $members] == 0 || [llength $members] > $max_chain} {
     error "scan stitch: chain $chain has [llength $members] flops"
   }
@@ -115,3 +131,13 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   }
   puts "scan stitch: chain $chain [llength $members] flops"
 }
+
+# the scan enable tree built before placement may now be repaired and resized
+foreach net [$block getNets] {
+  if {[string match scan_enable_* [$net getName]]} {
+    $net setDoNotTouch 0
+  }
+}
+
+# port buffers from this stage join the supply nets
+global_connect

@@ -19,6 +19,11 @@ set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # scan shift
+if {$mode eq "func"} {
+  # function mode: scan_en is tied low outside test, so its 11,000-pin
+  # tree is timed in shift mode only
+  set_case_analysis 0 [get_ports scan_en]
+}
 if {$mode eq "shift"} {
   # shift mode: every scan flop takes SI, so the chains are timed alone
   set_case_analysis 1 [get_ports scan_en]
@@ -80,15 +85,15 @@ set_input_delay {*}$apb_clock -min 0 $apb_inputs
 set_output_delay {*}$apb_clock -max 4000 $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
 
-# test ports, half a period each side; scan_en and test_mode reach the APB
-# flops as a crossing from clk
+# test ports, half a period each side; scan_en reaches the APB flops as a
+# crossing from clk
 set test_budget [expr {$clk_period / 2}]
 set apb_test_budget [expr {$apb_period / 2}]
 set core_scan_in [get_ports -filter "name != scan_in\[23\]" scan_in*]
 set core_scan_out [get_ports -filter "name != scan_out\[23\]" scan_out*]
 set apb_scan_in [get_ports {scan_in[23]}]
 set apb_scan_out [get_ports {scan_out[23]}]
-set test_controls [get_ports {scan_en test_mode}]
+set scan_enable [get_ports scan_en]
 set_input_delay {*}$core_clock -max $test_budget $core_scan_in
 set_input_delay {*}$core_clock -min 0 $core_scan_in
 set_output_delay {*}$core_clock -max $test_budget $core_scan_out
@@ -97,8 +102,8 @@ set_input_delay {*}$apb_clock -max $apb_test_budget $apb_scan_in
 set_input_delay {*}$apb_clock -min 0 $apb_scan_in
 set_output_delay {*}$apb_clock -max $apb_test_budget $apb_scan_out
 set_output_delay {*}$apb_clock -min 0 $apb_scan_out
-set_input_delay {*}$core_clock -max $test_budget $test_controls
-set_input_delay {*}$core_clock -min 0 $test_controls
+set_input_delay {*}$core_clock -max $test_budget $scan_enable
+set_input_delay {*}$core_clock -min 0 $scan_enable
 
 # resets
 # rst_n is asserted asynchronously and released through reset_sync, so it
@@ -110,6 +115,13 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency $apb_period -from [get_ports apb_rst_n]
 # apb_rst_n: asynchronous assertion, so no hold check
 set_false_path -hold -from [get_ports apb_rst_n]
+
+# test_mode is static: it is set before a test starts and held, and it
+# reaches both domains and apb_pready through reset_sync, so one APB period
+# bounds it
+set_max_delay -ignore_clock_latency $apb_period -from [get_ports test_mode]
+# test_mode: static, so no hold check
+set_false_path -hold -from [get_ports test_mode]
 
 # clock crossings
 # control values and status cross by a request and acknowledge handshake
