@@ -115,6 +115,7 @@ picture: $(RESULTS)/3_place.odb
 	mkdir -p doc/figures
 	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_PNG=doc/figures/placed.png \
 		xvfb-run -a -s "-screen 0 1600x1200x24" openroad -no_init -no_splash -exit flow/picture.tcl
+	convert doc/figures/placed.png -resize 600x -colors 16 doc/figures/placed.png
 
 model:
 	@test -f model/Makefile || { echo "model: model/Makefile is missing"; exit 1; }

@@ -17,72 +17,78 @@ The plan in Renamer specification was reviewed before design work by reviewers w
      - high
      - The throughput requirement is read as six uops per cycle whenever the next six uops in program order are queued with at most four of them from one cluster. The workload uses three-uop blocks alternating between the clusters. The specification gives the rate for each block length.
      - Workload run, ``uops_per_cycle`` at least 6.0 (the specification's goal). A run with random block lengths compares every group's size with the reference model.
-     - open
+     - passed: workload run 6.0 uops per cycle, and the random block-length run matches every group size (``signoff --only bench``)
    * - R2
      - ``alloc_ready`` registered at the port. After ready low then high, the port flops still hold the group that was just taken, so allocate takes it twice, or a refused group is lost.
      - high
      - ``alloc_ready`` drives the pop of the output buffer directly, which is its only unregistered use. A registered copy stalls the pipeline, and the buffer has two entries.
      - Backpressure run with random ``alloc_ready`` patterns. The scoreboard fails on a duplicated or missing group.
-     - open
+     - passed: backpressure run
    * - R3
      - A free list of exactly ``FREE_TAGS`` positions, full after reset. Slot 0 of a group writes r1, takes tag 32 from position 0 and retires, and its old tag 1 is written back at position 0. A redirect to slot 1 replays slot 0 from position 0 and maps r1 to tag 1. Equal head and tail also confuse full with empty.
      - high
      - ``FREE_TAGS + 8`` positions per list, holding at most ``FREE_TAGS`` tags.
      - Directed test of this sequence with a full list. The rename pipeline model checks tag ownership after every restore.
-     - open
+     - passed: restore run on a full list; the rename pipeline model finds the fault with no spare positions and passes with them
    * - R4
      - Stage A checks tags and checkpoints, but N allocates them three cycles later. With 62 checkpoints in use, three branch groups pass A in consecutive cycles and the third overwrites the oldest live checkpoint. With 10 integer tags free, two groups of six destinations both pass. A cannot see destination classes, which are held in the SRAM payload.
      - high
      - Destination valid, FP class and branch flag of each queue entry are kept in flops. A subtracts the tags and checkpoints of the groups in R, M and N.
      - Runs with all 64 checkpoints in use and with the free lists held near empty by slow retire. The scoreboard fails on a reused live checkpoint or a duplicated tag.
-     - open
+     - passed: scarce run with all 64 checkpoints in use and near-empty free lists
    * - R5
      - A redirect in cycle ``t`` that the arbiter has not yet seen. It frees four entries, and the credit flops show them in ``t+1``, after the sender has set its pools to full. The sender then holds 132 uop credits and overruns the queue. The output flops show wrong-path groups in ``t`` and ``t+1``.
      - high
      - Credits and allocate groups shown in the redirect cycle and the next are void. The sender ignores them and allocate drops them. The renamer clears its credit and ``alloc_valid`` flops from the registered redirect.
      - Redirect run with one cluster stalled after the redirect. The bench's sender model fails on a credit overflow, and the scoreboard on a wrong-path group taken outside the void cycles.
-     - open
+     - passed: redirect run; the decode credit model finds the overflow when only the redirect cycle is void
    * - R6
      - Synchronous reset behind closed clock gates. With ``alloc_ready`` low, the gates of R, M, N and the output buffer stay closed through a 20-cycle reset, so old groups survive it and appear after reset.
      - medium
      - The synchronized reset of each domain is ORed into every ICG enable of that domain.
      - Core reset run with ``alloc_ready`` held low across the reset. The four-state reset simulation (Icarus).
-     - open
+     - passed: core reset run with ``alloc_ready`` low, and the four-state reset simulation
    * - R7
      - A core reset alone after software set a width limit of 4. The core copy returns to 6 while the APB register still reads 4.
      - medium
      - After a core reset ends, the APB side sends every control value again, and the core takes no group until that transfer completes.
      - Run with a CONTROL write, a core reset alone, then a read-back and a check of the group width.
-     - open
+     - passed: APB reset run with the control write, core reset and read-back
    * - R8
      - A clock trunk of the block's own with one ICG per stage. The gated groups differ in size by a factor of ten and lie about 100 ps apart in depth, against the 80 ps skew limit. An earlier ASAP7 block with 72 gates measured 84 ps.
      - high
      - Each ICG is cloned so that it drives one leaf cluster of about 25 flops, and every gated net is listed for the tree builder. The trunk is dropped if skew stays above 80 ps.
      - The project's skew script at the tree stage and on the final database.
-     - open
+     - open: the clock tree is not built yet
    * - R9
      - Insertion delay from the north-west corner with port driver 24 ps, trunk 84 ps, three tree levels 108 ps, cluster driver 57 ps, ICG 65 ps and leaf buffer 45 ps, 383 ps in all against 350 ps.
      - medium
      - Budget of trunk 110 ps, tree 180 ps and gate 60 ps, with the gate as leaf driver. Tree buffers may be SLVT within the cap.
      - The project's insertion-delay script at the tree stage and on the final database.
-     - open
+     - open: the clock tree is not built yet
    * - R10
      - IR drop under the queue banks. Eight banks at 2.0 mW within about 85 µm give 3.8 W/mm² over their bump cells, about 3.3 to 3.8% drop when an earlier ASAP7 measurement is scaled, against 3%.
      - high (estimate)
      - Bank pairs are spread along the band, at most one pair per 50 µm bump cell, with the band under a bump row. The drop is estimated on the floorplan database before placement, and the M8 and M9 straps are made denser over the band if it misses.
      - Static IR solve with the bump sources on the floorplan database, then the sign-off IR check on the final database.
-     - open
+     - open: the static drop has not been solved on the floorplan database yet
    * - R11
      - The instance estimate left out 3,000 to 5,000 hold buffers at the 992 SRAM inputs, about 2,800 scan-shift hold cells and the clock tree. The cell list removes the ``HB`` cells, so ``BUFx2`` at 14.5 ps is the hold cell. The 10,800 flops alone take about 3,950 µm².
      - low
      - The estimate carries these lines, about 57,000 instances at 160 tags. ``FREE_TAGS`` is set from the first synthesis count, and the outline is sized from the measured area with these cells.
      - First synthesis and placement counts in the run table. The planned size in the specification is corrected if the design is still off it at 128 tags.
-     - open
+     - open: ``FREE_TAGS`` set to 128 from the first synthesis; the block still has about 77,000 placed instances before the clock tree (Runs, First placement at size)
    * - R12
      - The ordering arbiter's loop from the raw head descriptors to the pointer update comes to about 1.05 to 1.1 ns against the 1.111 ns period.
      - medium
      - Per-cluster summaries of the next blocks are registered a cycle ahead, so the loop holds only the prefix walk and the pointer add.
      - Placed timing at SS, with the arbiter's worst path in the run record.
-     - open
+     - open: the registered summaries hold, but the merge of new transfers into the order list failed placed timing by 448 ps and was pipelined one more cycle (Runs, First placement at size)
+   * - R13
+     - A staging cycle was added after review in each queue's write path, so the sequence relations of a transfer are registered before the merge. A uop now reaches the allocate port seven cycles after its decode transfer.
+     - medium
+     - The eight-cycle bound still holds with one cycle to spare. The testbench and the reference model follow the new latency.
+     - Latency run (``rename_latency_cycles`` 7) and the workload run.
+     - open: this change has not been reviewed by reviewers outside the design yet
 
 The reviewers also checked these points and found them sound: bank use on write and read, the one-group bypass, the checkpoint row as the map at the start of the group, the six-cycle latency from an empty queue, port and credit widths, sequence-number wrap, the tag range at reset, port budgets and stage timing other than the arbiter, pin counts on each edge, macro area and the outline arithmetic, the SLVT cap with LVT sequentials, and the survival of ``SDFHx1``, ``ICGx1`` and ``DFFASRHQNx1`` under the rule of four devices in series.

@@ -3,7 +3,7 @@ Renamer specification
 
 The renamer (module ``renamer``) sits between the two decode clusters and allocate in the efficiency core. Each cluster decodes its own predicted blocks, so the uops of consecutive blocks arrive on different ports and out of order. The renamer queues each cluster's uops in SRAM, merges the two queues by block sequence number, renames a group of up to six uops per cycle against one map table, allocates destination tags from two free lists and takes map checkpoints in SRAM for branch recovery. Up to six renamed uops per cycle leave on the allocate port.
 
-The block is closed flat on ASAP7 with the yield-approved cell list, at 900 MHz on the core clock. It holds about 50,000 placed instances and ten SRAM macros. What is seen at the ports and registers is specified in Renamer interface, and this document does not repeat it. The review findings and their fixes are kept in Renamer design review.
+The block is closed flat on ASAP7 with the yield-approved cell list, at 900 MHz on the core clock. It holds about 80,000 placed instances (the planned 50,000, corrected from measured counts in section Units) and ten SRAM macros. What is seen at the ports and registers is specified in Renamer interface, and this document does not repeat it. The review findings and their fixes are kept in Renamer design review.
 
 Sizes
 -----
@@ -218,6 +218,8 @@ The units sum to 49,700 instances, close to the requirement's 50,000. The last t
 About 10,800 of the instances are flops: map 512, checkpoint records 3,712, free lists 2,688, queue side flops and descriptors 1,400, pipeline and port registers 2,200, control 300. As ``SDFHx1_ASAP7_75t_L`` (0.3645 µm²) they take 10,812 x 0.3645 = 3,941 µm².
 
 ``FREE_TAGS`` is set from the first synthesis count to the value that brings the placed count nearest 50,000. The free lists cost about 10,000 / (2 x 168) = 30 instances per position and list, so each step of 8 tags moves the block by about 8 x 2 x 30 = 480 instances. At 128 tags the estimate is still about 57,200 - 4 x 480 = 55,300, so unless synthesis comes in well below the estimate the rule gives 128. If the design is still off 50,000 at 128, the planned size in this document is corrected to the measured count.
+
+The first synthesis at 160 tags gave 53,498 cells, so ``FREE_TAGS`` is 128. At 128 tags the block placed with 76,721 instances before the clock tree and hold repair (Runs, First placement at size), and with the staging cycle of the queues it synthesizes to about 76,300 cells. The planned size is therefore corrected to about 80,000 placed instances before the clock tree, hold buffers and scan-shift hold cells, which the limit of 100,000 cells still covers. No function was cut to approach the earlier estimate.
 
 Internal boundaries
 ~~~~~~~~~~~~~~~~~~~

@@ -4,24 +4,43 @@
 
 ![placed layout](doc/figures/placed.png)
 
-**Status: not signed off.** The RTL, the testbench, the models and the flow through placement are in place; clock tree, routing, GDS and the full sign-off run are not written yet. Figures below come from the runs named in the table, at commit noted under "Figures".
+Placed layout written by `make picture` from the run in `runs/first_placement.rst`: the four queue-bank pairs along the north edge and the two checkpoint SRAMs on the east side, pins facing west.
+
+**Status: not signed off.** The RTL, the testbench, the models and the flow through placement are in place. The clock tree, routing, GDS and the whole sign-off run are not scripted yet, so `signoff/pending` lists every check that needs them. The RTL is not frozen and the outline is provisional.
 
 ## Targets and results
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| throughput on the workload | at least 6.0 uops per cycle | 6.0 | `signoff --only bench` | met |
-| rename latency into an empty queue | at most 8 cycles | 6 | `signoff --only bench` | met |
-| RTL coverage, lines and branches | 90% each | PLACEHOLDER | `signoff --only coverage` | met |
-| mutants caught, all and control | 85% and 70% | PLACEHOLDER | `signoff --only mutants` | met |
-| planned size | about 50,000 placed instances | PLACEHOLDER | flow through placement | open |
-| core clock at SS, 0.63 V, 100 C | 1.111 ns, WNS not below -55 ps at placement | PLACEHOLDER | flow through placement | open |
-| SLVT share of placed instances | at most 35% | PLACEHOLDER | `scripts/vt_share.py` | open |
-| excluded cells | zero in every netlist | PLACEHOLDER | `make count-excluded` | open |
-| outline | 1.5:1 at 52% starting utilization | PLACEHOLDER | `make check-floorplan` | provisional until RTL freeze |
+| throughput on the workload | at least 6.0 uops per cycle | 6.0 | bench, `+test=workload` | met |
+| rename latency into an empty queue | at most 8 cycles | 7 | bench, `+test=latency` | met |
+| testbench runs | all pass | 11 of 11 | `signoff --only bench` | met |
+| RTL coverage, lines and branches | 90% each | 99.7% and 99.0% | `signoff --only coverage` | met |
+| mutants caught, all and control logic | 85% and 70% | 93.3% and 90.0% | `signoff --only mutants` | met, 4 survivors listed below |
+| four-state reset simulation | no unknown control output | passes, and fails on a removed reset | `scripts/reset_xsim.sh` | met |
+| planned size | about 50,000 placed instances | 76,721 before the clock tree | First placement at size | corrected to about 80,000 in the specification |
+| placed timing at SS | WNS not below -55 ps | -448 ps | First placement at size | open |
+| SLVT share | at most 35% of instances | 31.9% of the synthesized cells | `scripts/vt_share.py` | met so far |
+| excluded cells | zero in every netlist | zero in synthesis, floorplan and placement | `make count-excluded` | met so far |
+| outline | 1.5:1 at 52% starting utilization | 206.2 x 137.7 µm die, 52.3% after global placement | `make check-floorplan` | provisional until RTL freeze |
 | clock insertion delay and skew | 350 ps and 80 ps | not measured | clock tree not built | open |
 | static IR drop | 3% per rail | not measured | not run | open |
-| sign-off | SIGNOFF PASS | not run | | open |
+| sign-off | SIGNOFF PASS | not run whole | | open |
+
+The function figures come from `signoff run signoff/renamer.toml --only lock,design,bench,coverage,mutants` on commit cd675ab. The placement figures come from the run recorded in `runs/first_placement.rst`, on the RTL before the queue's staging cycle was added, so they are the worst case of the merge loop that the staging cycle addresses.
+
+## Closed and open
+
+Closed: the interface and specification, the reference model with the plan's rate table, two Murphi models with every counterexample kept as a test case, the whole RTL, the self-checking testbench with eleven runs covering review findings R1 to R7, coverage and mutants, the four-state reset simulation, the cell list with its removal report, and the flow through placement with its checks in CI.
+
+Open: placed timing (the front end's merge loop), the clock tree and its insertion-delay and skew scripts, routing, GDS, the static IR estimate with the bump sources, the scan shift simulation, RTL freeze and the outline, and the whole sign-off run. `signoff/pending` gives each open sign-off item with its reason.
+
+Known weaknesses:
+
+- Four mutants survive the bench. `dec_valid[2]` stuck at 0 in the payload clock-gate enable of `decode_port` cannot be seen with legal prefix-valid inputs. Two mutants of the sequence hit logic in `block_queue` (line 86) and one of a reset value of the FP free list's row 15 need better tests.
+- The staging cycle added to the queues after the design review (review row R13) has not been reviewed by anyone outside the design.
+- The scan enable is held low by case analysis in function mode, so hold on the shift paths is not repaired by the flow yet.
+- Timing-driven global placement stalled for 25 minutes in its virtual repair, so the flow places without it.
 
 ## Layout of the repository
 
