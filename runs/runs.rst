@@ -50,3 +50,14 @@ Every run that decided something, in order. Timing is setup at the SS corner wit
      - 76,721 placed
      - 10,647 standard cells, 3,929 macros
      - First placement at size
+   * - placement after the staging cycle, first revision
+     - an uncommitted revision before 8bcdddf, flow scripts as drafted in that hour
+     - detailed placement
+     - -352 in the front end
+     - not recorded
+     - not reached
+     - not reached
+     - not reached
+     - 76,345 synthesized
+     - 13,727 with macros
+     - Merge loop
