@@ -13,7 +13,7 @@ With ORFS's timing-driven global placement on, the placer stopped in its first t
     Iteration |   Area    | Resized | Buffers | Nets repaired | Remaining
             0 |     +0.0% |       0 |       0 |             0 |     66178
 
-The run was stopped. The same netlist placed without the timing-driven mode finished global placement in about five minutes, and the ordinary ``repair_design`` after it took 46 seconds (508 buffers in 263 nets), so the next runs use ``GPL_TIMING_DRIVEN=0``.
+The run was stopped. The same netlist placed without the timing-driven mode finished global placement in about five minutes, and the ordinary ``repair_design`` after it took 46 seconds (508 buffers in 263 nets). The stall was the scan enable, one net of about 11,000 pins left to the placer's repair. The flow now builds the scan-enable tree itself on the first global placement (``flow/scan_enable.tcl``), and timing-driven global placement then finishes in about nine minutes.
 
 Placement without the timing-driven mode
 ----------------------------------------
@@ -58,4 +58,4 @@ The plan estimated about 50,000 placed instances. At 128 tags, the smallest sett
 Next
 ----
 
-The merge loop is restructured in the RTL so that the sequence-number relations are registered one cycle ahead and the redirect acts only at register inputs. ``GPL_TIMING_DRIVEN`` is off in the flow settings. The scan enable is held by case analysis in function mode.
+The merge loop is restructured in the RTL so that the sequence-number relations are registered one cycle ahead and the redirect acts only at register inputs (Runs, Merge loop). The scan enable gets its own buffer tree and is held by case analysis in function mode.

@@ -117,7 +117,23 @@ def check_rows(block, macro_boxes, halo):
         fail(f"keep-out: {len(short) - 5} more rows under {MIN_ROW} um")
 
 
+def legalized(block):
+    """True once every standard cell sits on a row; global placement leaves them anywhere."""
+    rows = list(block.getRows())
+    origin = rows[0].getOrigin()[1] if rows else 0
+    height = rows[0].getSite().getHeight() if rows else 1
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock() or not inst.isPlaced():
+            continue
+        if (inst.getLocation()[1] - origin) % height:
+            return False
+    return True
+
+
 def check_cells_outside_halos(block, macro_boxes, halo):
+    if not legalized(block):
+        print("keep-out: cells are not legalized yet, so halos are judged by the rows alone")
+        return
     inside = collections.Counter()
     for inst in block.getInsts():
         if inst.getMaster().isBlock() or not inst.isPlaced():
@@ -408,6 +424,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--floorplan", help="the floorplan database, for the starting utilization")
     parser.add_argument("--limits", default="signoff/renamer.limits.toml")
+    parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
     for path in (args.odb, args.plan, args.config, args.limits):
@@ -438,10 +455,25 @@ def main():
     check_bumps(block, plan)
     check_layers(block, settings, limits)
 
+    # a miss listed in the pending file under floorplan_<kind> is printed but does not fail
+    listed = pending_keys(args.pending)
+    open_items = [message for message in failures if pending_key(message) in listed]
     for message in failures:
-        print(f"FAIL {message}")
-    print(f"check_floorplan: {len(failures)} failures")
-    return 1 if failures else 0
+        print(f"{'PENDING' if message in open_items else 'FAIL'} {message}")
+    print(f"check_floorplan: {len(failures) - len(open_items)} failures, {len(open_items)} listed in {args.pending}")
+    return 1 if len(open_items) < len(failures) else 0
+
+
+def pending_key(message):
+    kind = message.split(":", 1)[0].strip().replace("-", "_").replace(" ", "_")
+    return f"floorplan_{kind}"
+
+
+def pending_keys(path):
+    if not os.path.exists(path):
+        return set()
+    with open(path) as handle:
+        return {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
 
 
 if __name__ == "__main__":

@@ -40,7 +40,7 @@ Known weaknesses:
 - Four mutants survive the bench. `dec_valid[2]` stuck at 0 in the payload clock-gate enable of `decode_port` cannot be seen with legal prefix-valid inputs. Two mutants of the sequence hit logic in `block_queue` (line 86) and one of a reset value of the FP free list's row 15 need better tests.
 - The staging cycle added to the queues after the design review (review row R13) has not been reviewed by anyone outside the design.
 - The scan enable is held low by case analysis in function mode, so hold on the shift paths is not repaired by the flow yet.
-- Timing-driven global placement stalled for 25 minutes in its virtual repair, so the flow places without it.
+- Timing-driven global placement stalled in its virtual repair until the flow built the scan-enable tree itself. The tree's buffers are placed by the script, not by the placer.
 
 ## Layout of the repository
 
