@@ -32,7 +32,7 @@ Whole-block placement without the timing-driven mode, before ``repair_timing``, 
      - met
      - -151, -128 ps
 
-The last revision takes the select at the head of the remaining path out (the successor flags are sorted by the staged block start a cycle ahead, so the successor signal is an OR of registers). Its whole-block placement had not finished when this record was written, so its figure is not known. The remaining path is the arbiter's merge (about 650 ps) and the end of the loop in the queue, where the merge count drives the refill rows. The read-pointer paths are the flush net's own distribution and need a flush register copy for each unit.
+The last revision takes the select at the head of the remaining path out (the successor flags are sorted by the staged block start a cycle ahead, so the successor signal is an OR of registers). With it, and with the scan enable held low by case analysis in function mode and buffered by its own tree, the whole block placed at commit cd675ab gives WNS -54.75 ps and TNS -0.205 ns at SS before ``repair_timing``. The worst path is ``u_queue0/pending_linked[1]`` to ``u_queue1/refill_row[1][4]``, still in the merge loop, so the margin to the -55 ps target is 0.25 ps. The remaining path is the arbiter's merge (about 650 ps) and the end of the loop in the queue, where the merge count drives the refill rows. The read-pointer paths are the flush net's own distribution and need a flush register copy for each unit.
 
 The staging registers and refill rows added about 4,500 synthesized cells (71,780 to 76,345).
 

@@ -61,3 +61,14 @@ Every run that decided something, in order. Timing is setup at the SS corner wit
      - 76,345 synthesized
      - 13,727 with macros
      - Merge loop
+   * - placement of the committed fix
+     - cd675ab, fresh clone, the CI flow continued by ``make place``
+     - detailed placement
+     - -54.8
+     - -0.21
+     - not reached
+     - not reached
+     - not reached
+     - 76,210 synthesized, 75,744 after global placement
+     - 10,689 standard cells, 3,929 macros
+     - Merge loop

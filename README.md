@@ -18,22 +18,22 @@ Placed layout written by `make picture` from the run in `runs/first_placement.rs
 | RTL coverage, lines and branches | 90% each | 99.7% and 99.0% | `signoff --only coverage` | met |
 | mutants caught, all and control logic | 85% and 70% | 93.3% and 90.0% | `signoff --only mutants` | met, 4 survivors listed below |
 | four-state reset simulation | no unknown control output | passes, and fails on a removed reset | `scripts/reset_xsim.sh` | met |
-| planned size | about 50,000 placed instances | 76,721 before the clock tree | First placement at size | corrected to about 80,000 in the specification |
-| placed timing at SS | WNS not below -55 ps | -448 ps | First placement at size | open |
-| SLVT share | at most 35% of instances | 31.9% of the synthesized cells | `scripts/vt_share.py` | met so far |
+| planned size | about 50,000 placed instances | 75,744 after global placement, before the clock tree | placement of cd675ab | corrected to about 80,000 in the specification |
+| placed timing at SS | WNS not below -55 ps | -54.8 ps, TNS -0.21 ns (first placement: -448 ps) | placement of cd675ab | met, by 0.25 ps, before any repair_timing |
+| SLVT share | at most 35% of instances | 25.8% after global placement | `make vt-share` | met so far |
 | excluded cells | zero in every netlist | zero in synthesis, floorplan and placement | `make count-excluded` | met so far |
-| outline | 1.5:1 at 52% starting utilization | 206.2 x 137.7 µm die, 52.3% after global placement | `make check-floorplan` | provisional until RTL freeze |
+| outline | 1.5:1 at 52% starting utilization | 210.0 x 140.1 µm die, 51.0% after global placement | `make check-floorplan` | provisional until RTL freeze |
 | clock insertion delay and skew | 350 ps and 80 ps | not measured | clock tree not built | open |
 | static IR drop | 3% per rail | not measured | not run | open |
 | sign-off | SIGNOFF PASS | not run whole | | open |
 
-The function figures come from `signoff run signoff/renamer.toml --only lock,design,bench,coverage,mutants` on commit cd675ab. The placement figures come from the run recorded in `runs/first_placement.rst`, on the RTL before the queue's staging cycle was added, so they are the worst case of the merge loop that the staging cycle addresses.
+The function figures come from `signoff run signoff/renamer.toml --only lock,design,bench,coverage,mutants` on commit cd675ab. The placement figures come from `make place` on a fresh clone of commit cd675ab (the CI flow continued to detailed placement), at SS with ideal clocks, before the clock tree and before any `repair_timing`. Its worst path runs from `u_queue0/pending_linked` to `u_queue1/refill_row`, in the merge loop (`runs/merge_loop.rst`). The layout picture is of the first placement (`runs/first_placement.rst`).
 
 ## Closed and open
 
 Closed: the interface and specification, the reference model with the plan's rate table, two Murphi models with every counterexample kept as a test case, the whole RTL, the self-checking testbench with eleven runs covering review findings R1 to R7, coverage and mutants, the four-state reset simulation, the cell list with its removal report, and the flow through placement with its checks in CI.
 
-Open: placed timing (the front end's merge loop), the clock tree and its insertion-delay and skew scripts, routing, GDS, the static IR estimate with the bump sources, the scan shift simulation, RTL freeze and the outline, and the whole sign-off run. `signoff/pending` gives each open sign-off item with its reason.
+Open: placed timing with margin (the merge loop meets -55 ps by 0.25 ps), the clock tree and its insertion-delay and skew scripts, routing, GDS, the static IR estimate with the bump sources, the scan shift simulation, RTL freeze and the outline, and the whole sign-off run. `signoff/pending` gives each open sign-off item with its reason.
 
 Known weaknesses:
 
