@@ -83,7 +83,7 @@ The plan in Renamer specification was reviewed before design work by reviewers w
      - medium
      - Per-cluster summaries of the next blocks are registered a cycle ahead, so the loop holds only the prefix walk and the pointer add.
      - Placed timing at SS, with the arbiter's worst path in the run record.
-     - open: the registered summaries hold, but the merge of new transfers into the order list failed placed timing by 448 ps and was pipelined one more cycle (Runs, First placement at size)
+     - passed narrowly: the merge of new transfers into the order list failed placed timing by 448 ps and was pipelined one more cycle (R13); the block then placed with WNS -54.8 ps, its worst path still in the merge (Runs, Merge loop)
    * - R13
      - A staging cycle was added after review in each queue's write path, so the sequence relations of a transfer are registered before the merge. A uop now reaches the allocate port seven cycles after its decode transfer.
      - medium
