@@ -82,9 +82,18 @@ read_db $::env(IR_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# M8 and M9 have no resistance in the platform
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+# M8 and M9 have no resistance in the platform. Without Liberty the command
+# units are unset and set_layer_rc would read ohm per metre, which leaves the
+# mesh ideal, so the flow's units (kohm, um) are set first and checked.
+set_cmd_units -distance um -resistance kOhm
+foreach {layer resistance} {M8 8.4e-3 M9 8.9e-3} {
+  set_layer_rc -layer $layer -resistance $resistance
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set per_square [expr {$resistance * 1e3 * [$tech_layer getWidth] / $dbu}]
+  if {abs([$tech_layer getResistance] - $per_square) > 0.01 * $per_square} {
+    fail "$layer reads [$tech_layer getResistance] ohm per square, not $per_square"
+  }
+}
 
 # every source on a strap of its own net
 foreach net {VDD VSS} {
