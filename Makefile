@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD_PYTHON = openroad -python -exit -no_splash
 
 .PHONY: ci bumps handoff cells synth floorplan global-place place cts global-route route final early check-floorplan check-floorplan-case \
-	count-excluded count-excluded-case vt-share vt-share-case check-place picture model signoff clean
+	count-excluded count-excluded-case vt-share vt-share-case check-place ir-floorplan ir-floorplan-case picture model signoff clean
 
 ci:
 	bash .ci/checks.sh
@@ -166,6 +166,28 @@ check-floorplan-case: $(RESULTS)/3_place.odb
 		echo "check-floorplan-case: the turned bank passed"; exit 1; fi
 	@grep "orientation" $(BUILD)/cases/turned_bank.log
 	@echo "check-floorplan-case: failed as expected"
+
+# static drop on the floorplan database, fed at the bump feed points
+FLOORPLAN_ODB ?= $(RESULTS)/2_floorplan.odb
+IR_FLOORPLAN = IR_ODB=$(FLOORPLAN_ODB) IR_LIMITS=signoff/renamer.limits.toml \
+	openroad -no_init -no_splash -exit -threads 2 scripts/ir_floorplan.tcl
+
+ir-floorplan: $(FLOORPLAN_ODB)
+	IR_BUMPS=signoff/bumps.toml IR_WORK=$(BUILD)/ir_floorplan $(IR_FLOORPLAN)
+
+# an empty bump list, pads half a mesh pitch off their straps and one feed
+# point per rail in a corner must each fail
+ir-floorplan-case: $(FLOORPLAN_ODB)
+	@mkdir -p $(BUILD)/cases
+	@for fault in empty:"lists no source for VDD" off_strap:"VDD sources are off the M9 straps" corner:"is over the limit"; do \
+		name=$${fault%%:*}; expected=$${fault#*:}; \
+		if IR_BUMPS=tests/cases/ir_$${name}_bumps.toml IR_WORK=$(BUILD)/cases/ir_$$name $(IR_FLOORPLAN) \
+			> $(BUILD)/cases/ir_$$name.log 2>&1; then \
+			echo "ir-floorplan-case: the $$name bump list passed"; exit 1; fi; \
+		grep "$$expected" $(BUILD)/cases/ir_$$name.log || \
+			{ echo "ir-floorplan-case: the $$name bump list failed for another reason"; tail -n 5 $(BUILD)/cases/ir_$$name.log; exit 1; }; \
+	done
+	@echo "ir-floorplan-case: failed as expected"
 
 count-excluded: $(PLACED)
 	python3 scripts/count_excluded.py --list $(DONT_USE) $(RESULTS)/1_2_yosys.v
