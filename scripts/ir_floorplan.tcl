@@ -143,8 +143,8 @@ foreach inst [$block getInsts] {
 }
 
 # macro powers
-set total_power 0.0
 set macro_total 0.0
+set node_group [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![[$inst getMaster] isBlock]} {
@@ -157,6 +157,7 @@ foreach inst [$block getInsts] {
     fail "macro [$inst getName] is not placed"
   }
   set_pdnsim_inst_power -inst [$inst getName] -power [dict get $macro_power $master]
+  dict set node_group [$inst getName] $master
   set macro_total [expr {$macro_total + [dict get $macro_power $master]}]
 }
 
@@ -207,6 +208,7 @@ foreach row [$block getRows] {
 }
 dict for {tap power} $tap_power {
   set_pdnsim_inst_power -inst $tap -power $power
+  dict set node_group $tap rows
 }
 set logic_total [expr {$row_area * $logic_density}]
 set total_power [expr {$macro_total + $logic_total}]
@@ -234,25 +236,35 @@ foreach net {VDD VSS} {
     fail [format "%s: %.2f mW reached the grid of the %.2f mW set" $net [expr {$grid_power * 1e3}] [expr {$total_power * 1e3}]]
   }
 
-  # worst instance node
-  set worst ""
+  # worst instance node of the macros of each kind and of the rows
+  set worst [dict create]
   set handle [open $work/$net.voltage.csv r]
   gets $handle
   while {[gets $handle line] >= 0} {
     lassign [split $line ,] inst term layer x y voltage
+    if {![dict exists $node_group $inst]} {
+      continue
+    }
+    set group [dict get $node_group $inst]
     set node_drop [expr {$net eq "VDD" ? $supply - $voltage : $voltage}]
-    if {$worst eq "" || $node_drop > [lindex $worst 0]} {
-      set worst [list $node_drop $inst $x $y]
+    if {![dict exists $worst $group] || $node_drop > [lindex [dict get $worst $group] 0]} {
+      dict set worst $group [list $node_drop $inst $x $y]
     }
   }
   close $handle
-  if {$worst eq ""} {
+  if {[dict size $worst] == 0} {
     fail "$net: the solver wrote no node voltages"
   }
 
+  # the solver prints three digits, so the limit is also held against the worst node it wrote
   set drop_mv [expr {$drop * 1e3}]
-  puts [format "ir_floorplan: %s worst drop %.2f mV (limit %.1f mV), current %.2f mA, worst instance node %s at (%.2f, %.2f) um" \
-    $net $drop_mv $limit_mv [expr {$grid_power / $supply * 1e3}] [lindex $worst 1] [lindex $worst 2] [lindex $worst 3]]
+  puts [format "ir_floorplan: %s worst drop %.3g mV (limit %.1f mV), current %.1f mA" \
+    $net $drop_mv $limit_mv [expr {$total_power / $supply * 1e3}]]
+  dict for {group node} $worst {
+    lassign $node node_drop inst x y
+    puts [format "ir_floorplan: %s   %-18s %6.2f mV at %s (%.2f, %.2f) um" $net $group [expr {$node_drop * 1e3}] $inst $x $y]
+    set drop_mv [expr {max($drop_mv, $node_drop * 1e3)}]
+  }
   if {$drop_mv > $limit_mv} {
     puts "ir_floorplan: $net is over the limit"
     set failed 1
