@@ -28,21 +28,20 @@ Layout of the full run of commit 5b597ff after the clock tree (`flow/picture.tcl
 | clock insertion delay | at most 350 ps | 385.2 ps at the tree stage | `scripts/clock_tree.tcl`, run of 5b597ff | missed (three structures tried) |
 | clock skew | at most 80 ps | 111.9 ps at the tree stage (94.1 ps over registers alone) | `scripts/clock_tree.tcl`, run of 5b597ff | missed |
 | routing | no overflow, clean detailed route on M2 to M7 | global route 0 overflow; detailed route stopped at one bank's pins | run of 5b597ff | open |
-| static IR drop | 3% per rail | not measured | needs a routed database | open |
+| static IR drop | 3% per rail | estimate on the floorplan database 9.62 mV (VDD) and 12.6 mV (VSS) of 21 mV at the specification's powers | `make ir-floorplan` on the floorplan of 5b597ff | open, sign-off needs a routed database |
 | sign-off | SIGNOFF PASS | not run whole | | open |
 
 Function figures come from the CI dry run of commit 3e09d67 in a fresh clone (`make ci`: 8 passed, 0 failed). Layout figures come from the full run of commit 5b597ff (`BUILD=build/final`, 12 threads), whose clock-tree stage read the SDC with the flow budget for `scan_en` of the commit after it; the run record says why. Earlier runs are in `runs/runs.rst`.
 
 ## Closed and open
 
-Closed: the interface and specification with every case of the second plan review settled (review rows R14 to R18), the reference model, the two Murphi models, the whole RTL at full size, frozen at commit 1ef9257, the self-checking testbench with twelve runs, coverage and mutants in CI, the cell list with its removal report, constraints by mode with the crossings and resets listed for sign-off, the flow from synthesis to GDS with content stamps per stage, the clock-tree and scan-shift scripts with their failing cases, the floorplan and placement checks in CI, and the outline fixed from the measured area.
+Closed: the interface and specification with every case of the second plan review settled (review rows R14 to R18), the reference model, the two Murphi models, the whole RTL at full size, frozen at commit 1ef9257, the self-checking testbench with twelve runs, coverage and mutants in CI, the cell list with its removal report, constraints by mode with the crossings and resets listed for sign-off, the flow from synthesis to GDS with content stamps per stage, the clock-tree and scan-shift scripts with their failing cases, the floorplan and placement checks in CI, the outline fixed from the measured area, and the static drop estimated on the floorplan database, 9.62 mV on VDD and 12.6 mV on VSS against 21 mV at the specification's powers (`make ir-floorplan`, `runs/ir_floorplan.rst`).
 
 Open:
 
 - Detailed routing. Three attempts stopped in the first pass at the pins of `u_queue1/g_bank[2]` alone (DRT-0255): with the checkpoint column 1.26 µm under the queue band, with an 8.1 µm gap (and another router seed), and with M5 and M6 kept off the queue banks. The other seven banks route. The cause is not found (`runs/routing.rst`).
 - Everything that needs a routed database: GDS, DRC, LVS, antennas, extracted timing at SS and FF in both modes, power with the workload, static IR with the bump feed points (review row R10), the hand-off views, and `runs/signoff.csv`.
 - Clock insertion delay (385.2 ps) and skew (111.9 ps) against 350 ps and 80 ps, after three tree structures (`runs/clock_tree.rst`, review rows R8 and R9).
-- The static drop on the floorplan database before placement was not solved; sign-off's ir check on the final database stands for it.
 
 Known weaknesses:
 
@@ -66,7 +65,7 @@ The RTL is frozen. Its last change is commit 1ef9257 (the output-buffer stall, p
 | `model/` | Python reference model and the two Murphi models (`make model`, outside CI) |
 | `doc/` | specification, interface, design review and models, in reStructuredText |
 | `flow/` | OpenROAD-flow-scripts configuration with settings by stage, hooks, floorplan and pin generators, power grid, scan and clock-tree scripts, SDC, the sign-off driver |
-| `scripts/` | cell list, excluded-cell count, floorplan check, SLVT share, clock-tree figures, scan shift simulation, reset X simulation |
+| `scripts/` | cell list, excluded-cell count, floorplan check, static drop on the floorplan, SLVT share, clock-tree figures, scan shift simulation, reset X simulation |
 | `signoff/` | sign-off configuration, the specification's limits, the bump feed points and the pending list |
 | `runs/` | the run table, `signoff.csv` and a record of each run that decided something |
 | `tests/cases/` | test inputs written for this project |
