@@ -45,7 +45,8 @@ for netlist in $results/1_2_yosys.v $results/2_floorplan.odb $results/3_place.od
   step "count-excluded $(basename $netlist)" python3 scripts/count_excluded.py --list $list $netlist
 done
 
-# own checks: SLVT share, floorplan and scan targets, clock tree, scan shift, reset
+# own checks: SLVT share, floorplan and scan targets, drop estimate, clock tree, scan shift, reset
+step ir-floorplan make ir-floorplan BUILD=$build
 step vt-share python3 scripts/vt_share.py $results/6_final.odb
 step check-floorplan make check-floorplan BUILD=$build PLACED=$results/6_final.odb
 step clock-tree-cts make clock-tree BUILD=$build ODB=$results/4_cts.odb
