@@ -32,6 +32,10 @@ BUMP_PITCH = 50.0
 MACRO_HALO = 2.0
 MIN_ROW = 14.0
 
+# common pitch of the rows (270 nm from the core origin) and the M4 tracks
+# (48 nm from the die origin); the bank pins then sit on M4 track centres
+BAND_GRID = 2.16
+
 # checkpoint column
 EAST_CLEARANCE = 10.8
 CHECKPOINT_GAP = 0.54
@@ -178,7 +182,9 @@ def main():
     if spare < 0:
         sys.exit(f"floorplan: core height {core_height:.2f} um can't hold the queue band above both checkpoint SRAMs")
     north_strip = min(NORTH_STRIP, spare / 2)
-    band_y = snap_down(core_y1 - north_strip - bank_height, row_height, core_y0)
+    # a band off this grid leaves every pin 6 nm off its M4 track, and the
+    # router reached some pins only by a via onto no M5 track (Runs, First detailed route)
+    band_y = snap_down(core_y1 - north_strip - bank_height, BAND_GRID)
 
     # four bump cells centred on the core, a pair centred in each; a pair that
     # would leave a row under 14 um to the core edge goes flush with it
