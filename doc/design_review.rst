@@ -71,7 +71,7 @@ The plan in Renamer specification was reviewed before design work by reviewers w
      - high (estimate)
      - Bank pairs are spread along the band, at most one pair per 50 µm bump cell, with the band under a bump row. The drop is estimated on the floorplan database before placement, and the M8 and M9 straps are made denser over the band if it misses.
      - Static IR solve with the bump sources on the floorplan database, then the sign-off IR check on the final database.
-     - open: the static solve on the floorplan database gives 9.62 mV on VDD and 12.6 mV on VSS against 21 mV, worst at the queue banks, with the checkpoint SRAMs below 4.5 mV (Runs, Static drop on the floorplan); detailed routing has not yet given a final database for the sign-off IR check (Runs, First detailed route)
+     - open: the static solve on the floorplan database gives 9.38 mV on VDD and 12.5 mV on VSS against 21 mV (floorplan of commit 159332e), worst at the queue banks, with the checkpoint SRAMs below 4.5 mV (Runs, Static drop on the floorplan); detailed routing has not yet given a final database for the sign-off IR check (Runs, First detailed route)
    * - R11
      - The instance estimate left out 3,000 to 5,000 hold buffers at the 992 SRAM inputs, about 2,800 scan-shift hold cells and the clock tree. The cell list removes the ``HB`` cells, so ``BUFx2`` at 14.5 ps is the hold cell. The 10,800 flops alone take about 3,950 µm².
      - low

@@ -95,6 +95,19 @@ as the floorplan database already holds them.
      - 9.62
      - 12.6
 
+Band on the 2.16 µm grid
+------------------------
+
+Commit 159332e moved the queue band 1.35 µm down (Runs, First detailed
+route), which moves the bump row and its feed points with it. The same script
+on that floorplan (``make ir-floorplan BUILD=build/run3``, 2 min 10 s) gives
+9.38 mV on VDD and 12.5 mV on VSS, again worst at ``u_queue1/g_bank[3]`` and
+``u_queue1/g_bank[2]``::
+
+   ir_floorplan: VDD worst drop 9.38 mV (limit 21.0 mV), current 48.4 mA
+   ir_floorplan: VSS worst drop 12.5 mV (limit 21.0 mV), current 48.4 mA
+   ir_floorplan: both rails within 21.0 mV
+
 Failing case
 ------------
 

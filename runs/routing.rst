@@ -80,14 +80,52 @@ stopped as the others did::
    [ERROR DRT-0255] Maze Route cannot find path of net bank1_data\[92\] in worker of routeBox ( 175560 111720 ) ( 179550 115710 ).
    [ERROR DRT-0255] Maze Route cannot find path of net clk_leaf_sram_8_y in worker of routeBox ( 175560 127680 ) ( 179550 131670 ).
 
-Open
-----
+Cause
+-----
 
-Three attempts have failed at the pins of ``u_queue1/g_bank[2]`` alone; the
-other seven banks, with the same pin pattern and orientation, route. The
-cause is not found. Keeping the upper layers off the bank did not move the
-failure, so the next runs look at the pin access of this one instance: its
-position against the M3 and M5 track grids and against the power straps of
-the core grid beside its pin edge, a shift of the fourth pair within its bump
-cell, and the leaf buffer ``clk_leaf_sram_8`` placed at the bank's corner.
-Routing stays in ``signoff/pending``.
+The failing worker was dumped (``detailed_route_debug -dump_dr``) and run
+alone (``detailed_route_run_worker``). It failed within seconds, as in the
+full run, and again with the guides not followed (``-follow_guide 0``), so the
+worker's graph held no path at all. The maze written by ``-output_maze``
+shows why. The only access point of ``rclk`` lies at (176.628, 129.234) µm on
+M4, and its only edge is a via up to M5 at an x that is on no M5 track, from
+which no M5 edge leaves.
+
+The bank pins are 24 nm squares at a pitch of 96 nm. With the band at
+y 113.67 µm every pin centre lay 6 nm off its M4 track, which pin access
+reported for every bank pin::
+
+   [WARNING DRT-0419] No routing tracks pass through the center of Term u_queue1/g_bank\[2\].u_bank/u_macro/rdata_out[0]
+
+Pin access then put each access point at the pin centre, off the M4 track,
+where the router can leave it only by a via. Whether that via meets a track
+above depends on where the bank lies, and why the other seven banks found a
+way out was not worked out. Moving the fourth pair 36 nm west, onto the same
+M3 and M5 track offsets as the third pair, did not change the failure.
+
+Fix
+---
+
+``flow/floorplan.py`` now puts the band on a 2.16 µm grid, the common pitch of
+the rows (from the core origin) and the M4 tracks (from the die origin), so
+that an M4 track passes through the centre of every bank pin. The band moved
+from y 113.67 to 112.32 µm.
+
+The fix was tried first on the global-route database of the run of 5b597ff,
+with every bank moved 6 nm down and global routing run again (no overflow,
+30.4% of M2 to M7 used). Pin access gave no DRT-0419 warning for a bank pin,
+and the first pass of detailed routing went past the point where the earlier
+attempts stopped (18,726 violations at 60% of the first pass, no DRT-0255).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - detailed route
+   * - 5b597ff, fourth pair 36 nm west
+     - M3 and M5 offsets as the third pair
+     - stopped in the first pass at the same bank
+   * - 5b597ff, every bank 6 nm down
+     - M4 tracks through the pin centres
+     - past the failure point, first pass continuing

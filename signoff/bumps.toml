@@ -1,4 +1,4 @@
 # written by flow/floorplan.py (make bumps): bump feed points for the drop analysis
 [power]
-sources.VDD = [["M9", 29.868, 14.07], ["M9", 29.868, 18.07], ["M9", 29.868, 22.07], ["M9", 29.868, 26.07], ["M9", 29.868, 30.07], ["M9", 29.868, 64.07], ["M9", 29.868, 68.07], ["M9", 29.868, 72.07], ["M9", 29.868, 76.07], ["M9", 29.868, 80.07], ["M9", 29.868, 114.07], ["M9", 29.868, 118.07], ["M9", 29.868, 122.07], ["M9", 29.868, 126.07], ["M9", 29.868, 130.07], ["M9", 79.868, 14.07], ["M9", 79.868, 18.07], ["M9", 79.868, 22.07], ["M9", 79.868, 26.07], ["M9", 79.868, 30.07], ["M9", 79.868, 64.07], ["M9", 79.868, 68.07], ["M9", 79.868, 72.07], ["M9", 79.868, 76.07], ["M9", 79.868, 80.07], ["M9", 79.868, 114.07], ["M9", 79.868, 118.07], ["M9", 79.868, 122.07], ["M9", 79.868, 126.07], ["M9", 79.868, 130.07], ["M9", 129.868, 14.07], ["M9", 129.868, 18.07], ["M9", 129.868, 22.07], ["M9", 129.868, 26.07], ["M9", 129.868, 30.07], ["M9", 129.868, 64.07], ["M9", 129.868, 68.07], ["M9", 129.868, 72.07], ["M9", 129.868, 76.07], ["M9", 129.868, 80.07], ["M9", 129.868, 114.07], ["M9", 129.868, 118.07], ["M9", 129.868, 122.07], ["M9", 129.868, 126.07], ["M9", 129.868, 130.07], ["M9", 179.868, 14.07], ["M9", 179.868, 18.07], ["M9", 179.868, 22.07], ["M9", 179.868, 26.07], ["M9", 179.868, 30.07], ["M9", 179.868, 64.07], ["M9", 179.868, 68.07], ["M9", 179.868, 72.07], ["M9", 179.868, 76.07], ["M9", 179.868, 80.07], ["M9", 179.868, 114.07], ["M9", 179.868, 118.07], ["M9", 179.868, 122.07], ["M9", 179.868, 126.07], ["M9", 179.868, 130.07]]
-sources.VSS = [["M9", 4.868, 39.07], ["M9", 4.868, 43.07], ["M9", 4.868, 47.07], ["M9", 4.868, 51.07], ["M9", 4.868, 55.07], ["M9", 4.868, 89.07], ["M9", 4.868, 93.07], ["M9", 4.868, 97.07], ["M9", 4.868, 101.07], ["M9", 4.868, 105.07], ["M9", 54.868, 39.07], ["M9", 54.868, 43.07], ["M9", 54.868, 47.07], ["M9", 54.868, 51.07], ["M9", 54.868, 55.07], ["M9", 54.868, 89.07], ["M9", 54.868, 93.07], ["M9", 54.868, 97.07], ["M9", 54.868, 101.07], ["M9", 54.868, 105.07], ["M9", 104.868, 39.07], ["M9", 104.868, 43.07], ["M9", 104.868, 47.07], ["M9", 104.868, 51.07], ["M9", 104.868, 55.07], ["M9", 104.868, 89.07], ["M9", 104.868, 93.07], ["M9", 104.868, 97.07], ["M9", 104.868, 101.07], ["M9", 104.868, 105.07], ["M9", 154.868, 39.07], ["M9", 154.868, 43.07], ["M9", 154.868, 47.07], ["M9", 154.868, 51.07], ["M9", 154.868, 55.07], ["M9", 154.868, 89.07], ["M9", 154.868, 93.07], ["M9", 154.868, 97.07], ["M9", 154.868, 101.07], ["M9", 154.868, 105.07], ["M9", 204.868, 39.07], ["M9", 204.868, 43.07], ["M9", 204.868, 47.07], ["M9", 204.868, 51.07], ["M9", 204.868, 55.07], ["M9", 204.868, 89.07], ["M9", 204.868, 93.07], ["M9", 204.868, 97.07], ["M9", 204.868, 101.07], ["M9", 204.868, 105.07]]
+sources.VDD = [["M9", 29.868, 12.72], ["M9", 29.868, 16.72], ["M9", 29.868, 20.72], ["M9", 29.868, 24.72], ["M9", 29.868, 28.72], ["M9", 29.868, 62.72], ["M9", 29.868, 66.72], ["M9", 29.868, 70.72], ["M9", 29.868, 74.72], ["M9", 29.868, 78.72], ["M9", 29.868, 112.72], ["M9", 29.868, 116.72], ["M9", 29.868, 120.72], ["M9", 29.868, 124.72], ["M9", 29.868, 128.72], ["M9", 79.868, 12.72], ["M9", 79.868, 16.72], ["M9", 79.868, 20.72], ["M9", 79.868, 24.72], ["M9", 79.868, 28.72], ["M9", 79.868, 62.72], ["M9", 79.868, 66.72], ["M9", 79.868, 70.72], ["M9", 79.868, 74.72], ["M9", 79.868, 78.72], ["M9", 79.868, 112.72], ["M9", 79.868, 116.72], ["M9", 79.868, 120.72], ["M9", 79.868, 124.72], ["M9", 79.868, 128.72], ["M9", 129.868, 12.72], ["M9", 129.868, 16.72], ["M9", 129.868, 20.72], ["M9", 129.868, 24.72], ["M9", 129.868, 28.72], ["M9", 129.868, 62.72], ["M9", 129.868, 66.72], ["M9", 129.868, 70.72], ["M9", 129.868, 74.72], ["M9", 129.868, 78.72], ["M9", 129.868, 112.72], ["M9", 129.868, 116.72], ["M9", 129.868, 120.72], ["M9", 129.868, 124.72], ["M9", 129.868, 128.72], ["M9", 179.868, 12.72], ["M9", 179.868, 16.72], ["M9", 179.868, 20.72], ["M9", 179.868, 24.72], ["M9", 179.868, 28.72], ["M9", 179.868, 62.72], ["M9", 179.868, 66.72], ["M9", 179.868, 70.72], ["M9", 179.868, 74.72], ["M9", 179.868, 78.72], ["M9", 179.868, 112.72], ["M9", 179.868, 116.72], ["M9", 179.868, 120.72], ["M9", 179.868, 124.72], ["M9", 179.868, 128.72]]
+sources.VSS = [["M9", 4.868, 37.72], ["M9", 4.868, 41.72], ["M9", 4.868, 45.72], ["M9", 4.868, 49.72], ["M9", 4.868, 53.72], ["M9", 4.868, 87.72], ["M9", 4.868, 91.72], ["M9", 4.868, 95.72], ["M9", 4.868, 99.72], ["M9", 4.868, 103.72], ["M9", 54.868, 37.72], ["M9", 54.868, 41.72], ["M9", 54.868, 45.72], ["M9", 54.868, 49.72], ["M9", 54.868, 53.72], ["M9", 54.868, 87.72], ["M9", 54.868, 91.72], ["M9", 54.868, 95.72], ["M9", 54.868, 99.72], ["M9", 54.868, 103.72], ["M9", 104.868, 37.72], ["M9", 104.868, 41.72], ["M9", 104.868, 45.72], ["M9", 104.868, 49.72], ["M9", 104.868, 53.72], ["M9", 104.868, 87.72], ["M9", 104.868, 91.72], ["M9", 104.868, 95.72], ["M9", 104.868, 99.72], ["M9", 104.868, 103.72], ["M9", 154.868, 37.72], ["M9", 154.868, 41.72], ["M9", 154.868, 45.72], ["M9", 154.868, 49.72], ["M9", 154.868, 53.72], ["M9", 154.868, 87.72], ["M9", 154.868, 91.72], ["M9", 154.868, 95.72], ["M9", 154.868, 99.72], ["M9", 154.868, 103.72], ["M9", 204.868, 37.72], ["M9", 204.868, 41.72], ["M9", 204.868, 45.72], ["M9", 204.868, 49.72], ["M9", 204.868, 53.72], ["M9", 204.868, 87.72], ["M9", 204.868, 91.72], ["M9", 204.868, 95.72], ["M9", 204.868, 99.72], ["M9", 204.868, 103.72]]

@@ -28,14 +28,14 @@ Layout of the full run of commit 5b597ff after the clock tree (`flow/picture.tcl
 | clock insertion delay | at most 350 ps | 385.2 ps at the tree stage | `scripts/clock_tree.tcl`, run of 5b597ff | missed (three structures tried) |
 | clock skew | at most 80 ps | 111.9 ps at the tree stage (94.1 ps over registers alone) | `scripts/clock_tree.tcl`, run of 5b597ff | missed |
 | routing | no overflow, clean detailed route on M2 to M7 | global route 0 overflow; detailed route stopped at one bank's pins | run of 5b597ff | open |
-| static IR drop | 3% per rail | estimate on the floorplan database 9.62 mV (VDD) and 12.6 mV (VSS) of 21 mV at the specification's powers | `make ir-floorplan` on the floorplan of 5b597ff | open, sign-off needs a routed database |
+| static IR drop | 3% per rail | estimate on the floorplan database 9.38 mV (VDD) and 12.5 mV (VSS) of 21 mV at the specification's powers | `make ir-floorplan` on the floorplan of 159332e | open, sign-off needs a routed database |
 | sign-off | SIGNOFF PASS | not run whole | | open |
 
 Function figures come from the CI dry run of commit 3e09d67 in a fresh clone (`make ci`: 8 passed, 0 failed). Layout figures come from the full run of commit 5b597ff (`BUILD=build/final`, 12 threads), whose clock-tree stage read the SDC with the flow budget for `scan_en` of the commit after it; the run record says why. Earlier runs are in `runs/runs.rst`.
 
 ## Closed and open
 
-Closed: the interface and specification with every case of the second plan review settled (review rows R14 to R18), the reference model, the two Murphi models, the whole RTL at full size, frozen at commit 1ef9257, the self-checking testbench with twelve runs, coverage and mutants in CI, the cell list with its removal report, constraints by mode with the crossings and resets listed for sign-off, the flow from synthesis to GDS with content stamps per stage, the clock-tree and scan-shift scripts with their failing cases, the floorplan and placement checks in CI, the outline fixed from the measured area, and the static drop estimated on the floorplan database, 9.62 mV on VDD and 12.6 mV on VSS against 21 mV at the specification's powers (`make ir-floorplan`, `runs/ir_floorplan.rst`).
+Closed: the interface and specification with every case of the second plan review settled (review rows R14 to R18), the reference model, the two Murphi models, the whole RTL at full size, frozen at commit 1ef9257, the self-checking testbench with twelve runs, coverage and mutants in CI, the cell list with its removal report, constraints by mode with the crossings and resets listed for sign-off, the flow from synthesis to GDS with content stamps per stage, the clock-tree and scan-shift scripts with their failing cases, the floorplan and placement checks in CI, the outline fixed from the measured area, and the static drop estimated on the floorplan database, 9.38 mV on VDD and 12.5 mV on VSS against 21 mV at the specification's powers (`make ir-floorplan`, `runs/ir_floorplan.rst`).
 
 Open:
 
