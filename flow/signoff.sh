@@ -37,7 +37,8 @@ fi
 echo "=== flow to GDS: $((SECONDS - started)) s"
 
 # the sign-off command, every check in both modes
-step signoff signoff run signoff/renamer.toml -j $threads --out build/signoff/renamer
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+step signoff signoff run signoff/renamer.toml -j $threads --out build/signoff/renamer ${SIGNOFF_ARGS:-}
 
 # own checks: excluded cells in every netlist the flow wrote
 for netlist in $results/1_2_yosys.v $results/2_floorplan.odb $results/3_place.odb $results/4_cts.odb \
@@ -50,7 +51,7 @@ step ir-floorplan make ir-floorplan BUILD=$build
 step vt-share python3 scripts/vt_share.py $results/6_final.odb
 step check-floorplan make check-floorplan BUILD=$build PLACED=$results/6_final.odb
 step clock-tree-cts make clock-tree BUILD=$build ODB=$results/4_cts.odb
-step clock-tree-final make clock-tree BUILD=$build ODB=$results/6_final.odb
+step clock-tree-final make clock-tree BUILD=$build ODB=$results/6_final.odb SPEF=$results/6_final.spef
 step scan-shift make scan-shift BUILD=$build NETLIST=$results/6_final.v
 step reset-xsim bash scripts/reset_xsim.sh
 
