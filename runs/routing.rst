@@ -128,4 +128,26 @@ attempts stopped (18,726 violations at 60% of the first pass, no DRT-0255).
      - stopped in the first pass at the same bank
    * - 5b597ff, every bank 6 nm down
      - M4 tracks through the pin centres
-     - past the failure point, first pass continuing
+     - first pass completed (65,273 violations in 29 min); stopped there to free the cores for the full run
+
+Full run with the fix
+---------------------
+
+The full run of commit 159332e (``BUILD=build/run3``, 12 threads) rebuilt
+every stage from synthesis with the band at y 112.32 µm. Pin access warned of
+no bank pin, global routing ended with no overflow (29.9% of the M2 to M7
+resources used, worst setup slack +13.6 ps), and detailed routing passed the
+bank that had stopped the three earlier attempts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations after it
+     - time (min)
+   * - first
+     - 66,737
+     - 28
+   * - second
+     - 29,659
+     - 45
