@@ -33,8 +33,8 @@ MACRO_HALO = 2.0
 MIN_ROW = 14.0
 
 # common pitch of the rows (270 nm from the core origin) and the M4 tracks
-# (48 nm from the die origin); the bank pins then sit on M4 track centres
-BAND_GRID = 2.16
+# (48 nm from the die origin); macro pins then sit on M4 track centres
+MACRO_Y_GRID = 2.16
 
 # checkpoint column
 EAST_CLEARANCE = 10.8
@@ -184,7 +184,7 @@ def main():
     north_strip = min(NORTH_STRIP, spare / 2)
     # a band off this grid leaves every pin 6 nm off its M4 track, and the
     # router reached some pins only by a via onto no M5 track (Runs, First detailed route)
-    band_y = snap_down(core_y1 - north_strip - bank_height, BAND_GRID)
+    band_y = snap_down(core_y1 - north_strip - bank_height, MACRO_Y_GRID)
 
     # four bump cells centred on the core, a pair centred in each; a pair that
     # would leave a row under 14 um to the core edge goes flush with it
@@ -224,8 +224,9 @@ def main():
 
     # checkpoint SRAMs one above the other on the east side, pins facing west
     column_x = snap_down(core_x1 - EAST_CLEARANCE - checkpoint_width, site_width, core_x0)
-    upper_y = snap_down(band_y - BAND_GAP - checkpoint_height, row_height, core_y0)
-    lower_y = snap_down(upper_y - CHECKPOINT_GAP - checkpoint_height, row_height, core_y0)
+    # their pins stand on every M4 track, so half a track off leaves no room
+    upper_y = snap_down(band_y - BAND_GAP - checkpoint_height, MACRO_Y_GRID)
+    lower_y = snap_down(upper_y - CHECKPOINT_GAP - checkpoint_height, MACRO_Y_GRID)
     if lower_y < core_y0:
         sys.exit(f"floorplan: core height {core_height:.2f} um can't hold the queue band and both checkpoint SRAMs")
     print(f"floorplan: north strip {core_y1 - band_y - bank_height:.2f} um, south strip {lower_y - core_y0:.2f} um")
