@@ -493,7 +493,7 @@ Macro placement
 
 The queue banks stand upright in a band below the decode port registers. They form mirrored pairs (MY on the west, R0 on the east) whose pin edges face a shared channel of at least 6 µm. A pair is 6.08 + 6 + 6.08 = 18.2 µm wide, and its 304 signal pins leave the channel at both ends on 166 M3, 125 M5 and 93 M7 tracks per end. The four pairs are spread along the band, at most one pair in any 50 µm bump cell, with the cluster 0 pairs in the west half and the cluster 1 pairs in the east half, and the band lies under a bump row. Hold buffers for bank inputs sit in rows beside each pair, outside the channel. Slot alignment sits below the band on the vertical centre line of the core.
 
-The checkpoint SRAMs stand one above the other on the east side, in R0 with their pins facing west to the map table, at least 10 µm from the east edge so that the redirect and APB wiring passes. The column is 93.6 µm tall and the band 16.8 µm, which leaves 15.7 µm of the core height for the decode registers and the halos. The free lists sit south-west between the retire pins and the map table. The floorplan script places macros on the manufacturing grid, flush with row boundaries, with halos that leave no row shorter than 14 µm beside them. The band's lower edge lies on a multiple of 2.16 µm, the common pitch of the rows and the M4 tracks, so that an M4 track passes through the centre of every bank pin. Off that grid, pin access puts the access points off the tracks, and the router could not reach one bank's pins (Runs, First detailed route).
+The checkpoint SRAMs stand one above the other on the east side, in R0 with their pins facing west to the map table, at least 10 µm from the east edge so that the redirect and APB wiring passes. The column is 93.6 µm tall and the band 16.8 µm, which leaves 15.7 µm of the core height for the decode registers and the halos. The free lists sit south-west between the retire pins and the map table. The floorplan script places macros on the manufacturing grid, flush with row boundaries, with halos that leave no row shorter than 14 µm beside them. The lower edges of the band and of both checkpoint SRAMs lie on multiples of 2.16 µm, the common pitch of the rows and the M4 tracks, so that an M4 track passes through the centre of every macro pin. Off that grid, pin access puts the access points off the tracks. The router then could not reach one bank's pins, and the checkpoint SRAMs, whose pins stand on every M4 track, kept about 17,000 violations at their pin edge (Runs, First detailed route).
 
 ::
 

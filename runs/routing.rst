@@ -150,4 +150,38 @@ bank that had stopped the three earlier attempts.
      - 28
    * - second
      - 29,659
-     - 45
+     - 41
+   * - third
+     - 28,581
+     - 39
+   * - fourth
+     - 17,520
+     - 24
+   * - fifth
+     - 16,987
+     - 8
+   * - sixth and seventh
+     - 16,907 each
+     - 6 and 5
+
+The run was stopped in its eighth pass, since the count no longer fell. The
+router's report after the fifth pass (``5_route_drc.rpt-5.rpt``) puts every
+one of its 16,663 violations between x 160 and 170 µm, from y 0 to 110 µm,
+which is the west edge of the two checkpoint SRAMs, where their pins are.
+Most are end-of-line keep-out, shorts and cut spacing on M5, V5, M6 and V4::
+
+   violation type: Metal Spacing
+   	srcs: net:restore_fp_row\[91\] inst:u_checkpoint/u_fp_rows/u_macro
+   	bbox = (164.5310, 14.0640) - (164.5920, 14.0880) on Layer M4
+
+The ``fakeram7_64x256`` pins are 24 nm tall at a pitch of 48 nm, one on every
+M4 track when the macro's lower edge lies on a multiple of 48 nm. Both SRAMs
+had been placed on the row grid alone (y 57.24 and 9.72 µm), 24 nm off that,
+so that every pin lay half a track off and its access wires crowded its
+neighbours'. Global routing had warned of it::
+
+   [WARNING DRT-0418] Term u_checkpoint/u_fp_rows/u_macro/rd_out[0] has no pins on routing grid
+
+Commit 2562ab4 puts the checkpoint SRAMs on the same 2.16 µm grid as the
+band (y 56.16 and 8.64 µm). The run of that commit had not reached detailed
+routing when this record was written.

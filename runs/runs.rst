@@ -107,12 +107,12 @@ Every run that decided something, in order. Timing is setup at the SS corner wit
      - First detailed route, Clock tree
    * - band on the 2.16 µm grid (``BUILD=build/run3``, 12 threads)
      - 159332e
-     - detailed route
+     - detailed route, stopped in the eighth pass
      - -15.4 at placement, +16.8 after the tree, +13.6 at global route
      - 0.0 after the tree and at global route
      - met with the 12 ps margin (+11.9 ps) after 6,447 hold buffers
      - none, 29.9% of the M2 to M7 resources used
-     - 66,737 after the first pass, 29,659 after the second
+     - 66,737 after the first pass, 16,907 after the sixth and seventh, all at the checkpoint SRAM pins
      - 84,961 at global route
      - 15,417 with macros, 54% of the core
      - First detailed route

@@ -6,7 +6,7 @@
 
 Layout of the full run of commit 5b597ff after the clock tree (`flow/picture.tcl` on its `4_cts.odb`): the four queue-bank pairs along the north edge, each pair's pins facing a shared channel, and the two checkpoint SRAMs on the east side with their pins facing west. That run's detailed routing has not completed (see Closed and open), so no routed picture exists yet.
 
-**Status: not signed off.** The RTL, its testbench and the models are complete at full size, the RTL is frozen, and the flow is scripted from synthesis to GDS at the real clock. The function and logic checks of the sign-off pass. The stop of detailed routing at one queue bank's pins was traced to the bank pins lying 6 nm off their M4 tracks and fixed in the floorplan (`runs/routing.rst`). The full run of commit 159332e passed that bank and is still in detailed routing, so no GDS exists yet and the layout, timing, power and IR checks of the sign-off have not been run on a final database. The clock tree misses its insertion-delay and skew targets. `signoff/pending` lists every open item with its figure.
+**Status: not signed off.** The RTL, its testbench and the models are complete at full size, the RTL is frozen, and the flow is scripted from synthesis to GDS at the real clock. The function and logic checks of the sign-off pass. The stop of detailed routing at one queue bank's pins was traced to the bank pins lying 6 nm off their M4 tracks and fixed in the floorplan (`runs/routing.rst`). The full run of commit 159332e passed that bank, but its detailed routing kept 16,907 violations at the pin edges of the checkpoint SRAMs, whose pins stood half a track off, and was stopped. Commit 2562ab4 puts those SRAMs on the track grid too, and its run has not reached detailed routing, so no GDS exists yet and the layout, timing, power and IR checks of the sign-off have not been run on a final database. The clock tree misses its insertion-delay and skew targets. `signoff/pending` lists every open item with its figure.
 
 ## Targets and results
 
@@ -27,7 +27,7 @@ Layout of the full run of commit 5b597ff after the clock tree (`flow/picture.tcl
 | outline | 1.5:1 at 52% starting utilization | die 209.74 x 139.86 µm, 51.7% at the floorplan | `make check-floorplan` | met, fixed at RTL freeze |
 | clock insertion delay | at most 350 ps | 404.5 ps at the tree stage (385.2 ps in the run of 5b597ff) | `scripts/clock_tree.tcl`, run of 159332e | missed (three structures tried) |
 | clock skew | at most 80 ps | 111.0 ps at the tree stage (111.9 ps in the run of 5b597ff) | `scripts/clock_tree.tcl`, run of 159332e | missed |
-| routing | no overflow, clean detailed route on M2 to M7 | global route 0 overflow; detailed route past the bank that stopped earlier runs, 29,659 violations after the second pass | run of 159332e | open, routing |
+| routing | no overflow, clean detailed route on M2 to M7 | global route 0 overflow; detailed route past the bank that stopped earlier runs, then 16,907 violations left after seven passes, all at the checkpoint SRAM pins | run of 159332e | open, fix in 2562ab4 not yet run to routing |
 | static IR drop | 3% per rail | estimate on the floorplan database 9.38 mV (VDD) and 12.5 mV (VSS) of 21 mV at the specification's powers | `make ir-floorplan` on the floorplan of 159332e | open, sign-off needs a routed database |
 | sign-off | SIGNOFF PASS | not run whole | | open |
 
@@ -39,7 +39,7 @@ Closed: the interface and specification with every case of the second plan revie
 
 Open:
 
-- Detailed routing. Three attempts stopped in the first pass at the pins of `u_queue1/g_bank[2]` (DRT-0255). The worker, dumped and run alone, showed a pin whose only access point led by a via onto no M5 track, because every bank pin lay 6 nm off its M4 track. With the band on a 2.16 µm grid the full run of 159332e passed that bank; its detailed routing had not ended when these figures were taken (`runs/routing.rst`).
+- Detailed routing. Three attempts stopped in the first pass at the pins of `u_queue1/g_bank[2]` (DRT-0255). The worker, dumped and run alone, showed a pin whose only access point led by a via onto no M5 track, because every bank pin lay 6 nm off its M4 track. With the band on a 2.16 µm grid the full run of 159332e passed that bank, but kept 16,907 violations after seven passes, all at the pin edges of the checkpoint SRAMs, whose pins stood half an M4 track off. Commit 2562ab4 puts those SRAMs on the same grid; its run had not reached detailed routing when these figures were taken (`runs/routing.rst`).
 - Everything that needs a routed database: GDS, DRC, LVS, antennas, extracted timing at SS and FF in both modes, power with the workload, static IR with the bump feed points (review row R10), the hand-off views, and `runs/signoff.csv`.
 - Clock insertion delay (404.5 ps) and skew (111.0 ps) against 350 ps and 80 ps, after three tree structures (`runs/clock_tree.rst`, review rows R8 and R9).
 
