@@ -41,6 +41,7 @@ Open:
 
 - Detailed routing. Three attempts stopped in the first pass at the pins of `u_queue1/g_bank[2]` (DRT-0255). The worker, dumped and run alone, showed a pin whose only access point led by a via onto no M5 track, because every bank pin lay 6 nm off its M4 track. With the band on a 2.16 µm grid the full run of 159332e passed that bank, but kept 16,907 violations after seven passes, all at the pin edges of the checkpoint SRAMs, whose pins stood half an M4 track off. Commit 2562ab4 puts those SRAMs on the same grid; its run had not reached detailed routing when these figures were taken (`runs/routing.rst`).
 - Everything that needs a routed database: GDS, DRC, LVS, antennas, extracted timing at SS and FF in both modes, power with the workload, static IR with the bump feed points (review row R10), the hand-off views, and `runs/signoff.csv`.
+- The floorplan drop with sign-off's own `ir` check. That check extracts routed nets first and stops on a floorplan database ("extraction found no routed net"), so `scripts/ir_floorplan.tcl` stands in for it there, and the row stays in `signoff/pending` with a reason that starts with `tool:`.
 - Clock insertion delay (404.5 ps) and skew (111.0 ps) against 350 ps and 80 ps, after three tree structures (`runs/clock_tree.rst`, review rows R8 and R9).
 
 Known weaknesses:
