@@ -31,7 +31,7 @@ Layout of the full run of commit 5b597ff after the clock tree (`flow/picture.tcl
 | static IR drop | 3% per rail | estimate on the floorplan database 9.38 mV (VDD) and 12.5 mV (VSS) of 21 mV at the specification's powers | `make ir-floorplan` on the floorplan of 159332e | open, sign-off needs a routed database |
 | sign-off | SIGNOFF PASS | not run whole | | open |
 
-Function figures come from the CI dry run of commit 3e09d67 in a fresh clone (`make ci`: 8 passed, 0 failed). Layout figures come from the full run of commit 159332e (`BUILD=build/run3`, 12 threads), the first with the queue band on the 2.16 µm grid; the picture and the figures marked 5b597ff come from the run before it. Earlier runs are in `runs/runs.rst`.
+Function figures come from the CI dry run of commit 3e09d67 in a fresh clone (`make ci`: 8 passed, 0 failed); the dry run of commit 9b16d56 passed the same 8 steps with the same bench figures. Layout figures come from the full run of commit 159332e (`BUILD=build/run3`, 12 threads), the first with the queue band on the 2.16 µm grid; the picture and the figures marked 5b597ff come from the run before it. Earlier runs are in `runs/runs.rst`.
 
 ## Closed and open
 
