@@ -185,3 +185,9 @@ neighbours'. Global routing had warned of it::
 Commit 2562ab4 puts the checkpoint SRAMs on the same 2.16 µm grid as the
 band (y 56.16 and 8.64 µm). The run of that commit had not reached detailed
 routing when this record was written.
+
+The move was tried first on the global-route database of 159332e, with both
+SRAMs 24 nm lower and global routing run again (no overflow, 30.0% of the M2
+to M7 resources used, 8 threads beside the full run). Global routing gave no
+DRT-0418 warning, and the first pass of detailed routing ended with 46,670
+violations, against 66,737 on the same database without the move.
