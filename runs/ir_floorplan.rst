@@ -108,6 +108,11 @@ on that floorplan (``make ir-floorplan BUILD=build/run3``, 2 min 10 s) gives
    ir_floorplan: VSS worst drop 12.5 mV (limit 21.0 mV), current 48.4 mA
    ir_floorplan: both rails within 21.0 mV
 
+Commit 2562ab4 moved the checkpoint SRAMs 1.08 µm down and left the bumps as
+they were. The script on that floorplan, run directly on its database
+(``build/run4``), gives 9.38 mV on VDD and 12.4 mV on VSS, with the checkpoint
+SRAMs at 4.30 and 4.68 mV.
+
 Failing case
 ------------
 

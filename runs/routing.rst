@@ -191,3 +191,9 @@ SRAMs 24 nm lower and global routing run again (no overflow, 30.0% of the M2
 to M7 resources used, 8 threads beside the full run). Global routing gave no
 DRT-0418 warning, and the first pass of detailed routing ended with 46,670
 violations, against 66,737 on the same database without the move.
+
+The run of 2562ab4 (``BUILD=build/run4``, 12 threads) reached global route
+with no overflow (29.8% of the M2 to M7 resources used) and a worst setup
+slack of +16.0 ps, and with no DRT-0418 or DRT-0419 warning in that stage's
+log. It was stopped there, since detailed routing takes longer than was left
+of the session.

@@ -6,7 +6,7 @@
 
 Layout of the full run of commit 5b597ff after the clock tree (`flow/picture.tcl` on its `4_cts.odb`): the four queue-bank pairs along the north edge, each pair's pins facing a shared channel, and the two checkpoint SRAMs on the east side with their pins facing west. That run's detailed routing has not completed (see Closed and open), so no routed picture exists yet.
 
-**Status: not signed off.** The RTL, its testbench and the models are complete at full size, the RTL is frozen, and the flow is scripted from synthesis to GDS at the real clock. The function and logic checks of the sign-off pass. The stop of detailed routing at one queue bank's pins was traced to the bank pins lying 6 nm off their M4 tracks and fixed in the floorplan (`runs/routing.rst`). The full run of commit 159332e passed that bank, but its detailed routing kept 16,907 violations at the pin edges of the checkpoint SRAMs, whose pins stood half a track off, and was stopped. Commit 2562ab4 puts those SRAMs on the track grid too, and its run has not reached detailed routing, so no GDS exists yet and the layout, timing, power and IR checks of the sign-off have not been run on a final database. The clock tree misses its insertion-delay and skew targets. `signoff/pending` lists every open item with its figure.
+**Status: not signed off.** The RTL, its testbench and the models are complete at full size, the RTL is frozen, and the flow is scripted from synthesis to GDS at the real clock. The function and logic checks of the sign-off pass. The stop of detailed routing at one queue bank's pins was traced to the bank pins lying 6 nm off their M4 tracks and fixed in the floorplan (`runs/routing.rst`). The full run of commit 159332e passed that bank, but its detailed routing kept 16,907 violations at the pin edges of the checkpoint SRAMs, whose pins stood half a track off, and was stopped. Commit 2562ab4 puts those SRAMs on the track grid too. Its run reached global route with no overflow and no off-grid pin warning, and its detailed routing has not been run, so no GDS exists yet and the layout, timing, power and IR checks of the sign-off have not been run on a final database. The clock tree misses its insertion-delay and skew targets. `signoff/pending` lists every open item with its figure.
 
 ## Targets and results
 
@@ -20,18 +20,18 @@ Layout of the full run of commit 5b597ff after the clock tree (`flow/picture.tcl
 | gate-level simulation, equivalence, RTL match, crossings, structure | pass | pass | `signoff --only gatesim,equiv,rtl,crossings,structure,size` on the global-route netlist of c7e0938; equiv, crossings, structure, size, placement and macros again on that of 5b597ff | met |
 | four-state reset simulation | no unknown control output | passes, and fails on a removed reset | `scripts/reset_xsim.sh` | met |
 | scan shift through every chain | every chain flushes | 24 chains pass on the placed and clock-tree netlists | `make scan-shift` | not yet on a final netlist |
-| planned size | about 50,000 placed instances | 75,708 placed, 84,552 after the tree, 84,961 at global route | run of 159332e | corrected to about 80,000 before the tree in the specification |
-| placed timing at SS | within about 5% of the period | WNS -15.4 ps before the tree; +16.8 ps after it and +13.6 ps at global route with estimated parasitics, hold met with its 12 ps margin | run of 159332e | met before routing |
-| SLVT share | at most 35% of instances | 22.9% after the clock tree | `scripts/vt_share.py`, run of 159332e | met so far |
-| excluded cells | zero in every netlist | zero in synthesis, floorplan, placement, clock tree and global route | `scripts/count_excluded.py`, run of 159332e | met so far |
+| planned size | about 50,000 placed instances | 75,645 placed, 84,815 after the tree, 85,183 at global route | run of 2562ab4 | corrected to about 80,000 before the tree in the specification |
+| placed timing at SS | within about 5% of the period | WNS -34.0 ps before the tree; +15.4 ps after it and +16.0 ps at global route with estimated parasitics, hold met with its 12 ps margin | run of 2562ab4 | met before routing |
+| SLVT share | at most 35% of instances | 22.7% at global route | `scripts/vt_share.py`, run of 2562ab4 | met so far |
+| excluded cells | zero in every netlist | zero in synthesis, floorplan, placement, clock tree and global route | `scripts/count_excluded.py`, run of 2562ab4 | met so far |
 | outline | 1.5:1 at 52% starting utilization | die 209.74 x 139.86 µm, 51.7% at the floorplan | `make check-floorplan` | met, fixed at RTL freeze |
-| clock insertion delay | at most 350 ps | 404.5 ps at the tree stage (385.2 ps in the run of 5b597ff) | `scripts/clock_tree.tcl`, run of 159332e | missed (three structures tried) |
-| clock skew | at most 80 ps | 111.0 ps at the tree stage (111.9 ps in the run of 5b597ff) | `scripts/clock_tree.tcl`, run of 159332e | missed |
+| clock insertion delay | at most 350 ps | 368.9 ps at the tree stage (404.5 ps in the run of 159332e) | `scripts/clock_tree.tcl`, run of 2562ab4 | missed (three structures tried) |
+| clock skew | at most 80 ps | 105.0 ps at the tree stage (111.0 ps in the run of 159332e) | `scripts/clock_tree.tcl`, run of 2562ab4 | missed |
 | routing | no overflow, clean detailed route on M2 to M7 | global route 0 overflow; detailed route past the bank that stopped earlier runs, then 16,907 violations left after seven passes, all at the checkpoint SRAM pins | run of 159332e | open, fix in 2562ab4 not yet run to routing |
-| static IR drop | 3% per rail | estimate on the floorplan database 9.38 mV (VDD) and 12.5 mV (VSS) of 21 mV at the specification's powers | `make ir-floorplan` on the floorplan of 159332e | open, sign-off needs a routed database |
+| static IR drop | 3% per rail | estimate on the floorplan database 9.38 mV (VDD) and 12.4 mV (VSS) of 21 mV at the specification's powers | `scripts/ir_floorplan.tcl` on the floorplan of 2562ab4 | open, sign-off needs a routed database |
 | sign-off | SIGNOFF PASS | not run whole | | open |
 
-Function figures come from the CI dry run of commit 3e09d67 in a fresh clone (`make ci`: 8 passed, 0 failed); the dry run of commit 9b16d56 passed the same 8 steps with the same bench figures. Layout figures come from the full run of commit 159332e (`BUILD=build/run3`, 12 threads), the first with the queue band on the 2.16 µm grid; the picture and the figures marked 5b597ff come from the run before it. Earlier runs are in `runs/runs.rst`.
+Function figures come from the CI dry run of commit 3e09d67 in a fresh clone (`make ci`: 8 passed, 0 failed); the dry run of commit 9b16d56 passed the same 8 steps with the same bench figures. Layout figures come from the run of commit 2562ab4 (`BUILD=build/run4`, 12 threads) up to global route, and from the full run of commit 159332e (`BUILD=build/run3`, 12 threads) for detailed routing; the picture comes from the run of 5b597ff. Earlier runs are in `runs/runs.rst`.
 
 ## Closed and open
 
@@ -42,7 +42,7 @@ Open:
 - Detailed routing. Three attempts stopped in the first pass at the pins of `u_queue1/g_bank[2]` (DRT-0255). The worker, dumped and run alone, showed a pin whose only access point led by a via onto no M5 track, because every bank pin lay 6 nm off its M4 track. With the band on a 2.16 µm grid the full run of 159332e passed that bank, but kept 16,907 violations after seven passes, all at the pin edges of the checkpoint SRAMs, whose pins stood half an M4 track off. Commit 2562ab4 puts those SRAMs on the same grid; its run had not reached detailed routing when these figures were taken (`runs/routing.rst`).
 - Everything that needs a routed database: GDS, DRC, LVS, antennas, extracted timing at SS and FF in both modes, power with the workload, static IR with the bump feed points (review row R10), the hand-off views, and `runs/signoff.csv`.
 - The floorplan drop with sign-off's own `ir` check. That check extracts routed nets first and stops on a floorplan database ("extraction found no routed net"), so `scripts/ir_floorplan.tcl` stands in for it there, and the row stays in `signoff/pending` with a reason that starts with `tool:`.
-- Clock insertion delay (404.5 ps) and skew (111.0 ps) against 350 ps and 80 ps, after three tree structures (`runs/clock_tree.rst`, review rows R8 and R9).
+- Clock insertion delay (368.9 ps) and skew (105.0 ps) against 350 ps and 80 ps, after three tree structures (`runs/clock_tree.rst`, review rows R8 and R9).
 
 Known weaknesses:
 
