@@ -190,7 +190,13 @@ The move was tried first on the global-route database of 159332e, with both
 SRAMs 24 nm lower and global routing run again (no overflow, 30.0% of the M2
 to M7 resources used, 8 threads beside the full run). Global routing gave no
 DRT-0418 warning, and the first pass of detailed routing ended with 46,670
-violations, against 66,737 on the same database without the move.
+violations, against 66,737 on the same database without the move. The second
+pass ended with 11,994, against 29,659. The router's report after it
+(``-drc_report_iter_step 1``) has 67 violations at the checkpoint SRAM pin
+edge, against 16,663 after the fifth pass without the move. The rest lie over
+the logic in the middle of the core, mostly M2 end-of-line keep-out (6,431 of
+the whole), as in any first passes on ASAP7. The trial was ended there with
+the session.
 
 The run of 2562ab4 (``BUILD=build/run4``, 12 threads) reached global route
 with no overflow (29.8% of the M2 to M7 resources used) and a worst setup

@@ -6,7 +6,7 @@
 
 Layout of the full run of commit 5b597ff after the clock tree (`flow/picture.tcl` on its `4_cts.odb`): the four queue-bank pairs along the north edge, each pair's pins facing a shared channel, and the two checkpoint SRAMs on the east side with their pins facing west. That run's detailed routing has not completed (see Closed and open), so no routed picture exists yet.
 
-**Status: not signed off.** The RTL, its testbench and the models are complete at full size, the RTL is frozen, and the flow is scripted from synthesis to GDS at the real clock. The function and logic checks of the sign-off pass. The stop of detailed routing at one queue bank's pins was traced to the bank pins lying 6 nm off their M4 tracks and fixed in the floorplan (`runs/routing.rst`). The full run of commit 159332e passed that bank, but its detailed routing kept 16,907 violations at the pin edges of the checkpoint SRAMs, whose pins stood half a track off, and was stopped. Commit 2562ab4 puts those SRAMs on the track grid too. Its run reached global route with no overflow and no off-grid pin warning, and its detailed routing has not been run, so no GDS exists yet and the layout, timing, power and IR checks of the sign-off have not been run on a final database. The clock tree misses its insertion-delay and skew targets. `signoff/pending` lists every open item with its figure.
+**Status: not signed off.** The RTL, its testbench and the models are complete at full size, the RTL is frozen, and the flow is scripted from synthesis to GDS at the real clock. The function and logic checks of the sign-off pass. The stop of detailed routing at one queue bank's pins was traced to the bank pins lying 6 nm off their M4 tracks and fixed in the floorplan (`runs/routing.rst`). The full run of commit 159332e passed that bank, but its detailed routing kept 16,907 violations at the pin edges of the checkpoint SRAMs, whose pins stood half a track off, and was stopped. Commit 2562ab4 puts those SRAMs on the track grid too. Its run reached global route with no overflow and no off-grid pin warning. A trial of the same move on the global-route database of 159332e left 11,994 violations after the second routing pass (29,659 without it), only 67 of them at the SRAM pins. Detailed routing of 2562ab4 has not been run, so no GDS exists yet and the layout, timing, power and IR checks of the sign-off have not been run on a final database. The clock tree misses its insertion-delay and skew targets. `signoff/pending` lists every open item with its figure.
 
 ## Targets and results
 
