@@ -54,6 +54,7 @@ $(eval $(call stamp,floorplan,flow/stages/floorplan.mk flow/floorplan.py flow/pi
 $(eval $(call stamp,place,flow/stages/place.mk flow/scan_enable.tcl flow/scan_stitch.tcl flow/global_connect.tcl))
 $(eval $(call stamp,cts,flow/stages/cts.mk flow/cts_pre.tcl flow/cts_post.tcl))
 $(eval $(call stamp,route,flow/stages/route.mk))
+$(eval $(call stamp,eco,flow/eco.tcl))
 $(eval $(call stamp,final,flow/final_pre.tcl))
 
 .PHONY: FORCE
@@ -107,10 +108,23 @@ global-route: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sum
 	$(ORFS) do-5_1_grt
 
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell
+
+# timing ECO on the routed database, timed with its own extracted wires
+ECO_SETUP_MARGIN ?= 10
+ECO_HOLD_MARGIN ?= 10
+
 route: $(RESULTS)/5_route.odb
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sum
+	mkdir -p $(BUILD)/eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		ECO_IN=$(WORK)/results/asap7/renamer/base/5_3_fillcell.odb ECO_OUT=$(WORK)/results/asap7/renamer/base/5_route.odb \
+		ECO_SDC=$(CURDIR)/$(SDC) ECO_WORK=$(WORK)/eco \
+		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	grep "^eco: " $(LOGS)/5_4_eco.log
+	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
 
 final: $(RESULTS)/6_final.gds
 

@@ -124,11 +124,52 @@ straps". One feed point per rail at the south-west corner solves to 153 mV on
 VDD and 185 mV on VSS, worst at the north-east end of the band, and fails the
 limit.
 
+Sign-off drop on the routed database
+------------------------------------
+
+The whole sign-off run on the final database of 2562ab4 before its timing
+ECO (``signoff run signoff/renamer.toml -j 6``, 47 min) solved both rails at
+the same feed points, with the powers of its own analysis at the workload
+(92.8 mW in all) and the extraction rules' layer resistances (0.401 ohm per
+square on M8 and M9). Both rails fail the 3% limit::
+
+   fail drop/VDD: 4.9857 % (at most 3), 34.9 mV at u_queue1/g_bank[3].u_bank/u_macro (186.154, 120.864)
+   fail drop/VSS: 6.5723 % (at most 3), 46 mV at u_queue1/g_bank[1].u_bank/u_macro (136.15, 120.096)
+
+The worst node of each 21 by 20 µm tile, in mV, from the node voltages that
+the check wrote (north at the top, west at the left; empty tiles under the
+checkpoint SRAMs read 0.0)::
+
+   VDD                                                VSS
+   15.6 32.6 13.7 20.7 33.6 33.7 22.6 15.7 34.9 11.7   19.7 45.1 24.3 45.3 34.8 34.2 46.0 25.0 45.8 21.4
+   15.3 13.5 13.5 13.1 12.0 14.3 15.4 14.2 14.2 11.4   19.4 21.7 23.0 24.8 23.6 23.0 26.0 23.7 22.6 18.2
+    6.2  7.2  8.5  8.3  8.3  9.1  9.4  9.0  0.0  0.0    7.8  9.6 10.0 10.8 10.1 11.8 12.3 11.2  0.0  0.0
+    3.9  4.2  4.9  4.9  5.9  6.5  5.9  6.5 10.3  0.0    4.9  5.6  6.3  6.4  6.3  8.3  8.2  7.9 11.4  0.0
+    2.5  2.8  3.1  3.3  4.4  4.7  4.9  7.2  0.0  0.0    2.7  3.8  4.3  4.4  5.0  6.2  5.8  8.0  0.0  0.0
+    2.2  2.5  2.9  3.6  5.3  5.6  5.2  5.0  8.4  0.0    3.4  5.1  5.2  6.2  7.4  8.2  8.5  8.6 10.7  0.0
+    2.4  3.0  3.9  5.3  6.6  6.9  6.8  5.0  4.1  4.5    4.8  5.3  6.4  7.6  8.8  9.6  9.6  8.8  8.1  7.9
+
+The drop is high only in the north band, and highest at the queue banks
+themselves, although the band lies under the third bump row. The rest of the
+core stays under 15 mV on both rails.
+
+The floorplan estimate was 2.7 to 3.7 times too low, for two reasons. The
+logic draws 67.8 mW at the workload (92.8 mW less the 25 mW of the SRAMs),
+3.1 W/mm² of rows, where the estimate assumed 0.40 W/mm². Scaled by the
+total power alone, the estimate's 12.4 mV on VSS would read 34 mV. The rest
+lies in the band, where the bank pins are M4 bars joined by 0.12 µm M5 straps
+at a 2 µm pitch, and the logic beside the banks is the densest of the core.
+
+Fix, not yet made: a denser grid over the band (M5 and M6 straps over the
+banks at a closer pitch, and M7 to M9 straps between the bump rows), judged
+with the floorplan script once its logic density is raised to the measured
+3.1 W/mm². This needs a new floorplan and a full run. The row stays in
+``signoff/pending``.
+
 Not checked
 -----------
 
 The solver's worst node is not located by the solver itself. The location
 given is that of the worst instance node it wrote, which matches the solver's
-worst drop to its three digits. No case makes a rail unsolvable. The drop at
-the workload's power and the sign-off IR check on the final database wait for
-a routed database (Runs, First detailed route).
+worst drop to its three digits. No case makes a rail unsolvable. The floorplan
+script has not been rerun with the measured logic power.

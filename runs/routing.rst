@@ -201,5 +201,54 @@ the session.
 The run of 2562ab4 (``BUILD=build/run4``, 12 threads) reached global route
 with no overflow (29.8% of the M2 to M7 resources used) and a worst setup
 slack of +16.0 ps, and with no DRT-0418 or DRT-0419 warning in that stage's
-log. It was stopped there, since detailed routing takes longer than was left
-of the session.
+log. Detailed routing was then run from that saved database
+(``make final BUILD=build/run4 NUM_CORES=12``). It ended clean after eight
+passes in 2 h 9 min, with a peak of 31 GB::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 678369 um.
+   [INFO ANT-0002] Found 0 net violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - violations, run of 159332e
+     - 66,737
+     - 29,659
+     - 28,581
+     - 17,520
+     - 16,987
+     - 16,907
+     - 16,907
+     - stopped
+   * - violations, run of 2562ab4
+     - 48,170
+     - 12,719
+     - 11,877
+     - 764
+     - 83
+     - 17
+     - 17
+     - 0
+   * - minutes, run of 2562ab4
+     - 29
+     - 32
+     - 28
+     - 17
+     - 5
+     - 5
+     - 2
+     - 10
+
+With both macro types on the track grid, the passes that the run of 159332e
+spent at the SRAM pin edge were no longer needed, and the router's own
+antenna check found no net over the rule.
