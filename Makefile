@@ -28,7 +28,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD_PYTHON = openroad -python -exit -no_splash
 
-.PHONY: ci bumps handoff cells synth floorplan global-place place cts global-route route final early check-floorplan check-floorplan-case \
+.PHONY: ci bumps handoff cells synth floorplan global-place place cts global-route route eco final early check-floorplan check-floorplan-case \
 	count-excluded count-excluded-case vt-share vt-share-case check-place ir-floorplan ir-floorplan-case picture model signoff clean
 
 ci:
@@ -108,23 +108,26 @@ global-route: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sum
 	$(ORFS) do-5_1_grt
 
-$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell
+route: $(RESULTS)/5_route.odb
 
-# timing ECO on the routed database, timed with its own extracted wires
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# timing and electrical ECO on the routed database, timed with its own
+# extracted wires; its detailed route stops on DRT-1231 so far, so it writes
+# a database of its own and the main flow does not take it
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 10
 
-route: $(RESULTS)/5_route.odb
+eco: $(RESULTS)/5_4_eco.odb
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sum
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sum
 	mkdir -p $(BUILD)/eco
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		ECO_IN=$(WORK)/results/asap7/renamer/base/5_3_fillcell.odb ECO_OUT=$(WORK)/results/asap7/renamer/base/5_route.odb \
+		ECO_IN=$(WORK)/results/asap7/renamer/base/5_route.odb ECO_OUT=$(WORK)/results/asap7/renamer/base/5_4_eco.odb \
 		ECO_SDC=$(CURDIR)/$(SDC) ECO_WORK=$(WORK)/eco \
 		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 	grep "^eco: " $(LOGS)/5_4_eco.log
-	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
 
 final: $(RESULTS)/6_final.gds
 

@@ -116,3 +116,49 @@ the placed trunk. The port wire to the tree's root and the five tree levels
 take about 300 ps before the last cell, against the plan's 290 ps for trunk
 and tree, and the gated clusters differ by up to 90 ps below the tree. Both
 rows stand in ``signoff/pending`` with these figures.
+
+Clock slew at sign-off
+----------------------
+
+The whole sign-off run on the final database of 2562ab4 (before its ECO)
+holds the clock pins of registers to 60 ps of slew at the typical corner, the
+kit's bar in the sign-off command. The tree misses it at more than half of
+them::
+
+   fail slew/func/TT: 148.39 ps (at most 60), u_rename_stage/n_fields[18]$_SDFF_PP0_/CLK; 6538 of 11611 pins over
+
+The port registers meet their own bar (36.8 ps from the mean arrival at SS,
+against 55.6 ps). The clock pins' slews at TT, from OpenSTA with the TT
+Liberty, the final database and its SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slew (ps)
+     - 0 to 20
+     - 20 to 40
+     - 40 to 60
+     - 60 to 80
+     - 80 to 100
+     - 100 to 120
+     - 120 and more
+   * - clock pins
+     - 800
+     - 1,592
+     - 3,467
+     - 1,249
+     - 4,763
+     - 503
+     - 23
+
+The slowest group is the one that 9,054 flops share: an ``ICGx3`` clone
+driving a cluster of about 25 flops (25 pins of 0.4 fF and 10 to 20 fF of
+wire), 80 to 100 ps at TT. The tree stage sized them against the Liberty
+limit of 320 ps, which they meet by far. The worst pin lies on a cluster
+whose flops spread over 50 µm in y (21.5 fF of wire), because the cut of a
+gate's sinks into bands by y can put the ends of two bands into one cluster.
+
+Fix, not yet made: clusters of about 12 flops, cut by distance and not by
+band, so that an ``ICGx3`` sees about 10 fF, and the tree stage's slew target
+set to the sign-off bar. Both change the tree stage, so the next full run
+carries them. The row stays in ``signoff/pending``.
