@@ -162,3 +162,16 @@ Fix, not yet made: clusters of about 12 flops, cut by distance and not by
 band, so that an ``ICGx3`` sees about 10 fF, and the tree stage's slew target
 set to the sign-off bar. Both change the tree stage, so the next full run
 carries them. The row stays in ``signoff/pending``.
+
+Figures on the final database
+-----------------------------
+
+``make signoff`` on the run of 2562ab4 measured the tree twice with
+``scripts/clock_tree.tcl``: on the tree stage's database with wires estimated
+from placement, and on the final database with its extracted SPEF::
+
+   clock_tree: clk, 11575 clock pins, insertion delay 368.9 ps, skew 105.0 ps (earliest 263.9 ps)
+   clock_tree: clk, 11575 clock pins, insertion delay 306.2 ps, skew 93.4 ps (earliest 212.7 ps)
+
+The routed tree is about 60 ps faster than the estimate, so the insertion
+delay meets 350 ps on the final database. The skew still misses 80 ps.

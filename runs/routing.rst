@@ -252,3 +252,37 @@ passes in 2 h 9 min, with a peak of 31 GB::
 With both macro types on the track grid, the passes that the run of 159332e
 spent at the SRAM pin edge were no longer needed, and the router's own
 antenna check found no net over the rule.
+
+Timing and electrical ECO on the routed database
+------------------------------------------------
+
+The first whole sign-off run on the final database of 2562ab4 met setup
+(+26.3 ps) and hold (+4.0 ps) but failed the slew limit at 125 pins at SS,
+all but eleven of them on the SE pins of the checkpoint clock gates, and
+found 17 scan outputs driven straight by a scan flop::
+
+   fail slew/func/SS: 125 pins over; worst u_checkpoint/g_record[24].u_gate/u_icg/SE 0.4598 ns (at most 0.32)
+   fail port_buffers: 17 ports meet logic with no buffer or pad between: scan_out[16], scan_out[17], ...
+
+Each of those SE pins hangs on a scan-enable leaf (``BUFx4f``) that drives 60
+to 64 pins over about 70 by 30 µm. The 17 ports are chain ends that the
+stitch connected after the flow had buffered its ports.
+
+``flow/eco.tcl`` (``make eco``) extracts the routed database, times it in
+both corners, and finds the same 125 pins in 11 nets. It then buffers the 17
+ports at their flops, splits each net over the limit with more than 16 loads
+in two by x behind two new ``BUFx4f`` at their loads' centres, buffers the
+others at theirs, and repairs hold to a 10 ps margin (146 buffers). Only the
+new cells are legalised, and the 405 nets on new or moved cells lose their
+wires before global and detailed routing. Its first detailed-routing pass
+stopped making progress when a pin of an untouched scan flop lost its access
+point, and the violation count then stood at every net::
+
+   [ERROR DRT-1231] Pin u_checkpoint/g_record\[38\].fields\[28\]$_DFF_P_/SE does not have access point
+       Completing 30% with 1669496 violations.
+
+The run was stopped after 11 min at 37 GB. The ECO therefore writes a
+database of its own (``5_4_eco.odb``), and the main flow and the sign-off
+run go on from the clean route of ``5_route.odb``. The next attempt also
+takes the wires off the nets of cells next to each new one, so that the
+router can reach their pins again.

@@ -118,12 +118,12 @@ Every run that decided something, in order. Timing is setup at the SS corner wit
      - First detailed route
    * - checkpoint SRAMs on the 2.16 µm grid too (``BUILD=build/run4``, 12 threads)
      - 2562ab4
-     - global route; stopped there at the end of the session
-     - -34.0 at placement, +15.4 after the tree, +16.0 at global route
-     - 0.0 after the tree and at global route
-     - met with the 12 ps margin (+11.9 ps) after 8,311 hold buffers
+     - GDS, and a whole sign-off run on it
+     - -34.0 at placement, +15.4 after the tree, +16.0 at global route, +26.3 on the final database with extracted parasitics (flow and sign-off agree)
+     - 0.0 after the tree, at global route and at the end
+     - +4.0 ps at sign-off (FF), after 8,311 hold buffers
      - none, 29.8% of the M2 to M7 resources used
-     - not reached
-     - 85,183 at global route
-     - 15,431 with macros, 54% of the core
-     - First detailed route
+     - 0 after eight passes of detailed routing; sign-off DRC and LVS pass
+     - 85,173 at the end (82,035 without tap cells)
+     - 11,410 of standard cells and 3,929 of macros
+     - First detailed route; Static drop on the floorplan; Clock tree
