@@ -71,7 +71,7 @@ The plan in Renamer specification was reviewed before design work by reviewers w
      - high (estimate)
      - Bank pairs are spread along the band, at most one pair per 50 µm bump cell, with the band under a bump row. The drop is estimated on the floorplan database before placement, and the M8 and M9 straps are made denser over the band if it misses.
      - Static IR solve with the bump sources on the floorplan database, then the sign-off IR check on the final database.
-     - failed: the sign-off IR check on the final database of 2562ab4 gives 34.9 mV on VDD and 46.0 mV on VSS against 21 mV, worst at the queue banks, at 92.8 mW. The floorplan solve had given 9.38 and 12.4 mV because it assumed 0.40 W/mm² of logic, where the workload draws 3.1 W/mm². The denser grid over the band has not been made yet (Runs, Static drop on the floorplan, section Sign-off drop on the routed database)
+     - failed: the sign-off IR check on the final database of 2562ab4 gives 34.9 mV on VDD and 46.0 mV on VSS against 21 mV, worst at the queue banks, at 92.8 mW. The floorplan solve had given 9.38 and 12.4 mV at an assumed 0.40 W/mm² of logic, and gives 12.0 and 17.0 mV at the measured 3.1 W/mm², so it reads low and no longer judges a grid. The denser grid over the band has not been made yet (Runs, Static drop on the floorplan, section Sign-off drop on the routed database)
    * - R11
      - The instance estimate left out 3,000 to 5,000 hold buffers at the 992 SRAM inputs, about 2,800 scan-shift hold cells and the clock tree. The cell list removes the ``HB`` cells, so ``BUFx2`` at 14.5 ps is the hold cell. The 10,800 flops alone take about 3,950 µm².
      - low

@@ -153,23 +153,37 @@ The drop is high only in the north band, and highest at the queue banks
 themselves, although the band lies under the third bump row. The rest of the
 core stays under 15 mV on both rails.
 
-The floorplan estimate was 2.7 to 3.7 times too low, for two reasons. The
-logic draws 67.8 mW at the workload (92.8 mW less the 25 mW of the SRAMs),
-3.1 W/mm² of rows, where the estimate assumed 0.40 W/mm². Scaled by the
-total power alone, the estimate's 12.4 mV on VSS would read 34 mV. The rest
-lies in the band, where the bank pins are M4 bars joined by 0.12 µm M5 straps
-at a 2 µm pitch, and the logic beside the banks is the densest of the core.
+The floorplan estimate was 2.7 to 3.7 times too low. The logic draws
+67.8 mW at the workload (92.8 mW less the 25 mW of the SRAMs), 3.1 W/mm² of
+rows, where the estimate assumed 0.40 W/mm². In the band the bank pins are
+M4 bars joined by 0.12 µm M5 straps at a 2 µm pitch, and the logic beside the
+banks is the densest of the core.
+
+The floorplan script was then run again on the floorplan database of
+2562ab4 with its logic density raised to the measured 3.1 W/mm² (68.6 mW of
+logic, 93.6 mW in all)::
+
+   ir_floorplan: VDD worst drop 12 mV (limit 21.0 mV), current 133.7 mA
+   ir_floorplan: VSS worst drop 17 mV (limit 21.0 mV), current 133.7 mA
+
+At the right total power it still reads 2.7 to 2.9 times below the sign-off
+check. Its layer resistances are the technology's, as in the check (M8 and
+M9 a little higher), so the rest of the gap lies in where the power is drawn
+and fed: the script spreads the logic power evenly over the rows' tap cells
+and feeds each bump point over 4 µm of strap, where the check draws each
+cell's own power at its placed pins and feeds 1.6 µm squares. The script is
+therefore no longer fit to judge a new grid, and the next one will be judged
+on a placed database.
 
 Fix, not yet made: a denser grid over the band (M5 and M6 straps over the
-banks at a closer pitch, and M7 to M9 straps between the bump rows), judged
-with the floorplan script once its logic density is raised to the measured
-3.1 W/mm². This needs a new floorplan and a full run. The row stays in
-``signoff/pending``.
+banks at a closer pitch, and M7 to M9 straps between the bump rows). This
+needs a new floorplan and a full run. The row stays in ``signoff/pending``.
 
 Not checked
 -----------
 
 The solver's worst node is not located by the solver itself. The location
 given is that of the worst instance node it wrote, which matches the solver's
-worst drop to its three digits. No case makes a rail unsolvable. The floorplan
-script has not been rerun with the measured logic power.
+worst drop to its three digits. No case makes a rail unsolvable. The
+floorplan script reads the drop 2.7 to 2.9 times below the sign-off check
+at the same total power.

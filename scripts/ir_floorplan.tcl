@@ -25,8 +25,10 @@ set work $::env(IR_WORK)
 file mkdir $work
 
 set supply 0.7
-# logic power density in W per um2 of row (0.40 W/mm2)
-set logic_density 0.40e-6
+# logic power density in W per um2 of row: 67.8 mW at the workload over
+# 22,123 um2 of rows, from sign-off's power check on the final database of
+# 2562ab4 (92.8 mW less the SRAMs' 25 mW); the plan's 0.40 W/mm2 was too low
+set logic_density 3.1e-6
 set source_layer M9
 
 # the feed points lie 4 um apart along each strap, so each stands for 4 um of its pad

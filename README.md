@@ -41,7 +41,7 @@ Closed: the interface and specification with every case of the second plan revie
 
 Open:
 
-- Static IR drop (review row R10). The sign-off check on the final database reads 34.9 mV on VDD and 46.0 mV on VSS against 21 mV, highest at the queue banks in the north band. The floorplan estimate had read 9.38 and 12.4 mV because it assumed 0.40 W/mm² of logic, where the workload draws 3.1 W/mm². The grid over the band needs to be denser, in a new floorplan and a full run (`runs/ir_floorplan.rst`).
+- Static IR drop (review row R10). The sign-off check on the final database reads 34.9 mV on VDD and 46.0 mV on VSS against 21 mV, highest at the queue banks in the north band. The floorplan estimate had read 9.38 and 12.4 mV at an assumed 0.40 W/mm² of logic; the workload draws 3.1 W/mm², and at that power the estimate reads 12.0 and 17.0 mV, still far below the check. The grid over the band needs to be denser, in a new floorplan and a full run (`runs/ir_floorplan.rst`).
 - Clock slew at the registers: 148.4 ps at TT against 60 ps, from leaf clusters of about 25 flops on one `ICGx3`. Smaller clusters, cut by distance, need a new tree stage (`runs/clock_tree.rst`).
 - Clock skew, 93.4 ps on the final database against 80 ps, after three tree structures. The insertion delay is 306.2 ps there, but 368.9 ps at the tree stage, whose own check still fails (`runs/clock_tree.rst`, review rows R8 and R9).
 - Electrical limits: scan-enable leaves over the slew limit and 17 unbuffered scan outputs. `make eco` scripts the fix, but its detailed route stopped on DRT-1231 at an untouched scan flop's pin (`runs/routing.rst`).
@@ -55,7 +55,7 @@ Known weaknesses:
 - `scan_en` is constant in both sign-off modes, so its tree's timing is not signed off; the flow bounds it from the clock edge and repairs hold on the scan paths.
 - The scan shift simulation uses its own models of the scan flop and clock gate, and is zero-delay.
 - The hand-off Liberty views are written from the flow's SDC, whose `set_driving_cell` on the clock port adds that cell's delay to every arc.
-- The floorplan drop script still assumes 0.40 W/mm² of logic.
+- The floorplan drop script, at the measured 3.1 W/mm² of logic, reads 12.0 and 17.0 mV where the sign-off check reads 34.9 and 46.0 mV on the routed database: it spreads the logic power evenly over the rows, so it reads low and no longer judges a grid.
 
 ## RTL freeze and outline
 
