@@ -170,14 +170,40 @@ foreach inst $fixed {
 }
 check_placement -verbose
 
-# the wires of every net on a new, resized or moved cell are routed again
-set touched [dict create]
+# the wires of every net on a new, resized or moved cell are routed again,
+# and those of its neighbours within a micron: with their old wires left in
+# place, a neighbour's pin lost its last access point (DRT-1231)
+set changed {}
+set by_row [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
+  if {!([dict exists $before $name] && [dict get $before $name] eq $now)} {
+    lappend changed $inst
   }
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    dict lappend by_row [lindex [$inst getLocation] 1] $inst
+  }
+}
+set reach [expr {1 * $units}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set near {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  for {set row [expr {[$box yMin] - $row_height}]} {$row <= [$box yMin] + $row_height} {incr row $row_height} {
+    if {![dict exists $by_row $row]} {
+      continue
+    }
+    foreach other [dict get $by_row $row] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] >= [$box xMin] - $reach && [$other_box xMin] <= [$box xMax] + $reach} {
+        lappend near $other
+      }
+    }
+  }
+}
+set touched [dict create]
+foreach inst [concat $changed $near] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [lsearch {POWER GROUND} [$net getSigType]] < 0} {
@@ -185,6 +211,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
+puts "eco: [llength $changed] cells new, resized or moved, [llength [lsort -unique $near]] cells beside them"
+set handle [open $::env(ECO_WORK)/changed.txt w]
+foreach inst $changed {
+  puts $handle "[$inst getName] [[$inst getMaster] getName] [$inst getLocation]"
+}
+close $handle
+write_db $::env(ECO_WORK)/placed.odb
 puts "eco: [dict size $touched] nets routed again"
 dict for {name net} $touched {
   set wire [$net getWire]

@@ -283,6 +283,36 @@ point, and the violation count then stood at every net::
 
 The run was stopped after 11 min at 37 GB. The ECO therefore writes a
 database of its own (``5_4_eco.odb``), and the main flow and the sign-off
-run go on from the clean route of ``5_route.odb``. The next attempt also
-takes the wires off the nets of cells next to each new one, so that the
-router can reach their pins again.
+run go on from the clean route of ``5_route.odb``.
+
+A second attempt also took the wires off the nets of the 2,084 cells within
+a micron of the 213 new, resized or moved ones (4,436 nets in all). The same
+pin lost its access point at the same point of the first pass (1,425,151
+violations at 30%), so wires left in place are not the cause. The ECO now
+writes its legalised database and the list of changed cells before routing.
+In that database no new, resized or moved cell lies within 2 µm of the flop,
+and each of its pins keeps the access point stored by the first detailed
+route. The only signal pins without one are the 426 of the 213 new cells,
+which the router computes itself. The flop's SE pin lies on a scan-enable
+leaf (``scan_enable_leaf_352_y``) whose wires were taken off because a new
+buffer joined it. Why the router then finds no access point there is not
+known yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - nets routed again
+     - first pass at 20%
+     - first pass at 30%
+     - stopped after
+   * - 1, changed cells only
+     - 405
+     - 0 violations
+     - 1,669,496, DRT-1231
+     - 11 min of routing
+   * - 2, with the cells beside them
+     - 4,436
+     - 0 violations
+     - 1,425,151, DRT-1231
+     - 9 min of routing
