@@ -33,7 +33,7 @@ Routed layout of the run of commit 2562ab4 (`flow/picture.tcl` on its `6_final.o
 | electrical limits | Liberty slew and capacitance, buffered ports | 125 pins over 320 ps at SS, 17 scan outputs unbuffered | whole `signoff` run, run of 2562ab4 | missed, ECO scripted but not routed |
 | sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, ir, clocks and electrical are open | `make signoff BUILD=build/run4 NUM_CORES=12 SIGNOFF_ARGS=--record` | open |
 
-Layout figures come from the run of commit 2562ab4 (`BUILD=build/run4`, 12 threads): synthesis to global route at that commit, and detailed routing, GDS and the whole sign-off run with the scripts of commit 7b5e502, which change neither the flow nor its inputs up to GDS. `runs/signoff.csv` holds that sign-off run's figures. Function figures come from the same sign-off run and from the CI dry run of commit 3e09d67. Earlier runs are in `runs/runs.rst`.
+Layout figures come from the run of commit 2562ab4 (`BUILD=build/run4`, 12 threads): synthesis to global route at that commit, and detailed routing, GDS and the whole sign-off run with the scripts of commit 7b5e502, which change neither the flow nor its inputs up to GDS. `runs/signoff.csv` holds that sign-off run's figures. Function figures come from the same sign-off run and from the CI dry run of commit 3e09d67. A CI dry run of commit 7b5e502 in a fresh clone with an empty HOME passed 8 of 8 steps in 36.5 min. Later commits change the documents, the pending list, the floorplan drop script and the ECO script; of these CI reads only the pending list, and its function sign-off step passes on commit 7baef0e. Earlier runs are in `runs/runs.rst`.
 
 ## Closed and open
 
