@@ -175,3 +175,40 @@ from placement, and on the final database with its extracted SPEF::
 
 The routed tree is about 60 ps faster than the estimate, so the insertion
 delay meets 350 ps on the final database. The skew still misses 80 ps.
+
+Trial: clusters of 12 flops
+---------------------------
+
+``cluster_size`` was set to 12 in a scratch copy of ``flow/cts_pre.tcl``.
+The tree stage was then run again on the placed database of 2562ab4
+(``make cts``, 12 threads, 14 min), and the clock pins' slews were read at
+TT with estimated wires, as for the baseline on that run's own tree stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage
+     - clock gate clones
+     - pins over 60 ps at TT
+     - insertion delay
+     - skew
+     - setup and hold after repair
+     - hold buffers
+   * - clusters of 25 (run of 2562ab4)
+     - as built
+     - 6,345
+     - 368.9 ps
+     - 105.0 ps
+     - +15.4 ps, +11.9 ps
+     - 8,311
+   * - clusters of 12 (trial)
+     - 675
+     - 354
+     - 382.8 ps
+     - 101.2 ps
+     - +11.7 ps, +11.4 ps
+     - 7,614
+
+Clusters of 12 bring nearly every clock pin under the bar, at 14 ps more
+insertion delay at the tree stage. The trial was not routed. The change is
+not in the flow yet, because it needs a full run.
