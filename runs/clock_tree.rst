@@ -195,8 +195,8 @@ TT with estimated wires, as for the baseline on that run's own tree stage:
      - setup and hold after repair
      - hold buffers
    * - clusters of 25 (run of 2562ab4)
-     - as built
-     - 6,345
+     - not counted
+     - 6,464
      - 368.9 ps
      - 105.0 ps
      - +15.4 ps, +11.9 ps
