@@ -3,10 +3,11 @@
 set_wire_rc -clock -layer M5
 
 
-# clock gates cloned so that each drives one leaf cluster of about 25 flops
-# at its centre; the gated nets then sit at one depth below the tree, which
+# clock gates cloned so that each drives one leaf cluster of about 12 flops
+# at its centre (clusters of 25 left 6,464 clock pins over the 60 ps slew
+# bar at TT, clusters of 12 left 354: runs/clock_tree.rst); the gated nets then sit at one depth below the tree, which
 # keeps the gated and free branches within the skew limit
-set cluster_size 25
+set cluster_size 12
 set clones 0
 set block [ord::get_db_block]
 
@@ -72,7 +73,53 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: $clones clock gate clones for clusters of about $cluster_size flops"
 
-# flops without a clock gate get a leaf buffer per cluster of about 25, so
+# the clones share their gate's scan-enable leaf, which then drives up to
+# three times the 24 pins it was built for; such a leaf is split into
+# leaves of at most 24 pins at the centre of each group, fed by the same trunk
+set se_limit 24
+set se_splits 0
+set se_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+foreach leaf [$block getInsts] {
+  if {![string match scan_enable_leaf_* [$leaf getName]]} {
+    continue
+  }
+  set output [[$leaf findITerm Y] getNet]
+  set loads [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  set count [llength $loads]
+  if {$count <= $se_limit} {
+    continue
+  }
+  set groups [expr {($count + $se_limit - 1) / $se_limit}]
+  set size [expr {($count + $groups - 1) / $groups}]
+  set located [lmap iterm $loads { list $iterm {*}[[$iterm getInst] getLocation] }]
+  set ordered [lsort -integer -index 1 $located]
+  set trunk [[$leaf findITerm A] getNet]
+  $output setDoNotTouch 0
+  $trunk setDoNotTouch 0
+  for {set first $size} {$first < $count} {incr first $size} {
+    set group [lrange $ordered $first [expr {$first + $size - 1}]]
+    set name "[$leaf getName]_split_[expr {$first / $size}]"
+    set split [odb::dbInst_create $block $se_master $name]
+    set net [odb::dbNet_create $block "${name}_y"]
+    [$split findITerm A] connect $trunk
+    [$split findITerm Y] connect $net
+    foreach entry $group {
+      [lindex $entry 0] disconnect
+      [lindex $entry 0] connect $net
+    }
+    set x [expr {round([tcl::mathop::+ {*}[lmap entry $group { lindex $entry 1 }]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap entry $group { lindex $entry 2 }]] / double([llength $group]))}]
+    $split setLocation $x $y
+    $split setPlacementStatus PLACED
+    $net setDoNotTouch 1
+    incr se_splits
+  }
+  $output setDoNotTouch 1
+  $trunk setDoNotTouch 1
+}
+puts "clock tree: $se_splits scan-enable leaves added so that no leaf drives more than $se_limit pins"
+
+# flops without a clock gate get a leaf buffer per cluster of about 12, so
 # that every flop sits one cell below the tree like those behind the gates.
 # The builder otherwise puts the free flops on a tree of their own, and
 # its balance against the gates left them about 100 ps late. BUFx4 comes

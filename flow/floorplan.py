@@ -41,9 +41,12 @@ EAST_CLEARANCE = 10.8
 CHECKPOINT_GAP = 0.54
 BAND_GAP = 8.1
 
-# supply mesh, VDD and VSS straps alternate every half pitch
+# supply mesh: in each pitch a pair of VDD straps and a pair of VSS straps,
+# the second strap of a pair MESH_TWIN after the first; at the workload
+# the queue banks alone draw about 80 mA in the north band
 MESH_PITCH = 10.0
-MESH_WIDTH = 1.6
+MESH_WIDTH = 1.8
+MESH_TWIN = 2.5
 STRAP_PITCH = 20.0
 STRAP_OFFSET = 2.5
 PAD_SIZE = 16.0
@@ -261,10 +264,12 @@ def main():
     for net, points in bumps.items():
         first_strap = core_x0 + mesh_offset_x + (0.0 if (net == "VDD") == (mesh_first_x == "POWER") else MESH_PITCH / 2)
         for x, y in points:
-            for strap in range(-3, 4):
-                strap_x = round(x + strap * MESH_PITCH / 2, 3)
-                on_net = abs(((strap_x - first_strap) / MESH_PITCH) - round((strap_x - first_strap) / MESH_PITCH)) < 1e-6
-                if not on_net or abs(strap_x - x) > PAD_SIZE / 2:
+            for strap in range(-7, 8):
+                strap_x = round(x + strap * MESH_TWIN, 3)
+                phase = (strap_x - first_strap) % MESH_PITCH
+                on_net = min(abs(phase), abs(phase - MESH_TWIN), abs(phase - MESH_PITCH)) < 1e-6
+                inside = core_x0 + MESH_WIDTH / 2 <= strap_x <= core_x1 - MESH_WIDTH / 2
+                if not on_net or not inside or abs(strap_x - x) > PAD_SIZE / 2:
                     continue
                 for step in (-PAD_SIZE / 2, -PAD_SIZE / 4, 0.0, PAD_SIZE / 4, PAD_SIZE / 2):
                     point_y = round(y + step, 3)
@@ -289,6 +294,7 @@ def main():
     with open(os.path.join(args.plan_dir, "grid.tcl"), "w") as handle:
         handle.write(f"set mesh_pitch {MESH_PITCH}\n")
         handle.write(f"set mesh_width {MESH_WIDTH}\n")
+        handle.write(f"set mesh_twin {MESH_TWIN}\n")
         handle.write(f"set mesh_offset_x {mesh_offset_x}\n")
         handle.write(f"set mesh_offset_y {mesh_offset_y}\n")
         handle.write(f"set mesh_first_x {mesh_first_x}\n")

@@ -16,10 +16,13 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # M7 carries only the via stacks between the M6 straps and the M8 mesh
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$strap_pitch / 2 - 0.544}] \
   -pitch $strap_pitch -offset $m7_offset
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
-  -pitch $mesh_pitch -offset $mesh_offset_y -starts_with $mesh_first_y
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
-  -pitch $mesh_pitch -offset $mesh_offset_x -starts_with $mesh_first_x
+# the mesh's straps come in pairs of one net, a second set mesh_twin after the first
+foreach twin [list 0 $mesh_twin] {
+  add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
+    -pitch $mesh_pitch -offset [expr {$mesh_offset_y + $twin}] -starts_with $mesh_first_y
+  add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
+    -pitch $mesh_pitch -offset [expr {$mesh_offset_x + $twin}] -starts_with $mesh_first_x
+}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -31,13 +34,27 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAMs: their supply pins are M4 bars, joined by M5 straps over each macro.
-# The grid keeps no halo: the rows already stop short of the macros, and a
+# The grids keep no halo: the rows already stop short of the macros, and a
 # halo edge next to a rail made pdngen drop that row's only vias to M5.
-define_pdn_grid -name sram -voltage_domains CORE -macro \
-  -cells {fakeregfile_32x46 fakeram7_64x256} -halo {0 0 0 0}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.2 -pitch 2.0 -offset 0.5
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
+# Each queue bank draws about 10 mA at the workload on 6 x 17 um, so its
+# grid carries its own M5, M6 and M7 straps down to the M8 mesh: with M5
+# straps alone, a bank had an M7 strap of one net only over it, and the
+# other net's current crossed up to 10 um of M6 straps (runs/ir_floorplan.rst).
+# The checkpoint SRAMs draw as much on 33 x 47 um, under several core
+# straps of each net, and keep M5 alone, so that wires still pass over them.
+define_pdn_grid -name bank -voltage_domains CORE -macro -cells {fakeregfile_32x46} -halo {0 0 0 0}
+add_pdn_stripe -grid bank -layer M5 -width 0.12 -spacing 0.2 -pitch 1.0 -offset 0.5
+add_pdn_stripe -grid bank -layer M6 -width 0.288 -spacing 0.096 -pitch 1.536 -offset 0.5
+add_pdn_stripe -grid bank -layer M7 -width 0.544 -spacing 0.48 -pitch 2.048 -offset 0.5
+add_pdn_connect -grid bank -layers {M4 M5}
+add_pdn_connect -grid bank -layers {M5 M6}
+add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid bank -layers {M7 M8}
+
+define_pdn_grid -name checkpoint -voltage_domains CORE -macro -cells {fakeram7_64x256} -halo {0 0 0 0}
+add_pdn_stripe -grid checkpoint -layer M5 -width 0.12 -spacing 0.2 -pitch 2.0 -offset 0.5
+add_pdn_connect -grid checkpoint -layers {M4 M5}
+add_pdn_connect -grid checkpoint -layers {M5 M6}
 
 # M8 and M9 have no resistance in the platform, which stops the drop analysis
 set_layer_rc -layer M8 -resistance 8.4e-3

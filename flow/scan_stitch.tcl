@@ -110,11 +110,21 @@ dict for {chain members} $chains {
     set previous [output_net $inst]
   }
 
-  # scan_out is tied low in the RTL; the tie cell goes and the last QN drives the port
+  # scan_out is tied low in the RTL; the tie cell goes and the last QN drives
+  # the port through a port buffer of its own beside the pin, since the
+  # placer buffered the ports while scan_out was still tied
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set tied [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $previous
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
+  set port_net [odb::dbNet_create $block "scan_out_buffer_${chain}_y"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $port_net
+  $scan_out connect $port_net
+  $port_net setDoNotTouch 1
+  set core [$block getCoreArea]
+  $buffer setLocation [$core xMin] [expr {max([$core yMin], min([$core yMax] - 270, [pin_y $scan_out]))}]
+  $buffer setPlacementStatus PLACED
   if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
     set loads 0
     foreach iterm [$tied getITerms] {
