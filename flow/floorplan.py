@@ -41,15 +41,21 @@ EAST_CLEARANCE = 10.8
 CHECKPOINT_GAP = 0.54
 BAND_GAP = 8.1
 
-# supply mesh: in each pitch a pair of VDD straps and a pair of VSS straps,
-# the second strap of a pair MESH_TWIN after the first; at the workload
-# the queue banks alone draw about 80 mA in the north band
-MESH_PITCH = 10.0
-MESH_WIDTH = 1.8
-MESH_TWIN = 2.5
-STRAP_PITCH = 20.0
+# supply mesh, VDD and VSS straps alternate every half pitch. At the
+# workload the queue banks alone draw about 80 mA in the north band, fed from
+# VSS bumps 25 um south of it, so the mesh pitch is a seventh of the bump
+# pitch and not a fifth: each 16 um pad then lands on three straps of its
+# net, and the straps are as wide as the spacing rule of wide M8 and M9
+# lets them be. The pitch is 50/7 um rounded down to the nanometre, so that
+# pdngen's half pitch stays on the grid; over the core the straps drift at
+# most 24 nm from the bump grid. M7 carries a strap of each net every 10 um.
+# (runs/ir_floorplan.rst)
+MESH_PITCH = 7.142
+MESH_WIDTH = 1.98
+STRAP_PITCH = 10.0
 STRAP_OFFSET = 2.5
 PAD_SIZE = 16.0
+PAD_POINTS = 11
 
 
 def snap_down(value, step, origin=0.0):
@@ -259,22 +265,22 @@ def main():
                 if core_x0 + MESH_WIDTH <= x <= core_x1 - MESH_WIDTH and core_y0 <= y <= core_y1:
                     bumps[net].append((round(x, 3), round(y, 3)))
 
-    # feed points for the drop analysis: the straps of each bump's net under its pad
+    # feed points for the drop analysis: every strap of each bump's net under
+    # its pad. The pad lies on a strap over its whole 16 um, so the feed
+    # points follow one another every 1.6 um along it
     sources = {"VDD": [], "VSS": []}
     for net, points in bumps.items():
         first_strap = core_x0 + mesh_offset_x + (0.0 if (net == "VDD") == (mesh_first_x == "POWER") else MESH_PITCH / 2)
+        straps = [first_strap + index * MESH_PITCH for index in range(int((core_x1 - first_strap) // MESH_PITCH) + 1)]
+        straps = [x for x in straps if core_x0 + MESH_WIDTH / 2 <= x <= core_x1 - MESH_WIDTH / 2]
         for x, y in points:
-            for strap in range(-7, 8):
-                strap_x = round(x + strap * MESH_TWIN, 3)
-                phase = (strap_x - first_strap) % MESH_PITCH
-                on_net = min(abs(phase), abs(phase - MESH_TWIN), abs(phase - MESH_PITCH)) < 1e-6
-                inside = core_x0 + MESH_WIDTH / 2 <= strap_x <= core_x1 - MESH_WIDTH / 2
-                if not on_net or not inside or abs(strap_x - x) > PAD_SIZE / 2:
+            for strap_x in straps:
+                if abs(strap_x - x) > PAD_SIZE / 2:
                     continue
-                for step in (-PAD_SIZE / 2, -PAD_SIZE / 4, 0.0, PAD_SIZE / 4, PAD_SIZE / 2):
-                    point_y = round(y + step, 3)
+                for step in range(PAD_POINTS):
+                    point_y = round(y - PAD_SIZE / 2 + step * PAD_SIZE / (PAD_POINTS - 1), 3)
                     if core_y0 <= point_y <= core_y1:
-                        sources[net].append(["M9", strap_x, point_y])
+                        sources[net].append(["M9", round(strap_x, 3), point_y])
 
     os.makedirs(args.plan_dir, exist_ok=True)
     with open(os.path.join(args.plan_dir, "sources.toml"), "w") as handle:
@@ -294,7 +300,6 @@ def main():
     with open(os.path.join(args.plan_dir, "grid.tcl"), "w") as handle:
         handle.write(f"set mesh_pitch {MESH_PITCH}\n")
         handle.write(f"set mesh_width {MESH_WIDTH}\n")
-        handle.write(f"set mesh_twin {MESH_TWIN}\n")
         handle.write(f"set mesh_offset_x {mesh_offset_x}\n")
         handle.write(f"set mesh_offset_y {mesh_offset_y}\n")
         handle.write(f"set mesh_first_x {mesh_first_x}\n")

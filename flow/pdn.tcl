@@ -16,13 +16,10 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # M7 carries only the via stacks between the M6 straps and the M8 mesh
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$strap_pitch / 2 - 0.544}] \
   -pitch $strap_pitch -offset $m7_offset
-# the mesh's straps come in pairs of one net, a second set mesh_twin after the first
-foreach twin [list 0 $mesh_twin] {
-  add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
-    -pitch $mesh_pitch -offset [expr {$mesh_offset_y + $twin}] -starts_with $mesh_first_y
-  add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
-    -pitch $mesh_pitch -offset [expr {$mesh_offset_x + $twin}] -starts_with $mesh_first_x
-}
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
+  -pitch $mesh_pitch -offset $mesh_offset_y -starts_with $mesh_first_y
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
+  -pitch $mesh_pitch -offset $mesh_offset_x -starts_with $mesh_first_x
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -43,7 +40,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # The checkpoint SRAMs draw as much on 33 x 47 um, under several core
 # straps of each net, and keep M5 alone, so that wires still pass over them.
 define_pdn_grid -name bank -voltage_domains CORE -macro -cells {fakeregfile_32x46} -halo {0 0 0 0}
-add_pdn_stripe -grid bank -layer M5 -width 0.12 -spacing 0.2 -pitch 1.0 -offset 0.5
+add_pdn_stripe -grid bank -layer M5 -width 0.12 -spacing 0.2 -pitch 0.64 -offset 0.5
 add_pdn_stripe -grid bank -layer M6 -width 0.288 -spacing 0.096 -pitch 1.536 -offset 0.5
 add_pdn_stripe -grid bank -layer M7 -width 0.544 -spacing 0.48 -pitch 2.048 -offset 0.5
 add_pdn_connect -grid bank -layers {M4 M5}

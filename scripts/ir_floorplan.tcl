@@ -25,10 +25,16 @@ set work $::env(IR_WORK)
 file mkdir $work
 
 set supply 0.7
-# logic power density in W per um2 of row: 67.8 mW at the workload over
+# logic power density in W per um2 of row: 22.4 mW at the workload over
 # 22,123 um2 of rows, from sign-off's power check on the final database of
-# 2562ab4 (92.8 mW less the SRAMs' 25 mW); the plan's 0.40 W/mm2 was too low
-set logic_density 3.1e-6
+# 2562ab4 (92.8 mW less the SRAMs' 70.4 mW)
+set logic_density 1.01e-6
+
+# The check adds the limits' macro_mw to each SRAM's own Liberty power at the
+# workload, which the same power check put at 5.04 mW for a queue bank and
+# 2.56 mW for a checkpoint SRAM; no Liberty is read here, so those parts are
+# figures of that run
+set liberty_macro_power [dict create fakeregfile_32x46 5.04e-3 fakeram7_64x256 2.56e-3]
 set source_layer M9
 
 # the feed points lie 4 um apart along each strap, so each stands for 4 um of its pad
@@ -47,7 +53,10 @@ foreach entry [split $macro_list ,] {
   if {![regexp {^\s*(\w+)\s*=\s*([0-9.]+)\s*$} $entry -> master milliwatts]} {
     fail "unparsed macro power '$entry' in $::env(IR_LIMITS)"
   }
-  dict set macro_power $master [expr {$milliwatts * 1e-3}]
+  if {![dict exists $liberty_macro_power $master]} {
+    fail "no Liberty power figure for $master"
+  }
+  dict set macro_power $master [expr {$milliwatts * 1e-3 + [dict get $liberty_macro_power $master]}]
 }
 set limit_mv [expr {$drop_pct / 100.0 * $supply * 1000.0}]
 
