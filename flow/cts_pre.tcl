@@ -11,9 +11,12 @@ set cluster_size 12
 set clones 0
 set block [ord::get_db_block]
 
-# a gate that drives a cluster directly is the x3 cell, for the slew at
-# the flops; the builder leaves the gated nets alone
-set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+# a gate that drives a cluster directly is the x5 cell, for the slew at
+# the flops; the builder leaves the gated nets alone. With x3 gates on
+# clusters of 12 and x1 gates left on up to 8 flops, 331 clock pins stayed
+# over the 60 ps bar at TT on the tree-stage trial; at TT, 40 ps in and
+# 16 fF out, the x5 cell gives 29.9 ps against 43.8 ps for the x3, 2 ps sooner
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -21,7 +24,7 @@ foreach inst [$block getInsts] {
   set gated [[$inst findITerm GCLK] getNet]
   set sinks [lmap iterm [$gated getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
   set count [llength $sinks]
-  if {$count > 8} {
+  if {$count > 2} {
     $inst swapMaster $gate_master
   }
   if {$count <= $cluster_size + $cluster_size / 4} {
@@ -122,8 +125,10 @@ puts "clock tree: $se_splits scan-enable leaves added so that no leaf drives mor
 # flops without a clock gate get a leaf buffer per cluster of about 12, so
 # that every flop sits one cell below the tree like those behind the gates.
 # The builder otherwise puts the free flops on a tree of their own, and
-# its balance against the gates left them about 100 ps late. BUFx4 comes
-# nearest the delay of an x3 gate driving its cluster.
+# its balance against the gates left them about 100 ps late. BUFx5 comes
+# near the delay of an x5 gate driving its cluster (32.3 ps against 30.6 ps
+# at TT, 40 ps in and 12 fF out), with 24 ps of output slew where BUFx4,
+# on the tree-stage trial, left 23 pins over 60 ps.
 set clock_net [[$block findBTerm clk] getNet]
 set free {}
 foreach iterm [$clock_net getITerms] {
@@ -143,7 +148,7 @@ set ordered {}
 for {set first 0} {$first < $count} {incr first $band_size} {
   lappend ordered {*}[lsort -integer -index 1 [lrange $by_y $first [expr {$first + $band_size - 1}]]]
 }
-set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set leaf_master [[ord::get_db] findMaster BUFx5_ASAP7_75t_L]
 set leaves 0
 for {set first 0} {$first < $count} {incr first $size} {
   set group [lrange $ordered $first [expr {$first + $size - 1}]]

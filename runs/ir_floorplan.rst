@@ -179,6 +179,91 @@ Fix, not yet made: a denser grid over the band (M5 and M6 straps over the
 banks at a closer pitch, and M7 to M9 straps between the bump rows). This
 needs a new floorplan and a full run. The row stays in ``signoff/pending``.
 
+Grid rework, judged on the routed database of 2562ab4
+-----------------------------------------------------
+
+Where the drop lies. The sign-off check's own script and node voltages for
+the run of 2562ab4 (``build/signoff/renamer/ir``) show three things:
+
+* The SRAMs draw 70.4 mW of the 92.8 mW: each draws its Liberty power at the
+  workload (5.04 mW for a queue bank, 2.56 mW for a checkpoint SRAM) plus
+  the limits' ``macro_mw``, which the check adds on top (``signoff help
+  layout``, section ir). Each queue bank draws 7.04 mW, about 10 mA, on
+  6.08 x 16.8 µm; the eight banks draw about 80 mA in the north band. The
+  logic draws 22.4 mW, 1.0 W/mm² of rows, and not 3.1 W/mm² as the record
+  above assumed; ``scripts/ir_floorplan.tcl`` now takes both figures.
+* Over a bank, the old grid had only its M5 straps (0.12 µm every 2 µm). A
+  6 µm wide bank had the M7 strap of one net only above it (M7 every 20 µm
+  per net), so the other net's 10 mA crossed up to 10 µm of 0.288 µm M6
+  straps. The VSS node of the worst bank read 46.0 mV, the cells beside it
+  about 24 mV.
+* The VSS bumps lie 25 µm south of the band (the band is under a VDD bump
+  row, as the plan puts it), and on a 10 µm mesh each 16 µm pad touched one
+  strap of its net, so the band's VSS current reached a pad through that one
+  strap and the M8 straps beside it. The rows away from the band stay under
+  10 mV.
+
+Scratch solves. Grid variants were judged on the routed ``6_final.odb`` of
+2562ab4: the supply wires and pins taken off, the variant's ``pdn.tcl`` run
+through pdngen, then OpenROAD's ``analyze_power_grid`` with the check's
+per-instance powers, its layer resistances (0.401 ohm per square on M7 to
+M9) and 1.6 µm source boxes at the feed points. With the flow's own grid this
+set-up gives 46.0 mV on VSS and 34.9 mV on VDD, the check's figures. The
+scratch script is not a project file and judges nothing: the sign-off check
+judges the routed database of the next run. Worst drop on VSS (VDD where
+run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VSS (mV)
+     - VDD (mV)
+   * - the flow's grid of 2562ab4
+     - 46.0
+     - 34.9
+   * - queue banks with their own M5 (1.0 µm pitch), M6 (1.536 µm) and M7 (2.048 µm) straps down to M8
+     - 26.8
+     - 13.4
+   * - and M8/M9 straps 1.8 µm wide
+     - 25.7
+     - 11.6
+   * - and M7 straps every 10 µm per net instead of 20 µm
+     - 24.0
+     -
+   * - M8/M9 2.0 µm, M7 every 20 µm
+     - 23.6
+     -
+   * - M8/M9 2.0 µm, M7 every 10 µm
+     - 22.1
+     -
+   * - the same, feed points every 1.6 µm along each pad instead of 4 µm
+     - 22.1
+     -
+   * - and bank M5 straps at 0.64 µm pitch
+     - 21.2
+     -
+   * - mesh pitch 7.142 µm (a seventh of the bump pitch), straps 1.98 µm, feed on the bump's own strap only
+     - 16.9
+     -
+   * - the same, feed on the three straps of the net under each pad
+     - 14.1
+     - 3.8
+
+Two ways of adding M8/M9 metal failed in pdngen: a second strap set on the
+same layer (a pair of straps per net in each pitch) is not built, whether in
+the core grid or in a second grid, even with the 1.0 µm spacing that the
+wide-metal rule asks; and straps wider than 2.0 µm break the deck's maximum
+width. Feeding more points along one strap changed nothing, so the limit was
+the one strap per pad: with a mesh pitch of 50/7 µm each 16 µm pad covers
+three straps of its net. Both pitches keep the straps of each rail under the
+interleaved bumps.
+
+The flow now builds the last grid of the table (``flow/pdn.tcl``,
+``flow/floorplan.py``), and ``signoff/bumps.toml`` feeds each pad on all of
+its net's straps under it, eleven points along each. The scratch solves used
+the placement and wires of 2562ab4; the next run's check decides.
+
 Not checked
 -----------
 
