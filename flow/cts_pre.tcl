@@ -138,20 +138,37 @@ foreach iterm [$clock_net getITerms] {
     lappend free [list $iterm {*}[$inst getLocation]]
   }
 }
-set count [llength $free]
-set groups [expr {($count + $cluster_size - 1) / $cluster_size}]
-set size [expr {($count + $groups - 1) / $groups}]
-set by_y [lsort -integer -index 2 $free]
-set bands [expr {max(1, round(sqrt($groups)))}]
-set band_size [expr {$size * (($groups + $bands - 1) / $bands)}]
-set ordered {}
-for {set first 0} {$first < $count} {incr first $band_size} {
-  lappend ordered {*}[lsort -integer -index 1 [lrange $by_y $first [expr {$first + $band_size - 1}]]]
+# Clusters by recursive bisection: a set larger than a cluster, or wider
+# than 40 um in half perimeter, is cut at the median of its longer side, the
+# first part a whole number of clusters.
+# A cut into bands by y put flops 100 um apart into one cluster where the
+# free flops are sparse (clk_leaf_0 and 1 at 76 and 72 ps at TT on the
+# tree-stage trial).
+proc bisect_clusters {entries size span} {
+  set xs [lmap entry $entries { lindex $entry 1 }]
+  set ys [lmap entry $entries { lindex $entry 2 }]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $entries] <= 1 || ([llength $entries] <= $size && $dx + $dy <= $span)} {
+    return [list $entries]
+  }
+  set index [expr {$dx >= $dy ? 1 : 2}]
+  set sorted [lsort -integer -index $index $entries]
+  if {[llength $entries] <= $size} {
+    set half [expr {[llength $entries] / 2}]
+  } else {
+    set half [expr {$size * int(ceil([llength $entries] / double($size) / 2.0))}]
+  }
+  return [concat [bisect_clusters [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+                 [bisect_clusters [lrange $sorted $half end] $size $span]]
 }
+
+set count [llength $free]
 set leaf_master [[ord::get_db] findMaster BUFx5_ASAP7_75t_L]
 set leaves 0
-for {set first 0} {$first < $count} {incr first $size} {
-  set group [lrange $ordered $first [expr {$first + $size - 1}]]
+# a cluster also spans at most 40 um, half perimeter, in database units
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach group [bisect_clusters $free $cluster_size [expr {40 * $dbu}]] {
   set name "clk_leaf_$leaves"
   set leaf [odb::dbInst_create $block $leaf_master $name]
   set net [odb::dbNet_create $block "${name}_y"]
