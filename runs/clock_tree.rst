@@ -212,3 +212,73 @@ TT with estimated wires, as for the baseline on that run's own tree stage:
 Clusters of 12 bring nearly every clock pin under the bar, at 14 ps more
 insertion delay at the tree stage. The trial was not routed. The change is
 not in the flow yet, because it needs a full run.
+
+Gates of x5, leaves by bisection: tree stage of the run of bc73c96
+------------------------------------------------------------------
+
+Reading the trial's 354 pins over 60 ps at TT by their driver: 219 sat
+on ``ICGx3`` clones of 12 flops (60 to 71 ps), 112 on ``ICGx1`` gates that
+drive up to 8 flops and were never upsized, and 23 on two free-flop leaf
+buffers (``clk_leaf_0`` and ``clk_leaf_1``, 76 and 72 ps) whose 12 flops
+spread over 100 µm, because the cut into bands by y groups sparse flops
+from far apart. ``flow/cts_pre.tcl`` therefore:
+
+* makes every gate that drives more than two flops an ``ICGx5`` (29.9 ps of
+  output slew at TT, 40 ps in and 16 fF out, against 43.8 ps for ``ICGx3``,
+  and 2 ps less delay);
+* hangs the free flops on ``BUFx5`` leaves (32.3 ps against the gate's
+  30.6 ps at 12 fF), cut by recursive bisection at the median of the longer
+  side, with at most 12 flops and 40 µm of half perimeter per leaf (59
+  leaves in the run);
+* splits each scan-enable leaf that the gate clones load beyond 24 pins (51
+  leaves added in the run).
+
+A tree-stage trial of the first two changes on the placed database of
+2562ab4 (``do-cts`` on a copy) left 15 pins over 60 ps, all on those two
+leaves, before the bisection was written.
+
+The full run of bc73c96 (``make global-route BUILD=build/run6
+NUM_CORES=12``) built the tree with all three. Its own figures at the tree
+stage, wires estimated from placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage
+     - pins over 60 ps at TT
+     - insertion delay
+     - skew
+     - setup and hold after repair
+     - hold buffers
+   * - clusters of 25, x3 gates (run of 2562ab4)
+     - 6,464
+     - 368.9 ps
+     - 105.0 ps
+     - +15.4 ps, +11.9 ps
+     - 8,311
+   * - clusters of 12, x3 gates (trial)
+     - 354
+     - 382.8 ps
+     - 101.2 ps
+     - +11.7 ps, +11.4 ps
+     - 7,614
+   * - clusters of 12, x5 gates, BUFx5 leaves in bands (trial)
+     - 15
+     - 390.0 ps
+     - 84.4 ps
+     - +10.7 ps, +11.6 ps
+     - 6,055
+   * - the same with leaves by bisection (run of bc73c96)
+     - 0
+     - 357.9 ps
+     - 56.1 ps
+     - +16.8 ps, +11.4 ps
+     - 1,148
+
+The slews are read at TT with ``set_wire_rc -clock -layer M5`` and
+``estimate_parasitics -placement`` (a scratch script, as for the rows
+above); insertion delay and skew are ``scripts/clock_tree.tcl`` (``make
+clock-tree``) on each ``4_cts.odb``. The skew meets 80 ps at the tree
+stage for the first time; the insertion delay still misses 350 ps there by
+7.9 ps. The run's final database decides both, and the sign-off check the
+slew.
