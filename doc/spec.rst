@@ -391,7 +391,7 @@ Both test inputs are set by case analysis in each mode.
 Clock tree and gating
 ~~~~~~~~~~~~~~~~~~~~~
 
-``clk`` enters at the north-west corner. Every register group of a pipeline stage, and every array entry or row, has a ``clock_gate`` (``ICGx1_ASAP7_75t_L``) with ``scan_en`` on its test enable. Before the tree is built, the flow clones every gate with more than about 31 flops so that each copy drives one leaf cluster of about 25 flops at its centre (308 clones), makes every gate with more than 8 flops an ``ICGx3``, puts a ``BUFx4`` leaf buffer in front of every 25 flops that have no gate and one in front of each SRAM's clock pins (Renamer design review, R8). The tree builder is given only the root nets, so every flop and SRAM sits exactly one cell below the tree, and the gate or leaf buffer is the leaf driver. The SRAM clock pins (18 in all) hang on the register tree, not on a tree of their own. A placed trunk from the port was tried and dropped (Runs, Clock tree), so the tree is built from the port.
+``clk`` enters at the north-west corner. Every register group of a pipeline stage, and every array entry or row, has a ``clock_gate`` (``ICGx1_ASAP7_75t_L``) with ``scan_en`` on its test enable. Before the tree is built, the flow clones every gate with more than 15 flops so that each copy drives one leaf cluster of about 12 flops at its centre (675 clones), makes every gate with more than two flops an ``ICGx5``, puts a ``BUFx5`` leaf buffer in front of each cluster of at most 12 gate-free flops spanning at most 40 µm (cut by recursive bisection) and one in front of each SRAM's clock pins, and splits each scan-enable leaf that the clones load beyond 24 pins (Renamer design review, R8). Clusters of about 25 on ``ICGx3`` gates, the first form, left 6,538 of 11,611 register clock pins over sign-off's 60 ps slew bar at TT (Runs, Clock tree). The tree builder is given only the root nets, so every flop and SRAM sits exactly one cell below the tree, and the gate or leaf buffer is the leaf driver. The SRAM clock pins (18 in all) hang on the register tree, not on a tree of their own. A placed trunk from the port was tried and dropped (Runs, Clock tree), so the tree is built from the port.
 
 The requirement limits insertion delay to 350 ps and skew to 80 ps over every register and macro clock pin. The project's own scripts measure both at the tree stage and on the final database. Insertion delay is budgeted as follows.
 
@@ -520,7 +520,9 @@ Power grid and IR drop
 
 M1 and M2 carry the rails, M5 and M6 carry straps, and M8 and M9 form a power-only mesh with the block's supply pins on M9. Signals and clocks route on M1 to M7, as the specification's limits state. M6 to M7 and M8 to M9 connections use the cut pitches that the DRC deck accepts. The M4 power pins of each macro are joined by M5 straps over the macro.
 
-The IR sources are the core's bumps, one grid per rail on a 50 µm square pitch, the two interleaved, landing as 16 µm pads on the M9 straps. Their coordinates are listed in the sign-off configuration. The specification's limit is a static drop of 3% per rail, 21 mV at the typical 0.7 V. For that analysis the specification's limits set 2.0 mW per ``fakeregfile_32x46`` and 4.5 mW per ``fakeram7_64x256``.
+As built after the sign-off drop check of the first full run (Runs, Static drop on the floorplan, section Grid rework): the M8 and M9 straps are 1.98 µm wide at a pitch of 7.142 µm per net, a seventh of the bump pitch rounded down to the nanometre, so that each 16 µm pad lands on three straps of its net; M7 carries a 0.544 µm strap of each net every 10 µm; each queue bank has its own grid of M5 (0.12 µm at 0.64 µm pitch), M6 (0.288 µm at 1.536 µm) and M7 (0.544 µm at 2.048 µm) straps down to the M8 mesh; the checkpoint SRAMs keep M5 straps at 2 µm under the core straps.
+
+The IR sources are the core's bumps, one grid per rail on a 50 µm square pitch, the two interleaved, landing as 16 µm pads on the M9 straps. Their coordinates are listed in the sign-off configuration. The specification's limit is a static drop of 3% per rail, 21 mV at the typical 0.7 V. For that analysis the specification's limits set 2.0 mW per ``fakeregfile_32x46`` and 4.5 mW per ``fakeram7_64x256``. The sign-off check adds these to each macro's own Liberty power at the workload, which its power check puts at 5.04 mW per queue bank and 2.56 mW per checkpoint SRAM, so each macro draws about 7.0 mW, 70.4 mW of the 92.8 mW measured on the first full run.
 
 .. list-table::
    :header-rows: 1
@@ -575,7 +577,7 @@ The 1.8 fJ covers a flop's clock pin (about 0.9 fJ per cycle in the kit's TT Lib
 
 Spreading the pairs brings the band down from 2.9 to 1.4 times the block average (Renamer design review, R10). The checkpoint column is then at least as dense as the band, and the estimate reports both.
 
-The drop is estimated on the floorplan database before placement. The macros are placed, the grid is built, and each rail is fed at its bump sources. Each macro draws its power above, and the logic power is spread at its average density of 9.6 / 0.0238 = 0.40 W/mm² over the rows. A static solve of each rail gives the worst node. The solve is linear in current, so the estimate is rescaled by the ratio of the workload's measured power to 34.6 mW once that is known. If either rail exceeds 21 mV over the band or the checkpoint column, the M8 and M9 straps are made denser there. The sign-off IR check on the final database, at the workload's power, gives the figure that counts.
+The drop is estimated on the floorplan database before placement. The macros are placed, the grid is built, and each rail is fed at its bump sources. Each macro draws its power above, and the logic power is spread at its average density over the rows: first the planned 9.6 / 0.0238 = 0.40 W/mm², and since the first full run the measured 22.4 mW over 22,123 µm², 1.0 W/mm², with each macro's Liberty power at the workload added as the sign-off check does. A static solve of each rail gives the worst node. If either rail exceeds 21 mV over the band or the checkpoint column, the M8 and M9 straps are made denser there. The sign-off IR check on the final database, at the workload's power, gives the figure that counts.
 
 Timing budgets
 --------------
