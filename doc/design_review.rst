@@ -59,19 +59,19 @@ The plan in Renamer specification was reviewed before design work by reviewers w
      - high
      - Each ICG is cloned so that it drives one leaf cluster of about 25 flops, and every gated net is listed for the tree builder. The trunk is dropped if skew stays above 80 ps.
      - The project's skew script at the tree stage and on the final database.
-     - open: gates cloned per cluster of 25 with leaf buffers for the other flops; skew 105.0 ps at the tree stage and 93.4 ps on the final database with its extracted wires (run of 2562ab4). The clusters of 25 also break sign-off's clock slew bar of 60 ps at TT (148.4 ps), so they are to be cut smaller (Runs, Clock tree)
+     - passed: gates cloned per cluster of 12 flops, made ``ICGx5``, with ``BUFx5`` leaves cut by bisection for the other flops; skew 56.1 ps at the tree stage and 50.8 ps on the final database with its extracted wires (run of bc73c96), where clusters of 25 had given 105.0 and 93.4 ps (run of 2562ab4). Sign-off's clock slew bar of 60 ps at TT is still missed at 2 of 11,611 pins (62.9 ps) (Runs, Clock tree)
    * - R9
      - Insertion delay from the north-west corner with port driver 24 ps, trunk 84 ps, three tree levels 108 ps, cluster driver 57 ps, ICG 65 ps and leaf buffer 45 ps, 383 ps in all against 350 ps.
      - medium
      - Budget of trunk 110 ps, tree 180 ps and gate 60 ps, with the gate as leaf driver. Tree buffers may be SLVT within the cap.
      - The project's insertion-delay script at the tree stage and on the final database.
-     - open: 306.2 ps on the final database with its extracted wires, within 350 ps, but 368.9 ps at the tree stage with estimated wires (run of 2562ab4); a placed trunk made it 16 ps worse (Runs, Clock tree)
+     - open: 300.0 ps on the final database with its extracted wires, within 350 ps, but 357.9 ps at the tree stage with estimated wires (run of bc73c96; 306.2 and 368.9 ps on 2562ab4); a placed trunk made it 16 ps worse (Runs, Clock tree)
    * - R10
      - IR drop under the queue banks. Eight banks at 2.0 mW within about 85 µm give 3.8 W/mm² over their bump cells, about 3.3 to 3.8% drop when an earlier ASAP7 measurement is scaled, against 3%.
      - high (estimate)
      - Bank pairs are spread along the band, at most one pair per 50 µm bump cell, with the band under a bump row. The drop is estimated on the floorplan database before placement, and the M8 and M9 straps are made denser over the band if it misses.
      - Static IR solve with the bump sources on the floorplan database, then the sign-off IR check on the final database.
-     - failed: the sign-off IR check on the final database of 2562ab4 gives 34.9 mV on VDD and 46.0 mV on VSS against 21 mV, worst at the queue banks, at 92.8 mW. The floorplan solve had given 9.38 and 12.4 mV at an assumed 0.40 W/mm² of logic, and gives 12.0 and 17.0 mV at the measured 3.1 W/mm², so it reads low and no longer judges a grid. The denser grid over the band has not been made yet (Runs, Static drop on the floorplan, section Sign-off drop on the routed database)
+     - passed: the sign-off IR check on the final database of bc73c96 gives 4.1 mV on VDD and 12.9 mV on VSS against 21 mV at 94.4 mW. On 2562ab4 it had given 34.9 and 46.0 mV: each SRAM draws about 7 mW (its Liberty power plus the limits' figure), each 16 µm pad touched one strap of its net, and a bank had an M7 strap of one net only over it. The rework gave each bank its own M5, M6 and M7 straps down to M8, M7 straps every 10 µm, and a mesh at a seventh of the bump pitch with 1.98 µm straps. The floorplan solve reads 3.0 and 11.4 mV on the new floorplan (Runs, Static drop on the floorplan, section Grid rework)
    * - R11
      - The instance estimate left out 3,000 to 5,000 hold buffers at the 992 SRAM inputs, about 2,800 scan-shift hold cells and the clock tree. The cell list removes the ``HB`` cells, so ``BUFx2`` at 14.5 ps is the hold cell. The 10,800 flops alone take about 3,950 µm².
      - low

@@ -253,6 +253,28 @@ With both macro types on the track grid, the passes that the run of 159332e
 spent at the SRAM pin edge were no longer needed, and the router's own
 antenna check found no net over the rule.
 
+Full run of bc73c96
+-------------------
+
+The run of commit bc73c96 (``BUILD=build/run6``, 12 threads) rebuilt every
+stage from synthesis with the reworked grid (mesh pitch 7.142 µm, M7 straps
+every 10 µm, queue-bank grids down to M8), clock clusters of 12 on ``ICGx5``
+gates, split scan-enable leaves and buffered scan outputs. ``make
+global-route`` took 59 min from the floorplan (synthesis had run on an
+earlier start of the same run). Global routing ended with no overflow, 30.4%
+of the M2 to M7 resources used (29.8% on 2562ab4), 842,365 µm of wire, and
+a worst setup slack of +13.8 ps after its repair.
+
+``make final`` routed in 2 h 20 min at a peak of 33.4 GB and ended clean
+after twelve passes. Violations after each pass::
+
+   48,961 / 13,511 / 12,186 / 825 / 75 / 19 / 9 / 9 / 1 / 1 / 1 / 0
+
+The last violation to go was one M2 short between two nets of ``u_align``
+at (136.6, 99.5) µm, which three passes left in place. The router's antenna
+check found no net. The final report gives a worst setup slack of +19.8 ps
+and TNS 0 at SS with the extracted wires.
+
 Timing and electrical ECO on the routed database
 ------------------------------------------------
 

@@ -127,3 +127,14 @@ Every run that decided something, in order. Timing is setup at the SS corner wit
      - 85,173 at the end (82,035 without tap cells)
      - 11,410 of standard cells and 3,929 of macros
      - First detailed route; Static drop on the floorplan; Clock tree
+   * - grid rework, clusters of 12 on ``ICGx5``, split scan-enable leaves (``BUILD=build/run6``, 12 threads)
+     - bc73c96
+     - GDS, and a whole sign-off run on it
+     - -1.5 at placement, +16.8 after the tree, +13.8 at global route, +19.8 on the final database with extracted parasitics (flow and sign-off agree)
+     - 0.0 after the tree, at global route and at the end
+     - +1.8 ps at sign-off, after 1,148 and then 154 hold buffers
+     - none, 30.4% of the M2 to M7 resources used
+     - 0 after twelve passes of detailed routing; sign-off DRC and LVS pass
+     - 75,654 placed, 84,800 after the tree, 85,058 at the end (81,920 in the final netlist)
+     - 11,548 of standard cells and 3,929 of macros
+     - Full run of bc73c96 (routing); Grid rework (static drop); tree stage of the run of bc73c96 (clock tree)

@@ -4,48 +4,47 @@
 
 ![routed layout](doc/figures/layout.png)
 
-Routed layout of the run of commit 2562ab4 (`flow/picture.tcl` on its `6_final.odb`, signal layers M1 to M7 only): the four queue-bank pairs along the north edge, each pair's pins facing a shared channel, and the two checkpoint SRAMs on the east side with their pins facing west.
+Routed layout of the run of commit bc73c96 (`flow/picture.tcl` on its `6_final.odb`, signal layers M1 to M7 only): the four queue-bank pairs along the north edge, each pair's pins facing a shared channel, and the two checkpoint SRAMs on the east side with their pins facing west.
 
-**Status: not signed off.** The design is placed, routed clean and streamed to GDS at full size and at the real clock, and a whole sign-off run on it passes every check except three, which stand in `signoff/pending`: the static IR drop (34.9 mV on VDD and 46.0 mV on VSS against 21 mV, worst at the queue banks), the clock slew at the registers (148.4 ps at the typical corner against 60 ps), and the electrical limits (125 pins over the 320 ps slew limit on scan-enable leaves, and 17 scan outputs without a port buffer). Setup (+26.3 ps), hold (+4.0 ps), DRC, LVS, equivalence, gate-level simulation, crossings and power pass. The clock tree also misses its own skew target (93.4 ps against 80 ps); its insertion delay meets 350 ps on the final database (306.2 ps) but not with the tree stage's estimated wires. The timing and electrical ECO (`make eco`) is scripted, but its detailed route met DRT-1231 and was stopped, so the figures below are those of the routed database before it.
+**Status: not signed off.** The design is placed, routed clean and streamed to GDS at full size and at the real clock. The whole sign-off run on the run of commit bc73c96 passes every check but two, which stand in `signoff/pending`: the clock slew at the registers (62.9 ps at the typical corner against 60 ps, at 2 of 11,611 clock pins) and the electrical slew limit (125 pins over 320 ps at SS, worst 379.2 ps at the enable pins of the checkpoint record clock gates). The static IR drop now passes (4.1 mV on VDD and 12.9 mV on VSS against 21 mV, was 34.9 and 46.0 mV), after a rework of the supply grid; that run's own verdict line reads FAIL only because the pending list still carried the drop's row, which has since been removed. Setup (+19.8 ps), hold (+1.8 ps), DRC, LVS, equivalence, gate-level simulation, crossings and power pass. The clock tree meets its own insertion-delay (300.0 ps) and skew (50.8 ps) targets on the final database; at the tree stage, with estimated wires, the insertion delay is 357.9 ps against 350 ps.
 
 ## Targets and results
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| throughput on the workload | at least 6.0 uops per cycle | 6.0 | `signoff` bench on RTL and the final netlist, run of 2562ab4 | met |
+| throughput on the workload | at least 6.0 uops per cycle | 6.0 | `signoff` bench on RTL and the final netlist, run of bc73c96 | met |
 | rename latency into an empty queue | at most 8 cycles | 7 (8 for a uop sent right after a redirect) | bench `+test=latency`, `+test=scarce` | met |
-| testbench runs | all pass | 16 of 16 items | `signoff` bench, run of 2562ab4 | met |
+| testbench runs | all pass | 16 of 16 items | `signoff` bench, run of bc73c96 | met |
 | RTL coverage, lines and branches | 90% each | 99.7% and 99.1% | `signoff --only coverage`, 3e09d67 | met |
 | mutants caught, all and control logic | 85% and 70% | 96.7% and 100% | `signoff --only mutants`, 3e09d67 | met, 1 survivor that no legal input shows |
-| gate-level simulation, equivalence, RTL match, crossings, structure | pass | pass | whole `signoff` run on the final database of 2562ab4 | met |
+| gate-level simulation, equivalence, RTL match, crossings, structure | pass | pass (gate-level 24 of 24 items) | whole `signoff` run on the final database of bc73c96 | met |
 | four-state reset simulation | no unknown control output | passes, and fails on a removed reset | `scripts/reset_xsim.sh` | met |
-| scan shift through every chain | every chain flushes | 24 chains (11,603 scan flops) pass on the final netlist | `make scan-shift` on the final netlist of 2562ab4 | met |
-| planned size | about 50,000 placed instances | 75,645 placed, 85,173 at the end (82,035 without tap cells) | run of 2562ab4 | corrected to about 80,000 before the tree in the specification |
-| setup at SS, hold at SS and FF, both modes | no negative slack | WNS +26.3 ps, TNS 0; hold +4.0 ps | whole `signoff` run, run of 2562ab4 | met |
-| SLVT share | at most 35% of instances | 22.7% | `scripts/vt_share.py` on the final database of 2562ab4 | met |
-| excluded cells | zero in every netlist | zero in every netlist from synthesis to the final netlist | `scripts/count_excluded.py`, run of 2562ab4 | met |
+| scan shift through every chain | every chain flushes | SCANSHIFT | `make scan-shift` on the final netlist of bc73c96 | SCANSTATE |
+| planned size | about 50,000 placed instances | 75,654 placed, 84,800 after the tree, 85,058 at the end (81,920 in the final netlist) | run of bc73c96 | corrected to about 80,000 before the tree in the specification |
+| setup at SS, hold at SS and FF, both modes | no negative slack | WNS +19.8 ps, TNS 0; hold +1.8 ps | whole `signoff` run, run of bc73c96 | met |
+| SLVT share | at most 35% of instances | 22.9% | `scripts/vt_share.py` on the final database of bc73c96 | met |
+| excluded cells | zero in every netlist | zero in every netlist from synthesis to the final netlist | `scripts/count_excluded.py`, run of bc73c96 | met |
 | outline | 1.5:1 at 52% starting utilization | die 209.74 x 139.86 µm, 51.7% at the floorplan | `make check-floorplan` | met, fixed at RTL freeze |
-| clock insertion delay | at most 350 ps | 306.2 ps on the final database with its extracted wires (368.9 ps at the tree stage with estimated wires) | `scripts/clock_tree.tcl` on the final database of 2562ab4 | met on the final database, missed at the tree stage |
-| clock skew | at most 80 ps | 93.4 ps on the final database (105.0 ps at the tree stage) | `scripts/clock_tree.tcl` on the final database of 2562ab4 | missed |
-| clock slew at the registers | 60 ps at TT (sign-off's bar for the kit) | 148.4 ps, 6,538 of 11,611 pins over | whole `signoff` run, run of 2562ab4 | missed, clusters to be cut smaller |
-| routing | no overflow, clean detailed route on M2 to M7 | global route 0 overflow; detailed route 0 violations after eight passes; sign-off DRC and LVS pass | run of 2562ab4 | met |
-| static IR drop | 3% per rail (21 mV) | 34.9 mV on VDD and 46.0 mV on VSS at 92.8 mW, worst at the queue banks | whole `signoff` run, run of 2562ab4 | missed, grid over the band to be made denser |
-| electrical limits | Liberty slew and capacitance, buffered ports | 125 pins over 320 ps at SS, 17 scan outputs unbuffered | whole `signoff` run, run of 2562ab4 | missed, ECO scripted but not routed |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, ir, clocks and electrical are open | `make signoff BUILD=build/run4 NUM_CORES=12 SIGNOFF_ARGS=--record` | open |
+| clock insertion delay | at most 350 ps | 300.0 ps on the final database with its extracted wires (357.9 ps at the tree stage with estimated wires) | `scripts/clock_tree.tcl` on the final database of bc73c96 | met on the final database, missed by 7.9 ps at the tree stage |
+| clock skew | at most 80 ps | 50.8 ps on the final database (56.1 ps at the tree stage) | `scripts/clock_tree.tcl` on the final database of bc73c96 | met |
+| clock slew at the registers | 60 ps at TT (sign-off's bar for the kit) | 62.9 ps, 2 of 11,611 pins over (148.4 ps at 6,538 pins on 2562ab4) | whole `signoff` run, run of bc73c96 | missed at 2 pins |
+| routing | no overflow, clean detailed route on M2 to M7 | global route 0 overflow; detailed route 0 violations after twelve passes; sign-off DRC, LVS and routing pass | run of bc73c96 | met |
+| static IR drop | 3% per rail (21 mV) | 4.1 mV on VDD and 12.9 mV on VSS at 94.4 mW (34.9 and 46.0 mV on 2562ab4) | whole `signoff` run, run of bc73c96 | met |
+| electrical limits | Liberty slew and capacitance, buffered ports | ports buffered; 125 pins over 320 ps at SS, worst 379.2 ps at checkpoint clock-gate enables | whole `signoff` run, run of bc73c96 | missed |
+| sign-off | SIGNOFF PASS | 25 checks pass; clocks and electrical open; ir passes but its stale pending row made the line read FAIL | `make signoff BUILD=build/run6 NUM_CORES=12 SIGNOFF_ARGS=--record` | open |
 
-Layout figures come from the run of commit 2562ab4 (`BUILD=build/run4`, 12 threads): synthesis to global route at that commit, and detailed routing, GDS and the whole sign-off run with the scripts of commit 7b5e502, which change neither the flow nor its inputs up to GDS. `runs/signoff.csv` holds that sign-off run's figures. Function figures come from the same sign-off run and from the CI dry run of commit 3e09d67. A CI dry run of commit 7b5e502 in a fresh clone with an empty HOME passed 8 of 8 steps in 36.5 min. Later commits change the documents, the pending list, the floorplan drop script and the ECO script; of these CI reads only the pending list, and its function sign-off step passes on commit 7baef0e. Earlier runs are in `runs/runs.rst`.
+Layout figures come from the run of commit bc73c96 (`BUILD=build/run6`, 12 threads): floorplan to global route in 59 min (`make global-route`, on the synthesis of an earlier start of the same run), detailed route, fill and GDS in 2 h 31 min (`make final`, 2 h 20 min and 33.4 GB in the router), then `make signoff` with the flow up to date in about 33 min, which wrote `runs/signoff.csv`. Commits after bc73c96 change the documents, `doc/spec.rst` and the pending list, not the flow or its inputs. Function figures come from the same sign-off run and from the CI dry run of commit 3e09d67. A CI dry run of commit bc73c96 in a fresh clone with an empty HOME passed 8 of 8 steps in 35.1 min. Earlier runs are in `runs/runs.rst`.
 
 ## Closed and open
 
-Closed: the interface and specification with every case of the second plan review settled (review rows R14 to R18), the reference model, the two Murphi models, the whole RTL at full size, frozen at commit 1ef9257, the self-checking testbench with twelve runs, coverage and mutants in CI, the cell list with its removal report, constraints by mode with the crossings and resets listed for sign-off, the flow from synthesis to GDS with content stamps per stage, a clean detailed route and GDS of the full design, the hand-off views (`make handoff`), the clock-tree and scan-shift scripts with their failing cases, the floorplan and placement checks in CI, and the outline fixed from the measured area.
+Closed: the interface and specification with every case of the second plan review settled (review rows R14 to R18), the reference model, the two Murphi models, the whole RTL at full size, frozen at commit 1ef9257, the self-checking testbench with twelve runs, coverage and mutants in CI, the cell list with its removal report, constraints by mode with the crossings and resets listed for sign-off, the flow from synthesis to GDS with content stamps per stage, a clean detailed route and GDS of the full design, the hand-off views (`make handoff`), the clock-tree and scan-shift scripts with their failing cases, the floorplan and placement checks in CI, the outline fixed from the measured area, the static IR drop on the routed database (review row R10), and the clock skew and insertion delay on the final database (review rows R8 and R9).
 
 Open:
 
-- Static IR drop (review row R10). The sign-off check on the final database reads 34.9 mV on VDD and 46.0 mV on VSS against 21 mV, highest at the queue banks in the north band. The floorplan estimate had read 9.38 and 12.4 mV at an assumed 0.40 W/mm² of logic; the workload draws 3.1 W/mm², and at that power the estimate reads 12.0 and 17.0 mV, still far below the check. The grid over the band needs to be denser, in a new floorplan and a full run (`runs/ir_floorplan.rst`).
-- Clock slew at the registers: 148.4 ps at TT against 60 ps, from leaf clusters of about 25 flops on one `ICGx3`. Smaller clusters, cut by distance, need a new tree stage (`runs/clock_tree.rst`).
-- Clock skew, 93.4 ps on the final database against 80 ps, after three tree structures. The insertion delay is 306.2 ps there, but 368.9 ps at the tree stage, whose own check still fails (`runs/clock_tree.rst`, review rows R8 and R9).
-- Electrical limits: scan-enable leaves over the slew limit and 17 unbuffered scan outputs. `make eco` scripts the fix, but its detailed route stopped on DRT-1231 at an untouched scan flop's pin (`runs/routing.rst`).
-- The floorplan drop with sign-off's own `ir` check. That check extracts routed nets first and stops on a floorplan database ("extraction found no routed net", again with signoff 1.6d on the floorplan of 2562ab4), so `scripts/ir_floorplan.tcl` stands in for it there, and the row stays in `signoff/pending` with a reason that starts with `tool:`.
+- Clock slew at the registers: 62.9 ps at TT against 60 ps at 2 of 11,611 clock pins (`u_alloc_port/second[231]` the worst). Clusters of 12 flops on `ICGx5` gates and free-flop leaves cut by bisection brought it down from 148.4 ps at 6,538 pins (`runs/clock_tree.rst`).
+- Electrical slew limit: 125 pins over 320 ps at SS, worst 379.2 ps at the enable pins of the checkpoint record clock gates, whose enable nets now drive a gate and its clones, and 333 to 353 ps at TT and FF on nets in `u_alloc_port`. The flow repairs slew before the tree stage clones the gates. `make eco` scripts a repair on the routed database, but its detailed route stopped on DRT-1231 at an untouched scan flop's pin (`runs/routing.rst`). The scan outputs now have port buffers and the scan-enable leaves are split in the flow, which closed the other two electrical items of 2562ab4.
+- Clock insertion delay at the tree stage: 357.9 ps with estimated wires against 350 ps, so `make signoff`'s `clock-tree-cts` step fails; 300.0 ps on the final database.
+- The floorplan drop with sign-off's own `ir` check. That check extracts routed nets first and stops on a floorplan database ("extraction found no routed net", again with signoff 1.6d on the floorplan of bc73c96), so `scripts/ir_floorplan.tcl` stands in for it there (3.0 and 11.4 mV on that floorplan, against 4.1 and 12.9 mV from the check on the routed database), and the row stays in `signoff/pending` with a reason that starts with `tool:`.
 
 Known weaknesses:
 
@@ -55,7 +54,8 @@ Known weaknesses:
 - `scan_en` is constant in both sign-off modes, so its tree's timing is not signed off; the flow bounds it from the clock edge and repairs hold on the scan paths.
 - The scan shift simulation uses its own models of the scan flop and clock gate, and is zero-delay.
 - The hand-off Liberty views are written from the flow's SDC, whose `set_driving_cell` on the clock port adds that cell's delay to every arc.
-- The floorplan drop script, at the measured 3.1 W/mm² of logic, reads 12.0 and 17.0 mV where the sign-off check reads 34.9 and 46.0 mV on the routed database: it spreads the logic power evenly over the rows, so it reads low and no longer judges a grid.
+- The floorplan drop script spreads the logic power evenly over the rows and takes the SRAMs' Liberty power as figures of the run of 2562ab4; on the floorplan of bc73c96 it reads 3.0 and 11.4 mV where the sign-off check reads 4.1 and 12.9 mV on the routed database, so it reads somewhat low.
+- The grid variants were chosen with scratch solves on the routed database of 2562ab4 (`runs/ir_floorplan.rst`); the scratch script is not kept in the repository.
 
 ## RTL freeze and outline
 
