@@ -282,3 +282,16 @@ clock-tree``) on each ``4_cts.odb``. The skew meets 80 ps at the tree
 stage for the first time; the insertion delay still misses 350 ps there by
 7.9 ps. The run's final database decides both, and the sign-off check the
 slew.
+
+On the final database of the same run, ``make signoff BUILD=build/run6``
+measured::
+
+   clock_tree: clk, 11575 clock pins, insertion delay 357.9 ps, skew 56.1 ps (earliest 301.8 ps)
+   clock_tree: clk, 11575 clock pins, insertion delay 300.0 ps, skew 50.8 ps (earliest 249.1 ps)
+
+(the first line on the tree stage's database, the second on the final
+database with its SPEF). Skew meets 80 ps at both, insertion delay meets
+350 ps on the final database only. The sign-off check's clock slew at TT
+finds 2 of 11,611 register clock pins over 60 ps, the worst 62.9 ps at
+``u_alloc_port/second[231]``, where 2562ab4 had 6,538 pins over, the worst
+at 148.4 ps.

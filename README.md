@@ -19,7 +19,7 @@ Routed layout of the run of commit bc73c96 (`flow/picture.tcl` on its `6_final.o
 | mutants caught, all and control logic | 85% and 70% | 96.7% and 100% | `signoff --only mutants`, 3e09d67 | met, 1 survivor that no legal input shows |
 | gate-level simulation, equivalence, RTL match, crossings, structure | pass | pass (gate-level 24 of 24 items) | whole `signoff` run on the final database of bc73c96 | met |
 | four-state reset simulation | no unknown control output | passes, and fails on a removed reset | `scripts/reset_xsim.sh` | met |
-| scan shift through every chain | every chain flushes | SCANSHIFT | `make scan-shift` on the final netlist of bc73c96 | SCANSTATE |
+| scan shift through every chain | every chain flushes | 24 chains (11,603 scan flops, the scan outputs now behind port buffers) pass on the final netlist | `make scan-shift` on the final netlist of bc73c96 | met |
 | planned size | about 50,000 placed instances | 75,654 placed, 84,800 after the tree, 85,058 at the end (81,920 in the final netlist) | run of bc73c96 | corrected to about 80,000 before the tree in the specification |
 | setup at SS, hold at SS and FF, both modes | no negative slack | WNS +19.8 ps, TNS 0; hold +1.8 ps | whole `signoff` run, run of bc73c96 | met |
 | SLVT share | at most 35% of instances | 22.9% | `scripts/vt_share.py` on the final database of bc73c96 | met |
@@ -33,7 +33,7 @@ Routed layout of the run of commit bc73c96 (`flow/picture.tcl` on its `6_final.o
 | electrical limits | Liberty slew and capacitance, buffered ports | ports buffered; 125 pins over 320 ps at SS, worst 379.2 ps at checkpoint clock-gate enables | whole `signoff` run, run of bc73c96 | missed |
 | sign-off | SIGNOFF PASS | 25 checks pass; clocks and electrical open; ir passes but its stale pending row made the line read FAIL | `make signoff BUILD=build/run6 NUM_CORES=12 SIGNOFF_ARGS=--record` | open |
 
-Layout figures come from the run of commit bc73c96 (`BUILD=build/run6`, 12 threads): floorplan to global route in 59 min (`make global-route`, on the synthesis of an earlier start of the same run), detailed route, fill and GDS in 2 h 31 min (`make final`, 2 h 20 min and 33.4 GB in the router), then `make signoff` with the flow up to date in about 33 min, which wrote `runs/signoff.csv`. Commits after bc73c96 change the documents, `doc/spec.rst` and the pending list, not the flow or its inputs. Function figures come from the same sign-off run and from the CI dry run of commit 3e09d67. A CI dry run of commit bc73c96 in a fresh clone with an empty HOME passed 8 of 8 steps in 35.1 min. Earlier runs are in `runs/runs.rst`.
+Layout figures come from the run of commit bc73c96 (`BUILD=build/run6`, 12 threads): floorplan to global route in 59 min (`make global-route`, on the synthesis of an earlier start of the same run), detailed route, fill and GDS in 2 h 31 min (`make final`, 2 h 20 min and 33.4 GB in the router), then `make signoff` with the flow up to date in 32.9 min (13 of its 15 steps pass: the sign-off command's verdict, for the stale drop row, and the tree-stage clock check fail), which wrote `runs/signoff.csv`. Commits after bc73c96 change the documents, `doc/spec.rst` and the pending list, not the flow or its inputs. Function figures come from the same sign-off run and from the CI dry run of commit 3e09d67. A CI dry run of commit bc73c96 in a fresh clone with an empty HOME passed 8 of 8 steps in 35.1 min. Earlier runs are in `runs/runs.rst`.
 
 ## Closed and open
 
