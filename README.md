@@ -37,7 +37,7 @@ Layout figures come from the run of commit bc73c96 (`BUILD=build/run6`, 12 threa
 
 ## Closed and open
 
-Closed: the interface and specification with every case of the second plan review settled (review rows R14 to R18), the reference model, the two Murphi models, the whole RTL at full size, frozen at commit 1ef9257, the self-checking testbench with twelve runs, coverage and mutants in CI, the cell list with its removal report, constraints by mode with the crossings and resets listed for sign-off, the flow from synthesis to GDS with content stamps per stage, a clean detailed route and GDS of the full design, the hand-off views (`make handoff`), the clock-tree and scan-shift scripts with their failing cases, the floorplan and placement checks in CI, the outline fixed from the measured area, the static IR drop on the routed database (review row R10), and the clock skew and insertion delay on the final database (review rows R8 and R9).
+Closed: the interface and specification with every case of the second plan review settled (review rows R14 to R18), the reference model, the two Murphi models, the whole RTL at full size, frozen at commit 1ef9257, the self-checking testbench with twelve runs, coverage and mutants in CI, the cell list with its removal report, constraints by mode with the crossings and resets listed for sign-off, the flow from synthesis to GDS with content stamps per stage, a clean detailed route and GDS of the full design, the hand-off views (`make handoff`), the clock-tree and scan-shift scripts with their failing cases, the floorplan and placement checks in CI, the outline fixed from the measured area, the static IR drop on the routed database (review row R10), and the clock skew at the tree stage and on the final database (review row R8).
 
 Open:
 
