@@ -275,6 +275,17 @@ at (136.6, 99.5) µm, which three passes left in place. The router's antenna
 check found no net. The final report gives a worst setup slack of +19.8 ps
 and TNS 0 at SS with the extracted wires.
 
+``make signoff BUILD=build/run6 NUM_CORES=12 SIGNOFF_ARGS=--record`` then
+ran in 32.9 min. The sign-off command's line::
+
+   SIGNOFF FAIL renamer (not signed off): 25 passed; failed: ir; open: clocks, electrical
+
+The ir check's items passed (4.07 mV on VDD, 12.9 mV on VSS); it failed on
+the pending list's row for the drop, which the check asks to remove when
+nothing fails under it. With the row removed, ``signoff run
+signoff/renamer.toml --only ir,clocks,electrical`` on the same final
+database gave ``PASS ir``, ``OPEN clocks`` and ``OPEN electrical``.
+
 Timing and electrical ECO on the routed database
 ------------------------------------------------
 

@@ -6,7 +6,7 @@
 
 Routed layout of the run of commit bc73c96 (`flow/picture.tcl` on its `6_final.odb`, signal layers M1 to M7 only): the four queue-bank pairs along the north edge, each pair's pins facing a shared channel, and the two checkpoint SRAMs on the east side with their pins facing west.
 
-**Status: not signed off.** The design is placed, routed clean and streamed to GDS at full size and at the real clock. The whole sign-off run on the run of commit bc73c96 passes every check but two, which stand in `signoff/pending`: the clock slew at the registers (62.9 ps at the typical corner against 60 ps, at 2 of 11,611 clock pins) and the electrical slew limit (125 pins over 320 ps at SS, worst 379.2 ps at the enable pins of the checkpoint record clock gates). The static IR drop now passes (4.1 mV on VDD and 12.9 mV on VSS against 21 mV, was 34.9 and 46.0 mV), after a rework of the supply grid; that run's own verdict line reads FAIL only because the pending list still carried the drop's row, which has since been removed. Setup (+19.8 ps), hold (+1.8 ps), DRC, LVS, equivalence, gate-level simulation, crossings and power pass. The clock tree meets its own insertion-delay (300.0 ps) and skew (50.8 ps) targets on the final database; at the tree stage, with estimated wires, the insertion delay is 357.9 ps against 350 ps.
+**Status: not signed off.** The design is placed, routed clean and streamed to GDS at full size and at the real clock. The whole sign-off run on the run of commit bc73c96 passes every check but two, which stand in `signoff/pending`: the clock slew at the registers (62.9 ps at the typical corner against 60 ps, at 2 of 11,611 clock pins) and the electrical slew limit (125 pins over 320 ps at SS, worst 379.2 ps at the enable pins of the checkpoint record clock gates). The static IR drop now passes (4.1 mV on VDD and 12.9 mV on VSS against 21 mV, was 34.9 and 46.0 mV), after a rework of the supply grid; that run's own verdict line reads FAIL only because the pending list still carried the drop's row, which has since been removed; with the list as committed, `signoff run signoff/renamer.toml --only ir,clocks,electrical` on the same final database passes ir and leaves clocks and electrical open (SIGNOFF PARTIAL, as any `--only` run). Setup (+19.8 ps), hold (+1.8 ps), DRC, LVS, equivalence, gate-level simulation, crossings and power pass. The clock tree meets its own insertion-delay (300.0 ps) and skew (50.8 ps) targets on the final database; at the tree stage, with estimated wires, the insertion delay is 357.9 ps against 350 ps.
 
 ## Targets and results
 
