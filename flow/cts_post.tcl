@@ -9,6 +9,10 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
+# a gate's clones share its enable net, which then reaches across all of
+# their clusters, so slew is repaired before timing
+repair_design_helper
+
 # setup and hold repair at both corners
 repair_timing_helper
 detailed_placement

@@ -3,13 +3,42 @@
 set_wire_rc -clock -layer M5
 
 
-# clock gates cloned so that each drives one leaf cluster of about 12 flops
-# at its centre (clusters of 25 left 6,464 clock pins over the 60 ps slew
-# bar at TT, clusters of 12 left 354: runs/clock_tree.rst); the gated nets then sit at one depth below the tree, which
-# keeps the gated and free branches within the skew limit
+# Clusters by recursive bisection: a set larger than a cluster, or wider
+# than 40 um in half perimeter, is cut at the median of its longer side, the
+# first part a whole number of clusters.
+# A cut into bands by y put flops 100 um apart into one cluster where the
+# free flops are sparse (clk_leaf_0 and 1 at 76 and 72 ps at TT on the
+# tree-stage trial), and gate clusters cut the same way reached 92 um, with
+# the worst clock slew at TT (62.9 ps) on the run of bc73c96.
+proc bisect_clusters {entries size span} {
+  set xs [lmap entry $entries { lindex $entry 1 }]
+  set ys [lmap entry $entries { lindex $entry 2 }]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $entries] <= 1 || ([llength $entries] <= $size && $dx + $dy <= $span)} {
+    return [list $entries]
+  }
+  set index [expr {$dx >= $dy ? 1 : 2}]
+  set sorted [lsort -integer -index $index $entries]
+  if {[llength $entries] <= $size} {
+    set half [expr {[llength $entries] / 2}]
+  } else {
+    set half [expr {$size * int(ceil([llength $entries] / double($size) / 2.0))}]
+  }
+  return [concat [bisect_clusters [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+                 [bisect_clusters [lrange $sorted $half end] $size $span]]
+}
+
+# clock gates cloned so that each drives one leaf cluster of at most 12
+# flops at its centre (clusters of 25 left 6,464 clock pins over the 60 ps
+# slew bar at TT, clusters of 12 left 354: runs/clock_tree.rst). The gated
+# nets then sit at one depth below the tree, which keeps the gated and free
+# branches within the skew limit
 set cluster_size 12
 set clones 0
 set block [ord::get_db_block]
+# a cluster spans at most 40 um, half perimeter, in database units
+set span [expr {40 * [$block getDbUnitsPerMicron]}]
 
 # a gate that drives a cluster directly is the x5 cell, for the slew at
 # the flops; the builder leaves the gated nets alone. With x3 gates on
@@ -27,26 +56,25 @@ foreach inst [$block getInsts] {
   if {$count > 2} {
     $inst swapMaster $gate_master
   }
-  if {$count <= $cluster_size + $cluster_size / 4} {
+  if {$count <= 1} {
     continue
   }
 
-  # sinks in bands by y, each band by x, cut into clusters
-  set groups [expr {($count + $cluster_size - 1) / $cluster_size}]
-  set size [expr {($count + $groups - 1) / $groups}]
+  # up to 15 flops within the span stay on one gate; the sinks of a larger
+  # or wider gate are cut by bisection as below
   set located [lmap iterm $sinks { list $iterm {*}[[$iterm getInst] getLocation] }]
-  set by_y [lsort -integer -index 2 $located]
-  set bands [expr {max(1, round(sqrt($groups)))}]
-  set band_size [expr {$size * (($groups + $bands - 1) / $bands)}]
-  set ordered {}
-  for {set first 0} {$first < $count} {incr first $band_size} {
-    lappend ordered {*}[lsort -integer -index 1 [lrange $by_y $first [expr {$first + $band_size - 1}]]]
+  set xs [lmap entry $located { lindex $entry 1 }]
+  set ys [lmap entry $located { lindex $entry 2 }]
+  set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count <= $cluster_size + $cluster_size / 4 && $extent <= $span} {
+    continue
   }
+  set clusters [bisect_clusters $located $cluster_size $span]
 
   # the first cluster stays on the original gate
-  for {set first $size} {$first < $count} {incr first $size} {
-    set group [lrange $ordered $first [expr {$first + $size - 1}]]
-    set name "[$inst getName]_clone_[expr {$first / $size}]"
+  for {set index 1} {$index < [llength $clusters]} {incr index} {
+    set group [lindex $clusters $index]
+    set name "[$inst getName]_clone_$index"
     set clone [odb::dbInst_create $block [$inst getMaster] $name]
     set net [odb::dbNet_create $block "${name}_gclk"]
     $net setSigType CLOCK
@@ -69,12 +97,12 @@ foreach inst [$block getInsts] {
     $clone setPlacementStatus PLACED
     incr clones
   }
-  set kept [lrange $ordered 0 [expr {$size - 1}]]
+  set kept [lindex $clusters 0]
   set x [expr {round([tcl::mathop::+ {*}[lmap entry $kept { lindex $entry 1 }]] / double([llength $kept]))}]
   set y [expr {round([tcl::mathop::+ {*}[lmap entry $kept { lindex $entry 2 }]] / double([llength $kept]))}]
   $inst setLocation $x $y
 }
-puts "clock tree: $clones clock gate clones for clusters of about $cluster_size flops"
+puts "clock tree: $clones clock gate clones for clusters of at most $cluster_size flops"
 
 # the clones share their gate's scan-enable leaf, which then drives up to
 # three times the 24 pins it was built for; such a leaf is split into
@@ -138,37 +166,10 @@ foreach iterm [$clock_net getITerms] {
     lappend free [list $iterm {*}[$inst getLocation]]
   }
 }
-# Clusters by recursive bisection: a set larger than a cluster, or wider
-# than 40 um in half perimeter, is cut at the median of its longer side, the
-# first part a whole number of clusters.
-# A cut into bands by y put flops 100 um apart into one cluster where the
-# free flops are sparse (clk_leaf_0 and 1 at 76 and 72 ps at TT on the
-# tree-stage trial).
-proc bisect_clusters {entries size span} {
-  set xs [lmap entry $entries { lindex $entry 1 }]
-  set ys [lmap entry $entries { lindex $entry 2 }]
-  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $entries] <= 1 || ([llength $entries] <= $size && $dx + $dy <= $span)} {
-    return [list $entries]
-  }
-  set index [expr {$dx >= $dy ? 1 : 2}]
-  set sorted [lsort -integer -index $index $entries]
-  if {[llength $entries] <= $size} {
-    set half [expr {[llength $entries] / 2}]
-  } else {
-    set half [expr {$size * int(ceil([llength $entries] / double($size) / 2.0))}]
-  }
-  return [concat [bisect_clusters [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
-                 [bisect_clusters [lrange $sorted $half end] $size $span]]
-}
-
 set count [llength $free]
 set leaf_master [[ord::get_db] findMaster BUFx5_ASAP7_75t_L]
 set leaves 0
-# a cluster also spans at most 40 um, half perimeter, in database units
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-foreach group [bisect_clusters $free $cluster_size [expr {40 * $dbu}]] {
+foreach group [bisect_clusters $free $cluster_size $span] {
   set name "clk_leaf_$leaves"
   set leaf [odb::dbInst_create $block $leaf_master $name]
   set net [odb::dbNet_create $block "${name}_y"]

@@ -69,6 +69,11 @@ if {$spef ne ""} {
   }
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
+  # clock wires as the flow's tree stage sees them, on M5. The platform's
+  # clock resistance is 2.7 times M5's and gave 357.9 ps on the tree-stage
+  # database of bc73c96, where M5 gives 317.0 ps and the extracted final
+  # database 300.0 ps
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   set parasitics "estimated from placement (no SPEF given)"
 }
