@@ -391,7 +391,7 @@ Both test inputs are set by case analysis in each mode.
 Clock tree and gating
 ~~~~~~~~~~~~~~~~~~~~~
 
-``clk`` enters at the north-west corner. Every register group of a pipeline stage, and every array entry or row, has a ``clock_gate`` (``ICGx1_ASAP7_75t_L``) with ``scan_en`` on its test enable. Before the tree is built, the flow clones every gate with more than 15 flops so that each copy drives one leaf cluster of about 12 flops at its centre (675 clones), makes every gate with more than two flops an ``ICGx5``, puts a ``BUFx5`` leaf buffer in front of each cluster of at most 12 gate-free flops spanning at most 40 µm (cut by recursive bisection) and one in front of each SRAM's clock pins, and splits each scan-enable leaf that the clones load beyond 24 pins (Renamer design review, R8). Clusters of about 25 on ``ICGx3`` gates, the first form, left 6,538 of 11,611 register clock pins over sign-off's 60 ps slew bar at TT (Runs, Clock tree). The tree builder is given only the root nets, so every flop and SRAM sits exactly one cell below the tree, and the gate or leaf buffer is the leaf driver. The SRAM clock pins (18 in all) hang on the register tree, not on a tree of their own. A placed trunk from the port was tried and dropped (Runs, Clock tree), so the tree is built from the port.
+``clk`` enters at the north-west corner. Every register group of a pipeline stage, and every array entry or row, has a ``clock_gate`` (``ICGx1_ASAP7_75t_L``) with ``scan_en`` on its test enable. Before the tree is built, the flow cuts the flops of every gate with more than 15 flops, or spread over more than 40 µm of half perimeter, into clusters of at most 12 flops within 40 µm by recursive bisection, and clones the gate so that each copy drives one cluster from its centre (944 clones in the run of 61335d3). It also makes every gate with more than two flops an ``ICGx5``, puts a ``BUFx5`` leaf buffer in front of each cluster of at most 12 gate-free flops spanning at most 40 µm (cut by recursive bisection) and one in front of each SRAM's clock pins, and splits each scan-enable leaf that the clones load beyond 24 pins (Renamer design review, R8). Clusters of about 25 on ``ICGx3`` gates, the first form, left 6,538 of 11,611 register clock pins over sign-off's 60 ps slew bar at TT (Runs, Clock tree). The tree builder is given only the root nets, so every flop and SRAM sits exactly one cell below the tree, and the gate or leaf buffer is the leaf driver. The SRAM clock pins (18 in all) hang on the register tree, not on a tree of their own. A placed trunk from the port was tried and dropped (Runs, Clock tree), so the tree is built from the port.
 
 The requirement limits insertion delay to 350 ps and skew to 80 ps over every register and macro clock pin. The project's own scripts measure both at the tree stage and on the final database. Insertion delay is budgeted as follows.
 

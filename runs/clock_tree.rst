@@ -273,7 +273,7 @@ stage, wires estimated from placement:
      - 357.9 ps
      - 56.1 ps
      - +16.8 ps, +11.4 ps
-     - 1,148
+     - 7,030
 
 The slews are read at TT with ``set_wire_rc -clock -layer M5`` and
 ``estimate_parasitics -placement`` (a scratch script, as for the rows
@@ -295,3 +295,93 @@ database with its SPEF). Skew meets 80 ps at both, insertion delay meets
 finds 2 of 11,611 register clock pins over 60 ps, the worst 62.9 ps at
 ``u_alloc_port/second[231]``, where 2562ab4 had 6,538 pins over, the worst
 at 148.4 ps.
+
+The hold-buffer count of that row is the number of hold buffers in the
+tree stage's database. An earlier version of this record gave 1,148, the
+count of the repair's last round only.
+
+Gate clusters by bisection: run of 61335d3
+------------------------------------------
+
+The two pins over the bar on the final database of bc73c96 lay on the
+widest gate clusters. The clone step still cut a gate's sinks into bands by
+y and the bands into clusters of 12, so a cluster could take the end of one
+band and the start of the next. Of the 1,210 leaf nets on that database,
+269 spanned more than 40 µm in half perimeter. The slowest leaves at TT
+with the extracted wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - leaf driver
+     - half perimeter (µm)
+     - slew at TT (ps)
+   * - ``u_alloc_port/u_second_gate/u_icg_clone_31``
+     - 74.7
+     - 62.9
+   * - ``u_alloc_port/u_second_gate/u_icg_clone_34``
+     - 64.5
+     - 57.4
+   * - ``u_alloc_port/u_head_gate/u_icg_clone_39``
+     - 92.5
+     - 55.3
+   * - ``u_alloc_port/u_second_gate/u_icg_clone_36``
+     - 77.5
+     - 54.3
+
+``flow/cts_pre.tcl`` now cuts a gate's sinks by the same recursive
+bisection as the free flops (at most 12 flops and 40 µm per cluster). A
+gate with at most 15 sinks within 40 µm keeps them all. Applied to the
+placed database of bc73c96, the step made 939 clones (675 before) and its
+widest cluster spans 39.96 µm.
+
+The tree-stage check of ``scripts/clock_tree.tcl`` also changed. It
+estimated the clock wires with the platform's clock resistance, 51.4 Ω/µm,
+which is 2.7 times that of M5, the layer that the tree stage itself
+assumes (``set_wire_rc -clock -layer M5``). On the tree-stage database of
+bc73c96 the same tree read 357.9 ps with the platform's values and 317.0 ps
+with M5's, against 300.0 ps on the final database with its SPEF. The check
+now estimates with M5, as the tree stage does.
+
+The run of commit 61335d3 (``make signoff BUILD=build/run8 NUM_CORES=12``)
+built the tree so. Its tree stage reported::
+
+   clock tree: 944 clock gate clones for clusters of at most 12 flops
+   clock tree: 63 scan-enable leaves added so that no leaf drives more than 24 pins
+   clock tree: 60 leaf buffers for 487 flops without a clock gate
+   clock tree: 10 SRAMs on leaf buffers of their own
+   [INFO CTS-0017]     Max level of the clock tree: 6.
+   [INFO RSZ-0046] Found 5683 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 7375 hold buffers.
+
+Setup slack after the stage's repair was +15.1 ps and hold slack +11.3 ps.
+
+On the final database of that run, with its SPEF, ``make signoff`` measured::
+
+   clock_tree: clk, 11575 clock pins, insertion delay 311.7 ps, skew 58.0 ps (earliest 253.7 ps)
+   clock_tree: clk, 11575 clock pins, insertion delay 290.8 ps, skew 51.6 ps (earliest 239.2 ps)
+
+(the first line on the tree stage's database with M5 wires, the second on
+the final database). Both meet 350 ps and 80 ps. The sign-off command's
+clock slew at TT now passes at every register clock pin::
+
+   slew/func/TT: 40.558 ps (at most 60), u_checkpoint/g_record[56].fields[16]$_DFF_P_/CLK; 0 of 11611 pins over
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - clock pins over 60 ps at TT
+     - worst clock slew at TT
+     - insertion delay, tree stage and final
+     - skew, tree stage and final
+   * - bc73c96
+     - 2 of 11,611
+     - 62.9 ps
+     - 357.9 ps (317.0 ps with M5 wires), 300.0 ps
+     - 56.1 ps, 50.8 ps
+   * - 61335d3
+     - 0 of 11,611
+     - 40.6 ps
+     - 311.7 ps, 290.8 ps
+     - 58.0 ps, 51.6 ps

@@ -349,3 +349,126 @@ known yet.
      - 0 violations
      - 1,425,151, DRT-1231
      - 9 min of routing
+
+Slew repair after the tree stage: run of 61335d3
+-------------------------------------------------
+
+On the final database of bc73c96, 11 of the 13 nets over the 320 ps slew
+limit at SS were enable nets of checkpoint record gates and free-list row
+gates. Each is driven by a small cell (``AND3x1`` or ``AO21x1``, RVT) that
+the flow had sized for one ``ICG`` at placement. The tree stage then cloned
+the gates, so that each net reaches the ``ENA`` pins of five or six clones
+over their clusters, and no repair followed. The other two were
+``u_alloc_port`` nets of high fanout (a ``BUFx10`` driving 125 pins and a
+``BUFx5`` driving 64), where the wire sets the slew (353.2 ps at FF at
+``_5034_/A`` with 21 ps at the driver's output). The global-route estimate
+also read low against the extracted wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin (SS)
+     - global-route estimate (ps)
+     - extracted (ps)
+   * - ``u_checkpoint/g_record[40].u_gate/u_icg/ENA``
+     - 310.8
+     - 379.2
+   * - ``u_fp_list/_15723_/Y``
+     - 315.1
+     - 354.6
+   * - ``u_alloc_port/_5034_/A``
+     - 269.5
+     - 330.5
+
+``flow/cts_post.tcl`` now repairs slew and capacitance
+(``repair_design_helper``) after the clones are placed and before the
+setup and hold repair. Placement and global route repair slew with a
+margin of 25% (``SLEW_MARGIN`` in ``flow/stages/place.mk``), that is to
+240 ps, since the extracted slew came out up to 22% above the estimate.
+
+The run of 61335d3 (``make signoff BUILD=build/run8 NUM_CORES=12``) found
+and repaired, by stage::
+
+   3_4_place_resized  [INFO RSZ-0034] Found 11 slew violations.
+                      [INFO RSZ-0038] Inserted 18 buffers in 10 nets.
+   4_1_cts            [INFO RSZ-0034] Found 91 slew violations.
+                      [INFO RSZ-0038] Inserted 266 buffers in 77 nets.
+   5_1_grt            [INFO RSZ-0034] Found 10 slew violations.
+                      [INFO RSZ-0038] Inserted 13 buffers in 10 nets.
+
+Global routing ended with no overflow, 30.57% of the M2 to M7 resources
+used and 846,571 µm of wire, and 123 hold buffers were added there. A
+scratch timing session on the saved global-route database
+(``estimate_parasitics -global_routing``, both corners) found no pin over
+320 ps. The highest slews were 281.1 ps at SS on four ``SE`` pins of one
+map-table scan-enable leaf, and 57 pins in all were over 240 ps, every one
+an ``SE`` pin but ``u_apb_reset/_4_/A`` (254.8 ps). The scan-enable leaves
+are ``dont_touch``, so the flow's repair leaves them as built.
+
+``make final`` then routed clean after eight passes in 2 h 12 min at a
+peak of 33.8 GB. Violations after each pass::
+
+   50,247 / 13,555 / 12,234 / 748 / 47 / 4 / 4 / 0
+
+The router's antenna check found no net, and the wire came to 689,340 µm.
+The final report gives a worst setup slack of +25.9 ps and TNS 0 at SS
+with the extracted wires. The whole ``make signoff BUILD=build/run8
+NUM_CORES=12 SIGNOFF_ARGS=--record`` took 4 h 2 min from synthesis, and
+the sign-off command's line read::
+
+   SIGNOFF FAIL renamer (not signed off): 26 passed; failed: clocks; open: electrical
+
+``clocks`` failed only on its pending row, since the clock slew now passes
+(runs/clock_tree.rst). Of the electrical items, only the slew at SS missed,
+at the four map-table ``SE`` pins that the global-route estimate had put
+highest::
+
+   fail slew/func/SS: 4 pins over; worst u_map_table/g_entry[17].tag[2]$_SDFF_PP0_/SE 0.3409 ns (at most 0.32), u_map_table/g_entry[18].tag[0]$_SDFF_PP0_/SE 0.3408 ns (at most 0.32)
+
+The slews at TT and FF were 294.7 and 276.5 ps at the same pin, and no pin
+was over the capacitance limit (worst 20.92 of 23.04 fF at FF on
+``u_arbiter/_4300_/Y``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - pins over 320 ps at SS
+     - worst slew at SS
+     - nets
+   * - bc73c96
+     - 125
+     - 379.2 ps at checkpoint gate ``ENA`` pins
+     - 13
+   * - 61335d3
+     - 4
+     - 340.9 ps at map-table ``SE`` pins
+     - 1
+
+Misplaced scan-enable loads
+---------------------------
+
+The four pins hang on ``scan_enable_leaf_219``, a ``BUFx4f`` at
+(30, 71) µm. Its other 20 loads are checkpoint record flops at x = 2 to
+5 µm, but these four map-table flops lie at x = 160 µm, so the leaf drives
+130 µm of wire (42.1 fF of its 61.3 fF). ``flow/scan_enable.tcl`` groups the
+loads by their position after the first global placement, which is run
+without the pins, and global placement then moved these flops across the
+block. Building or regrouping the leaves once the placement is final would
+remove the cause, but needs a full run.
+
+For the routed database, ``flow/eco_swap.tcl`` runs at the start of the
+final report stage. It extracts the routed wires, finds every net over the
+slew or capacitance limit, and moves the driver of each to its SLVT twin,
+which has the same footprint and pins, so no wire changes. On the fill
+database of the run of 61335d3 (a scratch session that sourced the two
+hook scripts)::
+
+   eco_swap: 4 slew and 0 capacitance misses on 1 nets
+   eco_swap: scan_enable_leaf_219 on scan_enable_leaf_219_y, BUFx4f_ASAP7_75t_L to BUFx4f_ASAP7_75t_SL
+   eco_swap: 1 drivers swapped, 0 slew and 0 capacitance misses left
+
+With the same extraction as the sign-off command's (340.94 ps before), the
+worst pin then reads 319.27 ps at SS, 0.7 ps inside the limit. Swapping the
+trunk buffer ahead of the leaf as well changed it by 0.05 ps, because the
+wire sets the slew.

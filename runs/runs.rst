@@ -132,7 +132,7 @@ Every run that decided something, in order. Timing is setup at the SS corner wit
      - GDS, and a whole sign-off run on it
      - -1.5 at placement, +16.8 after the tree, +13.8 at global route, +19.8 on the final database with extracted parasitics (flow and sign-off agree)
      - 0.0 after the tree, at global route and at the end
-     - +1.8 ps at sign-off, after 1,148 and then 154 hold buffers
+     - +1.8 ps at sign-off, with 7,030 hold buffers in the tree stage's database and 154 added at global route
      - none, 30.4% of the M2 to M7 resources used
      - 0 after twelve passes of detailed routing; sign-off DRC and LVS pass
      - 75,654 placed, 84,800 after the tree, 85,058 at the end (81,920 in the final netlist)
