@@ -1,10 +1,19 @@
 # Slew and capacitance misses left on the routed database are mended by
 # moving the driver of each failing net to its SLVT twin. The twin has the
 # same footprint and pin shapes, so the wires stay as routed.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/6_1_swap.spef
-write_spef $spef
+
+# the extraction runs in a session of its own: run in this session, it left
+# 15 wires, vias or pins of the database out of the GDS written after it
+set work $::env(RESULTS_DIR)/6_1_swap
+write_db $work.odb
+set handle [open $work.tcl w]
+puts $handle "read_db $work.odb"
+puts $handle "define_process_corner -ext_model_index 0 X"
+puts $handle "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+puts $handle "write_spef $work.spef"
+close $handle
+exec [info nameofexecutable] -exit -no_splash $work.tcl > $work.log 2>@1
+set spef $work.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
