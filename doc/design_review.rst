@@ -59,13 +59,13 @@ The plan in Renamer specification was reviewed before design work by reviewers w
      - high
      - Each ICG is cloned so that it drives one leaf cluster of about 25 flops, and every gated net is listed for the tree builder. The trunk is dropped if skew stays above 80 ps.
      - The project's skew script at the tree stage and on the final database.
-     - passed: gates cloned per cluster of 12 flops, made ``ICGx5``, with ``BUFx5`` leaves cut by bisection for the other flops; skew 56.1 ps at the tree stage and 50.8 ps on the final database with its extracted wires (run of bc73c96), where clusters of 25 had given 105.0 and 93.4 ps (run of 2562ab4). Sign-off's clock slew bar of 60 ps at TT is still missed at 2 of 11,611 pins (62.9 ps) (Runs, Clock tree)
+     - passed: gates cloned per cluster of at most 12 flops within 40 µm, cut by bisection, made ``ICGx5``, with ``BUFx5`` leaves cut the same way for the other flops; skew 58.0 ps at the tree stage and 51.6 ps on the final database with its extracted wires, and sign-off's clock slew bar of 60 ps at TT met at every register clock pin (worst 40.6 ps), all on the run of 61335d3, where clusters of 25 had given 105.0 and 93.4 ps of skew (run of 2562ab4) (Runs, Clock tree)
    * - R9
      - Insertion delay from the north-west corner with port driver 24 ps, trunk 84 ps, three tree levels 108 ps, cluster driver 57 ps, ICG 65 ps and leaf buffer 45 ps, 383 ps in all against 350 ps.
      - medium
      - Budget of trunk 110 ps, tree 180 ps and gate 60 ps, with the gate as leaf driver. Tree buffers may be SLVT within the cap.
      - The project's insertion-delay script at the tree stage and on the final database.
-     - open: 300.0 ps on the final database with its extracted wires, within 350 ps, but 357.9 ps at the tree stage with estimated wires (run of bc73c96; 306.2 and 368.9 ps on 2562ab4); a placed trunk made it 16 ps worse (Runs, Clock tree)
+     - passed: 311.7 ps at the tree stage with wires estimated on M5, as the tree stage estimates them, and 290.8 ps on the final database with its extracted wires (run of 61335d3); the platform's clock wire resistance, 2.7 times M5's, had read 357.9 ps on the tree stage of bc73c96; a placed trunk made it 16 ps worse (Runs, Clock tree)
    * - R10
      - IR drop under the queue banks. Eight banks at 2.0 mW within about 85 µm give 3.8 W/mm² over their bump cells, about 3.3 to 3.8% drop when an earlier ASAP7 measurement is scaled, against 3%.
      - high (estimate)

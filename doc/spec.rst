@@ -414,7 +414,7 @@ The requirement limits insertion delay to 350 ps and skew to 80 ps over every re
      - 350
      - 338
 
-The chain of Renamer design review, R9 came to 383 ps with a separate 45 ps leaf buffer below the gate. Driving the leaf cluster from the gate removes that buffer, which leaves 338 ps. Tree buffers may be SLVT within the SLVT cap. Measured at SS on the tree of the flow, the port wire to the root takes 86 ps and the root 51 ps, five tree levels 167 ps and an ``ICGx3`` with its cluster 43 ps, so the trunk and tree take about 300 ps against the 290 ps budgeted. Insertion delay is 400 ps and skew 104 ps (Runs, Clock tree), and both stay open.
+The chain of Renamer design review, R9 came to 383 ps with a separate 45 ps leaf buffer below the gate. Driving the leaf cluster from the gate removes that buffer, which leaves 338 ps. Tree buffers may be SLVT within the SLVT cap. On the first tree of the flow, measured at SS, the port wire to the root took 86 ps and the root 51 ps, five tree levels 167 ps and an ``ICGx3`` with its cluster 43 ps, so the trunk and tree took about 300 ps against the 290 ps budgeted. With clusters of 12 on ``ICGx5`` gates the tree of the run of 61335d3 gives 311.7 ps of insertion delay and 58.0 ps of skew at the tree stage, and 290.8 ps and 51.6 ps on the final database with its extracted wires (Runs, Clock tree). The tree-stage figures estimate the clock wires on M5, as the tree stage does.
 
 Resets
 ~~~~~~

@@ -138,3 +138,14 @@ Every run that decided something, in order. Timing is setup at the SS corner wit
      - 75,654 placed, 84,800 after the tree, 85,058 at the end (81,920 in the final netlist)
      - 11,548 of standard cells and 3,929 of macros
      - Full run of bc73c96 (routing); Grid rework (static drop); tree stage of the run of bc73c96 (clock tree)
+   * - gate clusters by bisection, slew repaired after the tree, 25% slew margin (``BUILD=build/run8``, 12 threads)
+     - 61335d3
+     - GDS, and a whole sign-off run on it
+     - +0.8 at placement, +15.1 after the tree, +10.4 at global route, +25.9 on the final database with extracted parasitics (flow and sign-off agree)
+     - 0.0 after the tree, at global route and at the end
+     - +6.7 ps at sign-off (FF), with 7,375 hold buffers from the tree stage and 123 from global route
+     - none, 30.57% of the M2 to M7 resources used
+     - 0 after eight passes of detailed routing; sign-off DRC and LVS pass
+     - 75,662 placed, 85,191 after the tree, 85,327 at global route
+     - 11,654 of standard cells and 3,929 of macros
+     - Gate clusters by bisection (clock tree); Slew repair after the tree stage (routing)
