@@ -472,3 +472,32 @@ With the same extraction as the sign-off command's (340.94 ps before), the
 worst pin then reads 319.27 ps at SS, 0.7 ps inside the limit. Swapping the
 trunk buffer ahead of the leaf as well changed it by 0.05 ps, because the
 wire sets the slew.
+
+The first form of the step (commit 0bd75d5) extracted in the final stage's
+own session. In the sign-off run on its final database, electrical passed
+(13 of 13 items), but the GDS no longer matched the database::
+
+   fail gds/wires: 15 wires, vias or pins of the database are missing from the GDS: on M2 at 80.934 15.777 um, ...
+   fail rule/V1.M2.EN.2: 17537 of 'enclosure of V1 by M2 on one side : 5nm' ...
+
+The stream-out had also warned of M2 paths joined for short-edged segments.
+The final stage writes its DEF, from which the GDS is made, after the hook,
+so the extraction had changed the wires that the DEF holds. That run was
+stopped, and the step now writes the database and extracts it in a separate
+``openroad`` process, then reads the SPEF back into the stage's session
+(commit 8a513e2). With it, the stream-out gave no such warning, and the GDS
+came to 149.7 MB again (137.7 MB with the extraction in the session).
+
+``make signoff BUILD=build/run8 NUM_CORES=12 SIGNOFF_ARGS=--record`` on
+commit 8a513e2 then redid the final stage with the ECO (17 min) and ran the
+sign-off command and the project's own checks (52.7 min in all)::
+
+   eco_swap: 4 slew and 0 capacitance misses on 1 nets
+   eco_swap: scan_enable_leaf_219 on scan_enable_leaf_219_y, BUFx4f_ASAP7_75t_L to BUFx4f_ASAP7_75t_SL
+   eco_swap: 1 drivers swapped, 0 slew and 0 capacitance misses left
+   slew/func/SS: 0 pins over; worst u_map_table/g_entry[17].tag[2]$_SDFF_PP0_/SE 0.3193 ns (at most 0.32)
+   SIGNOFF PASS renamer: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   15 passed, 0 failed
+
+The worst pin is 0.7 ps inside the limit, so the cause in
+``flow/scan_enable.tcl`` stays listed in the README's known weaknesses.

@@ -149,3 +149,14 @@ Every run that decided something, in order. Timing is setup at the SS corner wit
      - 75,662 placed, 85,191 after the tree, 85,327 at global route
      - 11,654 of standard cells and 3,929 of macros
      - Gate clusters by bisection (clock tree); Slew repair after the tree stage (routing)
+   * - slew ECO at the final stage, on the routed database of 61335d3 (``BUILD=build/run8``, 12 threads)
+     - 0bd75d5, then 8a513e2
+     - GDS, and a whole sign-off run on it
+     - +25.9 on the final database (unchanged)
+     - 0.0
+     - +6.7 ps at sign-off (FF), unchanged
+     - not rerun
+     - 0bd75d5: sign-off DRC and LVS failed on the GDS (extraction in the stage's session), run stopped; 8a513e2: DRC, LVS and routing pass, SIGNOFF PASS
+     - 85,317 standard cells at the end
+     - 11,654 of standard cells and 3,929 of macros
+     - Misplaced scan-enable loads (routing)
