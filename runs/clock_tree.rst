@@ -106,8 +106,8 @@ earliest a map table entry. A buffer between ``BUFx4`` and ``BUFx12f`` would
 put the SRAMs inside the registers' spread, but the spread of the registers
 alone is already over 80 ps.
 
-Open
-----
+Open after three structures (run of 5b597ff)
+--------------------------------------------
 
 Insertion delay (385.2 ps against 350 ps) and skew (111.9 ps against 80 ps,
 94.1 ps over the registers alone) both miss after three different
