@@ -3,31 +3,12 @@
 set_wire_rc -clock -layer M5
 
 
-# Clusters by recursive bisection: a set larger than a cluster, or wider
-# than 40 um in half perimeter, is cut at the median of its longer side, the
-# first part a whole number of clusters.
-# A cut into bands by y put flops 100 um apart into one cluster where the
-# free flops are sparse (clk_leaf_0 and 1 at 76 and 72 ps at TT on the
-# tree-stage trial), and gate clusters cut the same way reached 92 um, with
-# the worst clock slew at TT (62.9 ps) on the run of bc73c96.
-proc bisect_clusters {entries size span} {
-  set xs [lmap entry $entries { lindex $entry 1 }]
-  set ys [lmap entry $entries { lindex $entry 2 }]
-  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $entries] <= 1 || ([llength $entries] <= $size && $dx + $dy <= $span)} {
-    return [list $entries]
-  }
-  set index [expr {$dx >= $dy ? 1 : 2}]
-  set sorted [lsort -integer -index $index $entries]
-  if {[llength $entries] <= $size} {
-    set half [expr {[llength $entries] / 2}]
-  } else {
-    set half [expr {$size * int(ceil([llength $entries] / double($size) / 2.0))}]
-  }
-  return [concat [bisect_clusters [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
-                 [bisect_clusters [lrange $sorted $half end] $size $span]]
-}
+# clusters by bisection, as for the scan enable. Cut into bands by y, the
+# clusters put flops 100 um apart into one where the free flops are sparse
+# (clk_leaf_0 and 1 at 76 and 72 ps at TT on the tree-stage trial), and gate
+# clusters cut the same way reached 92 um, with the worst clock slew at TT
+# (62.9 ps) on the run of bc73c96.
+source $::env(FLOW_DIR)/clusters.tcl
 
 # clock gates cloned so that each drives one leaf cluster of at most 12
 # flops at its centre (clusters of 25 left 6,464 clock pins over the 60 ps
@@ -104,51 +85,11 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: $clones clock gate clones for clusters of at most $cluster_size flops"
 
-# the clones share their gate's scan-enable leaf, which then drives up to
-# three times the 24 pins it was built for; such a leaf is split into
-# leaves of at most 24 pins at the centre of each group, fed by the same trunk
-set se_limit 24
-set se_splits 0
-set se_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
-foreach leaf [$block getInsts] {
-  if {![string match scan_enable_leaf_* [$leaf getName]]} {
-    continue
-  }
-  set output [[$leaf findITerm Y] getNet]
-  set loads [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-  set count [llength $loads]
-  if {$count <= $se_limit} {
-    continue
-  }
-  set groups [expr {($count + $se_limit - 1) / $se_limit}]
-  set size [expr {($count + $groups - 1) / $groups}]
-  set located [lmap iterm $loads { list $iterm {*}[[$iterm getInst] getLocation] }]
-  set ordered [lsort -integer -index 1 $located]
-  set trunk [[$leaf findITerm A] getNet]
-  $output setDoNotTouch 0
-  $trunk setDoNotTouch 0
-  for {set first $size} {$first < $count} {incr first $size} {
-    set group [lrange $ordered $first [expr {$first + $size - 1}]]
-    set name "[$leaf getName]_split_[expr {$first / $size}]"
-    set split [odb::dbInst_create $block $se_master $name]
-    set net [odb::dbNet_create $block "${name}_y"]
-    [$split findITerm A] connect $trunk
-    [$split findITerm Y] connect $net
-    foreach entry $group {
-      [lindex $entry 0] disconnect
-      [lindex $entry 0] connect $net
-    }
-    set x [expr {round([tcl::mathop::+ {*}[lmap entry $group { lindex $entry 1 }]] / double([llength $group]))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap entry $group { lindex $entry 2 }]] / double([llength $group]))}]
-    $split setLocation $x $y
-    $split setPlacementStatus PLACED
-    $net setDoNotTouch 1
-    incr se_splits
-  }
-  $output setDoNotTouch 1
-  $trunk setDoNotTouch 1
-}
-puts "clock tree: $se_splits scan-enable leaves added so that no leaf drives more than $se_limit pins"
+# the scan-enable tree is built again on this placement, the one that the
+# router sees, with the clones' SE pins among its loads. Built on the global
+# placement, its leaves had reached up to 130 um once the flops were
+# legalised (340.9 ps of slew at SS on the run of 61335d3)
+source $::env(FLOW_DIR)/scan_enable.tcl
 
 # flops without a clock gate get a leaf buffer per cluster of about 12, so
 # that every flop sits one cell below the tree like those behind the gates.

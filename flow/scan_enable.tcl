@@ -1,10 +1,11 @@
-# scan enable tree: a root at the pin, one branch for every 8 trunks, one
-# trunk for every 16 leaves and one leaf for every 24 scan enables. It is
+# scan enable tree: leaves over clusters of SE pins, trunks over clusters of
+# leaves, branches over clusters of trunks and a root at the pin. It is
 # built on the first global placement, because repair on the 11,000-pin net
-# stalls timing-driven placement for hours, and built again by the stitch on
-# the final global placement. scan_en is held constant in every sign-off
-# mode, so repair never sizes this tree: its slews come from this grouping.
-# Its nets are dont_touch, so the placer's buffer removal keeps them.
+# stalls timing-driven placement for hours, again by the stitch on the final
+# global placement, and last at the start of the tree stage on the legal
+# placement that is routed. Its nets are dont_touch, so the placer's buffer
+# removal and the repairs keep them, and their slews come from the sizing here.
+source $::env(FLOW_DIR)/clusters.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set port [$block findBTerm scan_en]
@@ -33,9 +34,58 @@ foreach inst $old {
   odb::dbNet_destroy $output
 }
 
+# input capacitance at the slow corner, the larger of the two views
+proc pin_capacitance {master pin} {
+  if {[info exists ::scan_enable_caps($master/$pin)]} {
+    return $::scan_enable_caps($master/$pin)
+  }
+  set largest 0.0
+  foreach lib_pin [get_lib_pins -quiet */$master/$pin] {
+    set largest [expr {max($largest, [get_property $lib_pin capacitance])}]
+  }
+  if {$largest == 0.0} {
+    error "scan enable: no Liberty pin $master/$pin"
+  }
+  set ::scan_enable_caps($master/$pin) $largest
+  return $largest
+}
+
+# Load of a cluster in fF: its pins and a Steiner estimate of its wire, the
+# half perimeter scaled by (1 + sqrt(n)) / 2 for n pins, at the platform's
+# signal wire capacitance of 0.173 fF/um.
+proc cluster_load {group} {
+  set xs [lmap entry $group { lindex $entry 1 }]
+  set ys [lmap entry $group { lindex $entry 2 }]
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set wire [expr {$span * (1.0 + sqrt([llength $group])) / 2.0 * 0.173}]
+  set pins 0.0
+  foreach entry $group {
+    set iterm [lindex $entry 0]
+    set pins [expr {$pins + [pin_capacitance [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]]}]
+  }
+  return [expr {$pins + $wire}]
+}
+
+# Each cluster gets the smallest buffer that drives its load at no more than
+# 8 fF per unit of drive. At the slow corner a BUFx4f into 32 fF gives about
+# 60 ps at its output, which leaves most of the 320 ps slew limit to the wire.
+proc buffer_for {load} {
+  set drives {
+    BUFx2_ASAP7_75t_L 2 BUFx3_ASAP7_75t_L 3 BUFx4f_ASAP7_75t_L 4 BUFx6f_ASAP7_75t_L 6
+    BUFx8_ASAP7_75t_L 8 BUFx12f_ASAP7_75t_L 12 BUFx16f_ASAP7_75t_L 16
+  }
+  foreach {name drive} $drives {
+    if {$load <= 8.0 * $drive} {
+      return $name
+    }
+  }
+  return $name
+}
+
 proc add_buffer {master name input loads x y} {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   # a net may not share its cell's name in the written netlist
   set output [odb::dbNet_create $block "${name}_y"]
   foreach iterm $loads {
@@ -50,34 +100,38 @@ proc add_buffer {master name input loads x y} {
   return $inst
 }
 
-# loads in bands by y, each band by x, cut into groups with a buffer at each centroid
-proc buffer_groups {master prefix input loads size} {
+# one level of the tree: the loads in clusters of at most size pins within
+# the span (um, half perimeter), with a buffer at each cluster's centre
+proc buffer_level {prefix input loads size span} {
   set located [lmap iterm $loads { list $iterm {*}[[$iterm getInst] getLocation] }]
-  set by_y [lsort -integer -index 2 $located]
-  set bands [expr {max(1, int(ceil(sqrt(ceil([llength $by_y] / double($size))))))}]
-  set band_size [expr {int(ceil([llength $by_y] / double($bands)))}]
-  set ordered {}
-  for {set first 0} {$first < [llength $by_y]} {incr first $band_size} {
-    set band [lrange $by_y $first [expr {$first + $band_size - 1}]]
-    lappend ordered {*}[lsort -integer -index 1 $band]
-  }
   set made {}
-  for {set first 0} {$first < [llength $ordered]} {incr first $size} {
-    set group [lrange $ordered $first [expr {$first + $size - 1}]]
+  foreach group [bisect_clusters $located $size [expr {$span * [[ord::get_db_block] getDbUnitsPerMicron]}]] {
     set x [expr {round([tcl::mathop::+ {*}[lmap entry $group { lindex $entry 1 }]] / double([llength $group]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap entry $group { lindex $entry 2 }]] / double([llength $group]))}]
-    set name "${prefix}_[llength $made]"
-    lappend made [add_buffer $master $name $input [lmap entry $group { lindex $entry 0 }] $x $y]
+    set master [buffer_for [cluster_load $group]]
+    lappend made [add_buffer $master "${prefix}_[llength $made]" $input [lmap entry $group { lindex $entry 0 }] $x $y]
   }
   return $made
 }
 
+# Leaves span no more than a clock cluster, so that no SE pin sits far out
+# on a leaf's wire. Each level above carries fewer, larger pins over longer
+# wires, up to a single buffer, which the root at the pin drives alone: a
+# root that drove the branches straight reached 484 ps at SS at the far
+# one on a trial of the tree stage's placement of 61335d3.
 set loads [lmap iterm [$scan_enable getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-set leaves [buffer_groups [$db findMaster BUFx4f_ASAP7_75t_L] scan_enable_leaf $scan_enable $loads 24]
-set trunks [buffer_groups [$db findMaster BUFx8_ASAP7_75t_L] scan_enable_trunk $scan_enable \
-  [lmap leaf $leaves { $leaf findITerm A }] 16]
-set branches [buffer_groups [$db findMaster BUFx12f_ASAP7_75t_L] scan_enable_branch $scan_enable \
-  [lmap trunk $trunks { $trunk findITerm A }] 8]
+set levels {}
+set inputs $loads
+foreach {name size span} {leaf 24 40 trunk 16 80 branch 8 120} {
+  set made [buffer_level scan_enable_$name $scan_enable $inputs $size $span]
+  lappend levels $made
+  set inputs [lmap inst $made { $inst findITerm A }]
+}
+while {[llength $inputs] > 1} {
+  set made [buffer_level scan_enable_stem[llength $levels] $scan_enable $inputs 8 1000]
+  lappend levels $made
+  set inputs [lmap inst $made { $inst findITerm A }]
+}
 
 # the root sits at the pin once pins are placed, else at the core's west edge
 set core [$block getCoreArea]
@@ -88,7 +142,10 @@ foreach bpin [$port getBPins] {
     set root_y [$box yMin]
   }
 }
-add_buffer [$db findMaster BUFx16f_ASAP7_75t_L] scan_enable_root $scan_enable \
-  [lmap branch $branches { $branch findITerm A }] $root_x $root_y
-puts "scan enable: [llength $loads] loads under [llength $leaves] leaves, [llength $trunks] trunks,\
-  [llength $branches] branches and a root"
+add_buffer BUFx16f_ASAP7_75t_L scan_enable_root $scan_enable $inputs $root_x $root_y
+set sizes [dict create]
+foreach inst [concat {*}$levels] {
+  dict incr sizes [[$inst getMaster] getName]
+}
+puts "scan enable: [llength $loads] loads under [join [lmap level $levels { llength $level }] {, }] buffers by level\
+  and a root ($sizes)"

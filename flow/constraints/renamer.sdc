@@ -32,9 +32,9 @@ if {$mode ne "shift"} {
   set_case_analysis 0 [get_ports test_mode]
 }
 if {$mode eq "shift"} {
-  # shift mode: every scan flop takes SI, so the chains are timed alone
-  set_case_analysis 1 [get_ports scan_en]
-  # shift mode: reset_sync passes the reset pins straight through
+  # shift mode: reset_sync passes the reset pins straight through. scan_en
+  # stays free and is timed as a port below, so the shift and capture
+  # paths and the enable's own tree are all checked at 10 ns
   set_case_analysis 1 [get_ports test_mode]
 }
 
@@ -110,16 +110,21 @@ set_input_delay {*}$apb_clock -min 0 $apb_scan_in
 set_output_delay {*}$apb_clock -max $apb_test_budget $apb_scan_out
 set_output_delay {*}$apb_clock -min 0 $apb_scan_out
 if {$mode eq "flow"} {
-  # scan_en is held constant by case analysis in both sign-off modes, so
-  # its 11,000-pin tree is never timed there. The flow leaves it free for
-  # the SI hold checks and bounds its setup from the clock edge alone,
-  # since the tree's nets are kept from the repair, which otherwise spends
-  # its effort on the tree's 300 ps
+  # The flow leaves scan_en free for the SI hold checks and bounds its
+  # setup from the clock edge alone, since the tree's nets are kept from
+  # the repair, which otherwise spends its effort on the tree's 300 ps.
+  # Sign-off's shift mode times the tree under its budget
   set_input_delay {*}$core_clock -max 0 $scan_enable
   set_false_path -hold -from $scan_enable
 } else {
   set_input_delay {*}$core_clock -max $test_budget $scan_enable
   set_input_delay {*}$core_clock -min 0 $scan_enable
+}
+if {$mode eq "shift"} {
+  # the tester drives scan_en for both chains' clocks, so the APB flops'
+  # SE pins get setup and hold against apb_clk as well
+  set_input_delay {*}$apb_clock -max $apb_test_budget $scan_enable -add_delay
+  set_input_delay {*}$apb_clock -min 0 $scan_enable -add_delay
 }
 
 # resets
