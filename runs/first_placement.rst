@@ -53,7 +53,9 @@ The scan enable is free in the flow's function mode with half a period of input 
 Size
 ----
 
-The plan estimated about 50,000 placed instances. At 128 tags, the smallest setting, the block has 76,721 before the clock tree and hold repair. About 7,900 of the synthesized cells are buffers. The rest of the difference has not been broken down by unit yet. The specification's planned size is corrected to the measured figure. No function was cut and nothing was added to reach a size.
+The plan estimated about 50,000 placed instances. At 128 tags, the smallest setting, the block has 76,721 before the clock tree and hold repair. About 7,900 of the synthesized cells are buffers. The specification's planned size is corrected to the measured figure. No function was cut and nothing was added to reach a size.
+
+The difference is broken down by unit in the specification's table of measured sizes (Renamer specification, section Units), taken from the run of 61335d3, which synthesizes to 75,938 cells against the plan's 49,700 and places 75,662 instances. Most of it lies in three units. The block-order queues (14,546 cells against 3,500) read eight of their 128 side entries a cycle ahead for the refill of the merge window. The free lists (16,992 against 10,000) give every storage bit its own hold select and read the head window through three selects of 17 rows. The rename stage and output buffer (8,414 against 2,500) compare each of 18 lookups with the previous group's six destinations and hold two output entries of 481 flops. Two causes run through every unit. Every rising-edge flop that the cell list keeps has only an inverted output, which puts an inverter on most flop outputs (3,111 in all), and synthesis leaves 8,137 buffers, which the flow removes before global placement. The 385 cells of the replay copy of the dependence logic that drive nothing are removed at the floorplan.
 
 Next
 ----
