@@ -88,8 +88,10 @@ puts "clock tree: $clones clock gate clones for clusters of at most $cluster_siz
 # the scan-enable tree is built again on this placement, the one that the
 # router sees, with the clones' SE pins among its loads. Built on the global
 # placement, its leaves had reached up to 130 um once the flops were
-# legalised (340.9 ps of slew at SS on the run of 61335d3)
+# legalised (340.9 ps of slew at SS on the run of 61335d3). Hooks share one
+# scope, so the cluster span is set again after it
 source $::env(FLOW_DIR)/scan_enable.tcl
+set span [expr {40 * [$block getDbUnitsPerMicron]}]
 
 # flops without a clock gate get a leaf buffer per cluster of about 12, so
 # that every flop sits one cell below the tree like those behind the gates.

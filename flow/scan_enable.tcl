@@ -122,8 +122,8 @@ proc buffer_level {prefix input loads size span} {
 set loads [lmap iterm [$scan_enable getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
 set levels {}
 set inputs $loads
-foreach {name size span} {leaf 24 40 trunk 16 80 branch 8 120} {
-  set made [buffer_level scan_enable_$name $scan_enable $inputs $size $span]
+foreach {level level_size level_span} {leaf 24 40 trunk 16 80 branch 8 120} {
+  set made [buffer_level scan_enable_$level $scan_enable $inputs $level_size $level_span]
   lappend levels $made
   set inputs [lmap inst $made { $inst findITerm A }]
 }
