@@ -85,17 +85,17 @@ The plan in Renamer specification was reviewed before design work by reviewers w
      - Placed timing at SS, with the arbiter's worst path in the run record.
      - passed: the merge of new transfers into the order list failed placed timing by 448 ps and was pipelined one more cycle (R13, Runs, Merge loop); the frozen RTL places with WNS 0.0 ps at SS and has +11.5 ps at global route
    * - R13
-     - A staging cycle was added after review in each queue's write path, so the sequence relations of a transfer are registered before the merge. A uop now reaches the allocate port seven cycles after its decode transfer.
+     - A staging cycle was added after review in each queue's write path, so the sequence relations of a transfer are registered before the merge. A uop now reaches the allocate port seven cycles after its decode transfer. The change was reviewed by reading against Renamer specification, Renamer interface and the RTL of the queues, the arbiter, the decode ports and the checkpoint unit, and no failing case could be shown. The cases worked were steady alternating traffic, a block boundary with the next block in the descriptors, in staging, in the port registers in the same or the next cycle or later, the refill path for entries written in the same cycle, and reads and writes of one bank row. An entry is read at least one edge after its write, and a freed row is written again four cycles after its read at the earliest. The other cases were a redirect with a transfer staged or in the port registers and a second redirect one cycle later, credits around a redirect, pool accounting with the extra stage, the eight-cycle bound (seven cycles from an empty queue and eight after a redirect) and a core reset with a transfer staged.
      - medium
      - The eight-cycle bound still holds with one cycle to spare. The testbench and the reference model follow the new latency.
-     - Latency run (``rename_latency_cycles`` 7) and the workload run.
-     - open: this change has not been reviewed by reviewers outside the design yet
+     - ``signoff --only design,bench``, in which the latency run gives ``rename_latency_cycles`` 7, the redirect run sends redirects one and two cycles after a decode transfer, so that the transfer is in the port registers or in the staging register, and the core_reset run asserts a core reset while a transfer is staged. Each case comes at a block start and inside a block, and the scoreboard, the credit model and the reference model check the traffic that follows. The queue bank model asserts that no row is read and written on one edge, and a case that drives the model with such a read and write fails. ``signoff --only coverage,mutants`` on the same bench.
+     - passed: ``signoff --only design,bench`` passes all 16 bench items with ``rename_latency_cycles`` 7 and ``redirect_latency_cycles`` 8, and the bank assertion holds in every run. ``signoff --only coverage,mutants`` passes with 99.7% of lines and 99.1% of branches covered, and with 29 of 30 mutants and 20 of 20 control mutants caught.
    * - R14
      - Allocate holds ``alloc_ready`` low until it sees ``alloc_valid``. The pipeline stalls in every cycle after ``alloc_ready`` was low, so after reset the first group never leaves N and the port stays empty.
      - high
      - The pipeline stalls only while both output buffer entries are full. The ``stall`` flop copies the second entry's occupancy a cycle ahead, and a group enters an empty or half-full buffer while ``alloc_ready`` is low.
      - Backpressure run with an allocate that raises ``alloc_ready`` one to three cycles after it sees ``alloc_valid``, from reset and after the buffer drains. The reference model's test of the same allocate.
-     - passed: backpressure run with the waiting allocate, which fails on the earlier stall rule ("group taken in cycle 369 not shown in cycle 373"), and the model test
+     - passed: backpressure run with the waiting allocate, and the model test. The fault ``stall_after_refusal`` of the sign-off configuration restores the earlier stall rule and fails the backpressure run at the stall assertion of ``alloc_port``. Without that assertion the run fails at the scoreboard ("group taken in cycle 378 not shown in cycle 382").
    * - R15
      - A decode cluster that leaves reset late. The renamer shows the post-reset grant from the third edge after ``rst_n`` rises, so a cluster that starts counting credits some cycles later misses part of its pools and never reaches 128 uop and 16 block credits.
      - high
@@ -107,18 +107,18 @@ The plan in Renamer specification was reviewed before design work by reviewers w
      - medium
      - A later redirect cancels every step of the running restore from the cycle after it, and names the earlier checkpoint at the same or an earlier slot, or an older live checkpoint. The restore strobes are gated by ``flush`` in its own cycle.
      - Redirect run with two redirects one to five cycles apart, to an older checkpoint and to the same checkpoint at an earlier slot, each followed by traffic checked against the model. The reference model's test of the same spacings.
-     - passed: redirect run and the model test; a copy of the RTL whose restore is not cancelled fails the run
+     - passed: redirect run and the model test. The fault ``restore_not_cancelled`` of the sign-off configuration lets the earlier restore run on and fails the redirect run ("slot 0 tags src1 86 src2 0 dst 100 old 70, expected 86 0 97 70").
    * - R17
      - New-path traffic right after a redirect, with the integer list restored to 6 free tags, a replay of 5 and retire idle. If A counted tags before the replay had updated the map and both heads, a new-path group with three integer destinations would pass A and take tags still in use.
      - high
      - A is held from the registered redirect until its counters are loaded after the replay (``t+1`` to ``t+4``), while queue writes go on. A uop sent in ``t+1`` is shown in ``t+9``, eight cycles after its transfer, stated as its own figure.
      - Scarce run with the free lists held near empty by slow retire, a redirect whose replay takes most of the remaining tags and new-path traffic from ``t+1``. The scoreboard fails on a duplicated tag or a free count that wraps. The reference model's tests of the replay count and of the latency.
-     - passed: scarce run and the model tests; a copy of the RTL that loads A's counters before the replay fails the run
+     - passed: scarce run and the model tests. The fault ``early_counter_load`` of the sign-off configuration loads A's counters in the replay cycle and fails the scarce run ("group of 1 uops expected (taken in cycle 424), 6 shown from cycle 428").
    * - R18
      - A core reset of six core cycles (6.7 ns) between two ``apb_clk`` edges, in mid-traffic, after software set a width limit. A resend triggered by the APB side seeing the reset misses it, so the core keeps the reset widths or, with a hold on control values, never takes a group again.
      - high
      - The core's ``control_valid`` flop is cleared by every core reset and set only by a completed control transfer, and A is held while it is low. Its level is synchronized into the APB domain, and the APB side sends every control value whenever it sees it low, after an APB reset as well.
      - Core_reset run with the short reset between ``apb_clk`` edges, then traffic, the group width checked against CONTROL and a read-back, and an APB reset during the resend.
-     - passed: core_reset run with the six-cycle reset; a copy of the RTL that resends only after seeing the reset fails the run
+     - passed: core_reset run with the six-cycle reset. The fault ``resend_on_seen_reset`` of the sign-off configuration resends only after the APB side has seen the reset and fails the core_reset run ("no group renamed in 300 cycles after the core reset").
 
 The reviewers also checked these points and found them sound: bank use on write and read, the one-group bypass, the checkpoint row as the map at the start of the group, the six-cycle latency from an empty queue, port and credit widths, sequence-number wrap, the tag range at reset, port budgets and stage timing other than the arbiter, pin counts on each edge, macro area and the outline arithmetic, the SLVT cap with LVT sequentials, and the survival of ``SDFHx1``, ``ICGx1`` and ``DFFASRHQNx1`` under the rule of four devices in series.

@@ -26,4 +26,17 @@ module fakeregfile_32x46 (
     end
   end
 
+  // this model returns the old data for a row read on the edge that writes it, so such a read is
+  // flagged. both clocks are on clk, and the first edge is skipped because it still sees the
+  // power-up state before any reset
+  logic started = 1'b0;
+
+  always @(posedge rclk) begin
+    if (started) begin
+      assert (!(ren_in && wen_in && raddr_in == waddr_in))
+        else $error("fakeregfile_32x46: row %0d read and written on one edge", raddr_in);
+    end
+    started <= 1'b1;
+  end
+
 endmodule

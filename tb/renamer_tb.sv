@@ -183,6 +183,7 @@ module renamer_tb;
   int  release_cycle = -100;
   bit  garbage_in_reset = 1'b0;
   realtime reset_fall_time = 0.0;
+  int  reset_fall_cycle = -100;
   realtime reset_rise_time = 0.0;
   realtime apb_rise_time = 0.0;
 
@@ -238,6 +239,8 @@ module renamer_tb;
   int          first_credit_cycle = NEVER;
   int          first_sendable_cycle = NEVER;
   int          first_transfer_cycle = NEVER;
+  int          sent_cycle = -100;
+  bit          sent_start = 1'b0;
   int          credit_from = 0;
   bit          credit_wait_check = 1'b0;
   int          grant_uops [2][GRANT_LOG];
@@ -321,6 +324,7 @@ module renamer_tb;
   bit  redirect_request = 1'b0;
   int  redirect_choice = ANY;
   int  redirect_slot_wanted = -1;
+  int  redirect_at = -1;
   int  restart_percent = 0;
   int  restart_at = -1;
   int  stall_after_redirect = 0;
@@ -528,6 +532,8 @@ module renamer_tb;
     if (dec_last[c]) current_block[c] = -1;
     uop_pool[c] -= count;
     if (first_transfer_cycle == NEVER) first_transfer_cycle = cycle;
+    sent_cycle = cycle;
+    sent_start = starting;
   endfunction
 
   function automatic void run_senders(bit redirect_now);
@@ -958,6 +964,8 @@ module renamer_tb;
       restarts += int'(fire);
     end else if (redirect_request && !(redirect_with_free && !free_possible())) begin
       fire = pick_redirect(redirect_choice, redirect_slot_wanted, group, slot);
+    end else if (cycle == redirect_at) begin
+      fire = pick_redirect(redirect_choice, -1, group, slot);
     end else if (redirect_permille > 0 && cycle - redirect_cycle >= redirect_gap
                  && $urandom_range(999, 0) < redirect_permille) begin
       fire = pick_redirect(ANY, -1, group, slot);
@@ -1146,6 +1154,7 @@ module renamer_tb;
         alloc_ready = 1'b0;
         rst_n = 1'b0;
         reset_fall_time = $realtime;
+        reset_fall_cycle = cycle;
         reset_bench_state();
       end
       // the core takes no group before the APB side has sent its control values again
@@ -1538,6 +1547,53 @@ module renamer_tb;
         fail("bench: no group to redirect to");
         return;
       end
+    end
+  endtask
+
+  // returns on the rising edge that takes a decode transfer into the port registers, with no
+  // restore running
+  task automatic wait_transfer(bit start, int timeout);
+    int start_cycle = cycle;
+    do begin
+      @(posedge clk);
+      if (cycle - start_cycle > timeout) begin
+        fail($sformatf("bench: no decode transfer %s a block in %0d cycles", start ? "starting" : "inside",
+                       timeout));
+        return;
+      end
+    end while (sent_cycle != cycle || sent_start != start || cycle <= restore_until || !rst_n);
+  endtask
+
+  // a transfer driven in cycle n enters the port registers on the rising edge of cycle n and the
+  // staging register on that of cycle n+1, so a redirect or a falling rst_n driven in cycle n+2
+  // meets it staged
+  task automatic redirect_behind_transfer(int offset, bit start);
+    int group;
+    int slot;
+    int sent;
+    do begin
+      wait_transfer(start, 500);
+    end while (!failed && !pick_redirect(YOUNGEST, -1, group, slot));
+    sent = cycle;
+    hold_until = '{sent + offset, sent + offset};
+    redirect_choice = YOUNGEST;
+    redirect_at = sent + offset;
+    while (cycle < sent + offset) @(posedge clk);
+    redirect_at = -1;
+    if (redirect_cycle != sent + offset) begin
+      fail($sformatf("bench: no redirect %0d cycles after the transfer of cycle %0d", offset, sent));
+    end
+  endtask
+
+  task automatic core_reset_behind_transfer(bit start);
+    int sent;
+    wait_transfer(start, 500);
+    sent = cycle;
+    hold_until = '{sent + 2, sent + 2};
+    core_reset(2, 1'b0, 0);
+    if (reset_fall_cycle != sent + 2) begin
+      fail($sformatf("bench: rst_n fell in cycle %0d, not two cycles after the transfer of cycle %0d", reset_fall_cycle,
+                     sent));
     end
   endtask
 
@@ -2114,6 +2170,14 @@ module renamer_tb;
     restart_spacing = 0;
     restart_choice = OLDER;
     $display("renamer_tb: second redirects during a restore passed");
+
+    // the newest transfer in the port registers or staged, at a block start or inside a block
+    for (int i = 0; i < 8; i++) begin
+      redirect_behind_transfer(1 + i % 2, i[1]);
+      cycles($urandom_range(40, 20));
+    end
+    $display("renamer_tb: redirects behind a recent transfer passed");
+
     for (int i = 0; i < 24; i++) begin
       // some redirects find the queues and the output buffer full
       if (i % 3 == 0) begin
@@ -2227,6 +2291,25 @@ module renamer_tb;
     blocks_left = 0;
     drain(3000);
     check_quiescent();
+
+    // core reset with a transfer in the staging register, at a block start and inside a block
+    for (int i = 0; i < 2; i++) begin
+      set_exact();
+      send(100000);
+      cycles(150);
+      set_bound(control_group_width, control_cluster_width);
+      core_reset_behind_transfer(i[0]);
+      expect_restart(300);
+      cycles(200);
+      blocks_left = 0;
+      drain(3000);
+      check_quiescent();
+      set_exact();
+      send(150);
+      drain(2000);
+      check_quiescent();
+    end
+    $display("renamer_tb: core resets behind a staged transfer passed");
   endtask
 
   function automatic int grant_share(int pool, int step);
