@@ -28,7 +28,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD_PYTHON = openroad -python -exit -no_splash
 
-.PHONY: ci bumps handoff cells synth floorplan global-place place cts global-route route eco final early check-floorplan check-floorplan-case \
+.PHONY: ci bumps handoff cells synth floorplan global-place place cts global-route route eco eco-signoff final early check-floorplan check-floorplan-case \
 	count-excluded count-excluded-case vt-share vt-share-case check-place ir-floorplan ir-floorplan-case picture model signoff clean
 
 ci:
@@ -113,21 +113,37 @@ route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# timing and electrical ECO on the routed database, timed with its own
-# extracted wires; its detailed route stops on DRT-1231 so far, so it writes
-# a database of its own and the main flow does not take it
-ECO_SETUP_MARGIN ?= 10
-ECO_HOLD_MARGIN ?= 10
+# ECO on the routed database: the edits of ECO_EDITS, with only new and
+# resized cells legalised and only their nets routed again, then the final
+# stage as a flow variant of its own, and sign-off against the start
+ECO_EDITS ?= tests/cases/eco_hold_and_size.tcl
+ECO_RESULTS := $(BUILD)/results/asap7/renamer/eco
+ECO_LEVEL := build/renamer_eco
 
 eco: $(RESULTS)/5_4_eco.odb
 
-$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sum
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/6_final.gds $(STAMPS)/eco.sum $(ECO_EDITS)
 	mkdir -p $(BUILD)/eco
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		ECO_IN=$(WORK)/results/asap7/renamer/base/5_route.odb ECO_OUT=$(WORK)/results/asap7/renamer/base/5_4_eco.odb \
-		ECO_SDC=$(CURDIR)/$(SDC) ECO_WORK=$(WORK)/eco \
-		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+		ECO_SPEF=$(WORK)/results/asap7/renamer/base/6_final.spef ECO_SDC=$(CURDIR)/$(SDC) ECO_WORK=$(WORK)/eco \
+		ECO_EDITS=$(CURDIR)/$(ECO_EDITS)
 	grep "^eco: " $(LOGS)/5_4_eco.log
+
+$(ECO_RESULTS)/6_final.gds: $(RESULTS)/5_4_eco.odb
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/5_4_eco.odb $(ECO_RESULTS)/5_route.odb
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ORFS) FLOW_VARIANT=eco do-finish do-gds
+
+$(ECO_LEVEL)/final.gds: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(ECO_LEVEL)
+	cp $(RESULTS)/1_2_yosys.v $(ECO_LEVEL)/synth.v
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_LEVEL)/final.odb
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_LEVEL)/final.gds
+
+eco-signoff: $(ECO_LEVEL)/final.gds $(LEVEL)/final.gds
+	signoff run signoff/renamer_eco.toml -j $(NUM_CORES) --only routing,antenna,drc,lvs,frozen,timing --out build/signoff/renamer_eco
 
 final: $(RESULTS)/6_final.gds
 
@@ -143,21 +159,125 @@ $(LEVEL)/final.gds: $(RESULTS)/6_final.gds
 	cp $(RESULTS)/6_final.odb $(LEVEL)/final.odb
 	cp $(RESULTS)/6_final.gds $(LEVEL)/final.gds
 
-# hand-off views: GDS, LEF abstract, Liberty at each corner written in a
-# session of its own, netlist, SPEF, SDC and the cell list
-HANDOFF := $(LEVEL)/handoff
+# hand-off views of a finished build: GDS, netlist, SPEF, SDC for each mode,
+# LEF abstract, Liberty at SS and FF and the cell list. The final stage's
+# files are checked for, not rebuilt, so that a flow script changed since
+# the build does not start the flow again under it. Each abstract is
+# written in an openroad session of its own, and a view is copied into
+# the folder only once its check has passed.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_FINAL := $(addprefix $(RESULTS)/,6_final.odb 6_final.gds 6_final.v 6_final.spef) $(CELLS)/dont_use.txt $(CELLS)/removed.tsv
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,renamer.gds renamer.v renamer.spef renamer_func.sdc renamer_shift.sdc \
+	renamer.lef renamer_slow.lib renamer_fast.lib cell_list.py dont_use.txt removed.tsv)
+HANDOFF_DEF = $(if $(wildcard $(RESULTS)/6_final.def),$(RESULTS)/6_final.def,$(HANDOFF_WORK)/6_final.def)
+HANDOFF_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+HANDOFF_SESSION = openroad -exit -no_splash -threads $(NUM_CORES)
+HANDOFF_FAST_LIBS = $(shell $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')
+HANDOFF_LIBS = HANDOFF_SLOW_LIBS="$(SLOW_LIBS)" HANDOFF_FAST_LIBS="$(HANDOFF_FAST_LIBS)"
 
-handoff: $(LEVEL)/final.gds
-	mkdir -p $(HANDOFF)
-	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/renamer.gds
-	cp $(RESULTS)/renamer.lef $(RESULTS)/renamer_slow.lib $(RESULTS)/renamer_fast.lib $(HANDOFF)/
-	cp $(RESULTS)/6_final.v $(HANDOFF)/renamer.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/renamer.spef
-	cp $(SDC) $(HANDOFF)/renamer.sdc
-	cp $(CELLS)/dont_use.txt $(CELLS)/removed.tsv scripts/cell_list.py $(HANDOFF)/
+# ports whose arcs the run record lists (Runs, Hand-off views), a few of each interface
+HANDOFF_SHOWN := dec0_valid[0] dec0_uop_credit[0] alloc_valid[0] alloc_ready retire_valid[0] retire_tag[0] \
+	redirect_valid redirect_checkpoint[0] apb_psel apb_paddr[2] apb_prdata[31]
+
+.PHONY: handoff-final check-lef-pins-case
+.SECONDARY: $(addprefix $(HANDOFF_WORK)/,renamer_func.sdc renamer_shift.sdc renamer_slow.lib renamer_fast.lib)
+
+handoff: $(HANDOFF_VIEWS)
+	@for view in $(HANDOFF_VIEWS); do \
+		test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; done
+	cat $(HANDOFF_WORK)/renamer_slow.arcs $(HANDOFF_WORK)/renamer_fast.arcs
 	ls -l $(HANDOFF)
+
+# views of an earlier run go first, so that none is left that this run did not write
+handoff-final:
+	@for file in $(HANDOFF_FINAL); do \
+		test -s $$file || { echo "handoff: $$file is missing or empty, run make final BUILD=$(BUILD) first"; exit 1; }; done
+	rm -f $(HANDOFF_VIEWS)
+	mkdir -p $(HANDOFF_WORK)
+
+# the final stage's views; its netlist is written without the physical-only cells
+$(HANDOFF)/renamer.gds: handoff-final
+	cp $(RESULTS)/6_final.gds $@
+
+$(HANDOFF)/renamer.v: handoff-final
+	@if grep -qE "^ *(FILLER|DECAP|TAPCELL)[A-Za-z0-9]*_ASAP7_75t_" $(RESULTS)/6_final.v; then \
+		echo "handoff: $(RESULTS)/6_final.v holds fill, decap or tap cells"; exit 1; fi
+	@grep -q "^ *SDFHx1_ASAP7_75t_L " $(RESULTS)/6_final.v && grep -q " clkbuf_" $(RESULTS)/6_final.v || \
+		{ echo "handoff: $(RESULTS)/6_final.v lacks the scan flops or the clock tree"; exit 1; }
+	cp $(RESULTS)/6_final.v $@
+
+# ASAP7 has one extraction rule set, so the one SPEF serves SS and FF
+$(HANDOFF)/renamer.spef: handoff-final
+	cp $(RESULTS)/6_final.spef $@
+
+# the cell-list script with the list and removal report that it wrote for this build
+$(HANDOFF)/cell_list.py: handoff-final
+	cp scripts/cell_list.py $@
+
+$(HANDOFF)/dont_use.txt $(HANDOFF)/removed.tsv: $(HANDOFF)/%: handoff-final
+	cp $(CELLS)/$* $@
+
+# SDC of each mode, resolved from the flow's on the routed database, then
+# read once with the hand-off netlist and SPEF; any warning fails it
+$(HANDOFF_WORK)/renamer_%.sdc: handoff-final
+	HANDOFF_SDC_SOURCE=$(SDC) HANDOFF_SDC_MODE=$* HANDOFF_SDC_OUT=$@ HANDOFF_ODB=$(RESULTS)/6_final.odb \
+		HANDOFF_SPEF=$(RESULTS)/6_final.spef $(HANDOFF_LIBS) $(HANDOFF_SESSION) scripts/handoff_sdc.tcl > $@.log 2>&1 || \
+		{ tail -n 5 $@.log; exit 1; }
+	grep "^handoff_sdc: " $@.log
+
+$(HANDOFF)/renamer_%.sdc: $(HANDOFF_WORK)/renamer_%.sdc $(HANDOFF)/renamer.v $(HANDOFF)/renamer.spef
+	HANDOFF_SDC=$< HANDOFF_NETLIST=$(HANDOFF)/renamer.v HANDOFF_SPEF=$(HANDOFF)/renamer.spef HANDOFF_TRACE_PORTS=scan_en \
+		$(HANDOFF_LIBS) sta -no_splash -threads $(NUM_CORES) -exit scripts/check_handoff_sdc.tcl > $<.check 2>&1 || \
+		{ tail -n 5 $<.check; exit 1; }
+	@grep -q "^check_handoff_sdc: done" $<.check || { tail -n 5 $<.check; echo "handoff: the check of $< did not end"; exit 1; }
+	@if sed -n '/^check_handoff_sdc: reading/,/^check_handoff_sdc: read /p' $<.check | grep -E "^Warning|^Error|\[WARNING|\[ERROR"; then \
+		echo "handoff: $< names an object that the hand-off netlist does not have"; exit 1; fi
+	@grep "^worst slack" $<.check
+	cp $< $@
+
+# LEF abstract, held to the pin plan and to the final DEF
+$(HANDOFF_WORK)/renamer.lef: handoff-final
+	echo "read_db $(RESULTS)/6_final.odb; write_abstract_lef -bloat_occupied_layers $@" > $(HANDOFF_WORK)/abstract.tcl
+	$(HANDOFF_SESSION) $(HANDOFF_WORK)/abstract.tcl > $@.log 2>&1 || { tail -n 5 $@.log; exit 1; }
+
+$(HANDOFF_WORK)/6_final.def: handoff-final
+	echo "read_db $(RESULTS)/6_final.odb; write_def $@" > $(HANDOFF_WORK)/def.tcl
+	$(HANDOFF_SESSION) $(HANDOFF_WORK)/def.tcl > $@.log 2>&1 || { tail -n 5 $@.log; exit 1; }
+
+$(HANDOFF)/renamer.lef: $(HANDOFF_WORK)/renamer.lef $(HANDOFF_DEF)
+	python3 scripts/check_lef_pins.py --lef $< --def $(HANDOFF_DEF) --plan flow/pins.py --tech-lef $(HANDOFF_TECH_LEF)
+	cp $< $@
+
+# Liberty of the function mode, one corner a session, from a hand-off SDC
+# without a driving cell on the clock ports, held to the routed paths of
+# every port at the same corner
+$(HANDOFF_WORK)/renamer_%.lib: $(HANDOFF)/renamer_func.sdc
+	HANDOFF_CORNER=$* HANDOFF_LIBS="$(if $(filter slow,$*),$(SLOW_LIBS),$(HANDOFF_FAST_LIBS))" HANDOFF_ODB=$(RESULTS)/6_final.odb \
+		HANDOFF_SDC=$< HANDOFF_SPEF=$(RESULTS)/6_final.spef HANDOFF_LIB_OUT=$@ HANDOFF_PATHS_OUT=$(HANDOFF_WORK)/renamer_$*_paths.json \
+		$(HANDOFF_SESSION) scripts/handoff_model.tcl > $@.log 2>&1 || { tail -n 5 $@.log; exit 1; }
+	grep "^handoff_model: " $@.log
+
+$(HANDOFF)/renamer_%.lib: $(HANDOFF_WORK)/renamer_%.lib
+	python3 scripts/check_timing_model.py --liberty $< --paths $(HANDOFF_WORK)/renamer_$*_paths.json \
+		--sdc $(HANDOFF)/renamer_func.sdc --corner $* --show $(foreach port,$(HANDOFF_SHOWN),'$(port)') \
+		> $(HANDOFF_WORK)/renamer_$*.arcs || { cat $(HANDOFF_WORK)/renamer_$*.arcs; exit 1; }
+	tail -n 1 $(HANDOFF_WORK)/renamer_$*.arcs
+	cp $< $@
+
+# a copy of the hand-off LEF with one decode pin moved into the other
+# cluster's half of the north edge must fail the LEF pin check
+check-lef-pins-case:
+	@test -s $(HANDOFF)/renamer.lef || { echo "check-lef-pins-case: $(HANDOFF)/renamer.lef is missing, run make handoff first"; exit 1; }
+	python3 tests/cases/moved_lef_pin.py $(HANDOFF)/renamer.lef $(BUILD)/cases/moved_lef_pin.lef
+	@if python3 scripts/check_lef_pins.py --lef $(BUILD)/cases/moved_lef_pin.lef --def $(HANDOFF_DEF) --plan flow/pins.py \
+		--tech-lef $(HANDOFF_TECH_LEF) > $(BUILD)/cases/moved_lef_pin.log 2>&1; then \
+		echo "check-lef-pins-case: the moved pin passed"; exit 1; fi
+	@grep "outside its plan region" $(BUILD)/cases/moved_lef_pin.log || \
+		{ echo "check-lef-pins-case: failed for another reason"; tail -n 5 $(BUILD)/cases/moved_lef_pin.log; exit 1; }
+	@grep "in the final DEF" $(BUILD)/cases/moved_lef_pin.log
+	@echo "check-lef-pins-case: failed as expected"
 
 # bump feed points of this floorplan for the sign-off drop analysis
 bumps: $(PLAN)/plan.json

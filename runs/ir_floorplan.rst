@@ -272,3 +272,16 @@ given is that of the worst instance node it wrote, which matches the solver's
 worst drop to its three digits. No case makes a rail unsolvable. The
 floorplan script reads the drop 2.7 to 2.9 times below the sign-off check
 at the same total power.
+
+Floorplan estimate and the pending list
+---------------------------------------
+
+The sign-off command defines its ``ir`` check on the final layout at the
+workload's power (``signoff help checks``), and the check passes there (4.2
+mV on VDD and 13.0 mV on VSS against 21 mV on the run of 61335d3). Its
+stopping on a floorplan database with "extraction found no routed net" is
+therefore not a fault of the command, and the ``ir_floorplan_estimate`` row
+was taken out of ``signoff/pending`` at commit 0d5e040.
+``scripts/ir_floorplan.tcl`` stays as the floorplan's planning estimate,
+which the specification describes with what it leaves out, and
+``make signoff`` still runs it.

@@ -1,0 +1,315 @@
+Renamer integration
+===================
+
+The renamer is handed to the application processor as a hardened block, which the processor places eight times. It is closed flat on ASAP7 at 900 MHz on ``clk``, with its own clock tree, scan chains, power mesh up to M9 and ten SRAM macros inside. This document gives what the parent needs to place, connect, clock, power and time the copies. The ports' behaviour is specified in Renamer interface, and the design in Renamer specification.
+
+Every figure names the run that made it. The layout is that of the run of commit 61335d3, whose final stage was redone on commit 8a513e2 (the slew ECO), and the views are those that Runs, Hand-off views describes. A later run replaces these figures.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - use
+   * - layout
+     - ``renamer.gds``
+     - merged into the parent's GDS by its cell name ``renamer``
+   * - abstract
+     - ``renamer.lef``
+     - placement and routing of the parent
+   * - timing models
+     - ``renamer_slow.lib`` (SS), ``renamer_fast.lib`` (FF)
+     - the parent's timing in the function mode, one corner a session
+   * - netlist
+     - ``renamer.v``
+     - flat timing and equivalence of the parent, with scan and the clock tree and without fill, decap or tap cells
+   * - parasitics
+     - ``renamer.spef``
+     - flat timing at SS and at FF, with ``read_spef -path`` for each copy
+   * - constraints
+     - ``renamer_func.sdc``, ``renamer_shift.sdc``
+     - the block's own timing with its netlist and SPEF, and its port budgets
+   * - cell list
+     - ``cell_list.py``, ``dont_use.txt``, ``removed.tsv``
+     - the cells that an ECO in the parent may not use inside the block
+
+ASAP7 has one extraction rule set, so the one SPEF serves both corners.
+
+Outline and origin
+------------------
+
+The block is a rectangle of 209.736 by 139.86 µm (29,334 µm²) with its origin at the south-west corner (``FOREIGN renamer 0 0``). The core lies 1.08 µm inside each edge, 207.58 by 137.70 µm, and its rows are 0.27 µm high on the 0.054 µm site. The outline was fixed at RTL freeze (Renamer specification, section Floorplan).
+
+In orientation R0 the clock enters at the north-west corner, the decode clusters on the north edge and allocate and retire on the south edge. A copy mirrored about the y axis (MY) has its clock at the north-east corner and the pins of cluster 1 west of those of cluster 0.
+
+Pins
+----
+
+Signal pins are 0.024 µm wide and 0.084 µm deep, on M5 on the north and south edges and on M4 on the east and west edges. Each group lies in a region along its edge, counted from the west end on the north and south edges and from the south end on the east and west edges. The order of the pins inside a region is the pin placer's, and the abstract gives each pin's position.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - pins
+     - edge
+     - layer
+     - region (µm)
+     - as placed (µm)
+   * - core clock and reset
+     - ``clk``, ``rst_n``
+     - 2
+     - north
+     - M5
+     - 1.00 to 5.00
+     - 4.81, 4.91
+   * - decode cluster 0
+     - ``dec0_*``
+     - 156
+     - north
+     - M5
+     - 5.00 to 104.87
+     - 41.29 to 95.05
+   * - decode cluster 1
+     - ``dec1_*``
+     - 156
+     - north
+     - M5
+     - 104.87 to 204.74
+     - 104.94 to 167.05
+   * - retire
+     - ``retire_*``
+     - 61
+     - south
+     - M5
+     - 5.00 to 69.91
+     - 37.64 to 69.90
+   * - allocate
+     - ``alloc_*``
+     - 482
+     - south
+     - M5
+     - 69.91 to 204.74
+     - 70.00 to 158.41
+   * - redirect
+     - ``redirect_*``
+     - 18
+     - east
+     - M4
+     - 5.00 to 69.93
+     - 68.27 to 69.90
+   * - APB, with ``apb_clk`` and ``apb_rst_n``
+     - ``apb_*``
+     - 83
+     - east
+     - M4
+     - 69.93 to 134.86
+     - 70.00 to 93.90
+   * - test
+     - ``scan_en``, ``test_mode``, ``scan_in[23:0]``, ``scan_out[23:0]``
+     - 50
+     - west
+     - M4
+     - 5.00 to 134.86
+     - 5.00 to 134.80
+   * - supply
+     - ``VDD``, ``VSS``
+     - 2
+     - the whole outline
+     - M9
+     - 31 and 30 straps
+     -
+
+``apb_clk`` lies at 89.87 µm and ``apb_rst_n`` at 90.35 µm on the east edge, ``scan_en`` at 70.09 µm and ``test_mode`` at 98.51 µm on the west edge. The densest run is the allocate port, 482 pins placed over 88.4 µm, one pin every 0.18 µm, which is about one in four M5 tracks at the 48 nm pitch. The pin plan is checked against the abstract and the final DEF by ``scripts/check_lef_pins.py`` on every hand-off.
+
+Clock
+-----
+
+``clk`` enters at the north-west corner and ``apb_clk`` on the east edge. Each copy has its own tree from the pin. The parent's tree must deliver ``clk`` to each copy's pin early by the block's insertion delay, so that the block's registers are clocked with the parent's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tree stage
+     - final database
+   * - insertion delay of ``clk`` (latest register or SRAM clock pin, SS)
+     - 311.7 ps
+     - 290.8 ps
+   * - skew of ``clk``
+     - 58.0 ps
+     - 51.6 ps
+
+These are the run of 61335d3, measured by ``scripts/clock_tree.tcl`` at SS with the flow's ``BUFx8_ASAP7_75t_L`` driving the port, on the tree stage's database with its clock wires estimated on M5 and on the final database with its SPEF (Runs, Clock tree). The final figure is the one to balance. The insertion delay limit was 350 ps and the skew limit 80 ps.
+
+The port budgets count from the mean clock arrival at the registers, which the hand-off SDC gives as the clock pin of the register nearest that mean. With no driving cell on the port, that register's clock arrives 254.9 ps after the ``clk`` pin at SS and 167.2 ps at FF, and ``apb_clk`` 77.0 ps and 50.0 ps after its pin (Runs, Hand-off views). The timing models carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``, 210.3 and 268.0 ps at SS and 139.1 and 176.5 ps at FF for a rising edge, without the derates.
+
+Port budgets and timing views
+-----------------------------
+
+Every budget is an external delay against the mean clock arrival at the block's registers, with the port driven by ``BUFx2_ASAP7_75t_L`` and loaded with 10 fF. The block meets every one at SS and FF in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - external delay, max (ps)
+     - external delay, min (ps)
+   * - ``decC_`` inputs and credit outputs
+     - ``clk``
+     - 500
+     - 0
+   * - ``alloc_`` outputs and ``alloc_ready``
+     - ``clk``
+     - 555
+     - 0
+   * - ``retire_`` inputs
+     - ``clk``
+     - 610
+     - 0
+   * - ``redirect_`` inputs
+     - ``clk``
+     - 555
+     - 0
+   * - ``apb_p`` ports
+     - ``apb_clk``
+     - 4,000
+     - 0
+   * - ``scan_in``, ``scan_out`` and ``scan_en``, function mode
+     - ``clk``, and ``apb_clk`` for chain 23
+     - 555, 5,000 for chain 23
+     - 0
+   * - the same, shift mode
+     - ``clk``, and ``apb_clk`` for chain 23 and for ``scan_en``
+     - 5,000
+     - 0
+
+The period of ``clk`` is 1,111 ps in the function mode and 10,000 ps in shift, and ``apb_clk`` is 10,000 ps and asynchronous to ``clk``. Uncertainty is 33 ps for setup and 8 ps for hold. In shift the functional ports keep their budgets against the 10 ns clock.
+
+The views go with the modes as follows. The Liberty models are of the function mode only, one for SS and one for FF, each written in a session with its own corner loaded. The SDC of each mode holds the budgets above with the derates, exceptions and case analysis of that mode, and times the block with ``renamer.v`` and ``renamer.spef``. The shift mode has no model, and the parent times scan shift flat or with the block's own SDC.
+
+The models hold nominal delays, since ``write_timing_model`` leaves out the SDC's 5% derates. Clock-to-output arcs come out 4 to 5% under the routed paths, and a 5% cell derate on the block's instance brings them back. Setup and hold arcs at the inputs are up to 26.5 ps (setup) and 21.7 ps (hold) short of the routed block at SS, and 16.3 ps and 13.6 ps at FF, which the parent must leave as margin at the block's inputs or take from flat timing. Each output also has only its late clock-to-output, which the parent's hold check takes for the early path, though the early paths are 18 to 214 ps shorter. The block meets its own output hold budget with at least 92.7 ps at SS and 43.2 ps at FF, and a parent that needs more hold at an output must read it from flat timing (Runs, Hand-off views, section Timing models).
+
+The APB port has combinational paths from ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr`` and some ``apb_pwdata`` bits to ``apb_pready``, ``apb_pslverr`` and ``apb_prdata``, 207.9 ps from ``apb_psel`` to ``apb_pready`` at SS in the model. The two 4,000 ps budgets leave them about 2 ns of the 10 ns period.
+
+Resets
+------
+
+``rst_n`` and ``apb_rst_n`` are active low, asserted asynchronously and released through a two-stage synchronizer in their own domains, so the parent may assert them in any order. A low pulse of one core cycle or more on ``rst_n`` is a full core reset. The synchronized core reset is released by the second rising edge of ``clk`` after ``rst_n`` rises, so the first transfer at a port of the core domain can complete on the third edge, and ``apb_rst_n`` and ``apb_clk`` behave in the same way. The count assumes that ``rst_n`` rises at least the synchronizer's recovery time before the first edge, and otherwise every figure below moves one cycle later. In the SDC, ``rst_n`` is bounded by one core period and ``apb_rst_n`` by one APB period, neither with a hold check.
+
+After a core reset the renamer grants each decode cluster its full credit pools, 128 uop entries and 16 block descriptors, at most 7 credits of each kind a cycle. Counting edge 1 as the first rising edge of ``clk`` after ``rst_n`` rises, both credit outputs are zero up to cycle 15 and the first grant is shown in cycle 16. The uop grant then lasts 19 cycles and the block grant 3 cycles. Each cluster must be out of reset with both counters at zero and count the credit outputs from cycle 16 at the latest. It may start earlier, since nothing is shown before.
+
+The core takes no group after a core reset until the control values have come from the APB side, so ``apb_clk`` must run and ``apb_rst_n`` must be released for a copy to rename at all. A core reset shorter than two APB clock periods may not be seen on the APB side, and an access then completes after the reset as usual. While the APB domain is in reset ``apb_pready`` is low. An APB reset alone returns CONTROL to its reset values and sends them to the core, while traffic through the core goes on (Renamer interface, section Reset of one domain alone).
+
+Scan
+----
+
+Each copy has 24 scan chains. Chains 0 to 22 shift on ``clk`` and chain 23 on ``apb_clk``. The scan flops are ``SDFHx1`` and its larger sizes, which have only a QN output, so every link inverts and a chain with an odd number of flops delivers its bits inverted at ``scan_out``. The lengths were traced on the hand-off netlist (Runs, Hand-off views, section Scan chains):
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+     - at ``scan_out``
+   * - 0, 1, 4, 7, 11, 14, 17, 22
+     - ``clk``
+     - 503
+     - inverted
+   * - 2, 3, 5, 6, 8, 9, 10, 12, 13, 15, 16, 18, 19, 20, 21
+     - ``clk``
+     - 502
+     - true
+   * - 23
+     - ``apb_clk``
+     - 49
+     - inverted
+
+That is 11,603 scan flops. The scan shift simulation flushes every chain on the final netlist of the run of 8a513e2. The flops left off the chains are the first stages of the synchronizers and the flops of the two ``reset_sync``, which have no scan form.
+
+In test ``test_mode`` is held at 1, so ``reset_sync`` passes ``rst_n`` and ``apb_rst_n`` straight to the flops, and ``scan_en`` at 1 shifts. Both are 0 in function mode. Shift runs at 10 ns on both clocks. ``scan_en`` reaches 13,025 pins (the SE pins of every scan flop and the test enables of the 1,422 clock gates) through the block's own buffer tree, 197.3 to 377.3 ps after the pin at SS and 121.1 to 279.4 ps at FF with the 5% derates (Runs, Hand-off views, section Scan enable in shift). Its shift-mode budget is 5,000 ps against both clocks.
+
+Power
+-----
+
+The supply pins are the block's own M9 straps, 31 of ``VDD`` and 30 of ``VSS``, each 1.98 µm wide at a pitch of 7.142 µm per net, a seventh of the bump pitch, so that each 16 µm pad lands on three straps of its net. M8 and M9 form the block's power mesh (Renamer specification, section Power grid and IR drop).
+
+The sign-off drop analysis fed each rail at the bump feed points of the sign-off configuration (``signoff/bumps.toml``), one grid per rail on a 50 µm pitch, the two interleaved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - pads near x (µm)
+     - pads near y (µm)
+     - feed points
+   * - ``VDD``
+     - 29.87, 79.87, 129.87, 179.87
+     - 20.72, 70.72, 120.72
+     - 396, 11 along each strap under a pad, 1.6 µm apart
+   * - ``VSS``
+     - 4.87, 54.87, 104.87, 154.87, 204.87
+     - 45.72, 95.72
+     - 286, two straps under each pad at the west and east edges
+
+The parent's bumps must land on these points, or the block's drop figures do not hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - power at the workload
+     - 95.3 mW
+     - 8a513e2
+   * - static drop on ``VDD``, routed database
+     - 4.2 mV
+     - 8a513e2
+   * - static drop on ``VSS``, routed database
+     - 13.0 mV
+     - 8a513e2
+   * - limit, 3% of 0.7 V
+     - 21 mV
+     -
+
+In the parent the drops of the levels add, so the parent's own drop from its bumps to the block's M9 straps comes on top of the block's. Within the 21 mV, the block's share leaves 16.8 mV on ``VDD`` and 8.0 mV on ``VSS`` to the parent. The power includes each SRAM's typical Liberty power at the workload and the allowance that the specification's limits add on top, 2.0 mW per queue bank and 4.5 mW per checkpoint SRAM. Counted this way, the SRAMs drew 70.4 mW of the 92.8 mW on the run of 2562ab4 (Runs, Static drop on the floorplan, section Grid rework).
+
+Keep-outs and routing layers
+----------------------------
+
+The block routes its signals on M2 to M7. M1 and M2 carry the cell rails, M5 to M7 carry straps, the queue banks' own grids among them, and M8 and M9 form the power mesh with no signal. The abstract obstructs every layer from M1 to M9 over the whole outline, so the parent routes no wire over a copy. M8 and M9 over the block are its supply, which the parent reaches through the bumps on the M9 pins. The signal pins lie on the outline, so the parent's wires reach them from outside, and the abstract has no halo. The channel around each copy is the parent's to size, with room for the pin fan-out of the allocate run on the south edge.
+
+Macros and their views
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - size (µm)
+     - placement (µm, orientation)
+   * - ``u_queue0/g_bank[0..3].u_bank/u_macro``, ``u_queue1/g_bank[0..3].u_bank/u_macro``
+     - ``fakeregfile_32x46``, 32 x 46 with one read and one write port
+     - 6.08 x 16.80
+     - along y = 112.32, in mirrored pairs (MY on the west, R0 on the east) at x = 20.52, 33.10, 70.52, 83.11, 120.53, 133.11, 170.53, 183.11
+   * - ``u_checkpoint/u_int_rows/u_macro``, ``u_checkpoint/u_fp_rows/u_macro``
+     - ``fakeram7_64x256``, 64 x 256 single port
+     - 33.25 x 46.80
+     - (164.59, 56.16) and (164.59, 8.64), R0, pins facing west
+
+The placements are those of the final DEF of the run of 61335d3. The macros are the kit's fake memories. Their LEF is the platform's, their Liberty is typical only (0.7 V, 25 °C), and their behavioural models are the project's own, since the kit ships a stub and a file with a malformed port list (Renamer specification, section Memories). They have no layout. The block's GDS places them as empty cells, and the parent's layout needs the real memories' GDS under those names.
+
+What rests on the typical-only SRAM views
+-----------------------------------------
+
+The SRAM timing comes from one typical view at every corner, derated by 10% early and late in the SDC where the logic has 5%. The block's internal paths into and out of the SRAMs are therefore estimates at SS and FF: the bank address and write paths, the bank read into slot alignment, the checkpoint write and the restore load. So are the 50 ps of hold that the SRAMs' Liberty asks at every input, which the hold buffers at the macro inputs cover. No port path of the block passes an SRAM, so none of the arcs of the timing models rests on these views (Runs, Hand-off views, section SRAM views).
+
+The power and drop figures rest on them too. The SRAMs' power at the workload is their typical Liberty power with the limits' allowance on top, and it is most of the block's power (section Power), so the 95.3 mW and the drop figures above are estimates in the same way.
