@@ -27,12 +27,12 @@ module fakeregfile_32x46 (
   end
 
   // this model returns the old data for a row read on the edge that writes it, so such a read is
-  // flagged. both clocks are on clk, and the first edge is skipped because it still sees the
-  // power-up state before any reset
+  // flagged. both clocks are on clk. the first edge still sees the power-up state, and unknown
+  // enables and addresses before reset are left to the four-state reset simulation
   logic started = 1'b0;
 
   always @(posedge rclk) begin
-    if (started) begin
+    if (started && !$isunknown({ren_in, wen_in, raddr_in, waddr_in})) begin
       assert (!(ren_in && wen_in && raddr_in == waddr_in))
         else $error("fakeregfile_32x46: row %0d read and written on one edge", raddr_in);
     end
