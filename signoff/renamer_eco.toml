@@ -79,6 +79,15 @@ to = ["u_apb_reset.u_first", "u_apb_reset.u_second"]
 modes = ["func"]
 reason = "APB reset into its reset_sync"
 
+# In shift, test_mode passes both resets straight to the flops' reset logic,
+# and with scan_en timed as an input the capture paths from them are live.
+# The tester holds both resets static while the chains shift.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_rst_n"]
+modes = ["shift"]
+reason = "in shift the resets bypass reset_sync through test_mode and are held static by the tester during the shift"
+
 # ports that the specification gives no budget: clocks, resets and test ports
 [[timing.port]]
 name = "clk"
