@@ -55,7 +55,7 @@ $(eval $(call stamp,place,flow/stages/place.mk flow/clusters.tcl flow/scan_enabl
 $(eval $(call stamp,cts,flow/stages/cts.mk flow/clusters.tcl flow/scan_enable.tcl flow/cts_pre.tcl flow/cts_post.tcl))
 $(eval $(call stamp,route,flow/stages/route.mk))
 $(eval $(call stamp,eco,flow/eco.tcl))
-$(eval $(call stamp,final,flow/final_pre.tcl flow/eco_swap.tcl))
+$(eval $(call stamp,final,flow/final_pre.tcl))
 
 .PHONY: FORCE
 FORCE:

@@ -4,6 +4,3 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 
 # supply pins of the cells that the tree, repair and fill added
 global_connect
-
-# slew misses of the routed database, by SLVT twins of their drivers
-source $::env(FLOW_DIR)/eco_swap.tcl

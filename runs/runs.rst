@@ -160,3 +160,14 @@ Every run that decided something, in order. Timing is setup at the SS corner wit
      - 85,317 standard cells at the end
      - 11,654 of standard cells and 3,929 of macros
      - Misplaced scan-enable loads (routing)
+   * - scan-enable tree rebuilt on the legal placement, ``scan_en`` timed in shift (``BUILD=build/run9``, 12 threads, clean clone)
+     - 6f9aa94
+     - GDS, and a whole sign-off run on it
+     - +10.8 at placement, +17.5 after the tree, +27.6 at global route, +31.4 on the final database with extracted parasitics (sign-off)
+     - 0.0 after the tree, at global route and at the end
+     - -16.1 ps at sign-off (SS), one endpoint (``scan_in[9]``, no port buffer); 7,043 hold buffers from the tree stage and 245 from global route
+     - none, 29.96% of the M2 to M7 resources used
+     - 0 after the detailed route; sign-off DRC, LVS and routing pass
+     - 75,580 placed, 84,927 at global route
+     - 11,622 of standard cells and 3,929 of macros
+     - Scan-enable tree (scan_enable); Routed ECO (eco)

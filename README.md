@@ -4,57 +4,60 @@
 
 ![routed layout](doc/figures/layout.png)
 
-Routed layout of the run of commit 61335d3 (`flow/picture.tcl` on its `6_final.odb`, signal layers M1 to M7 only): the four queue-bank pairs along the north edge, each pair's pins facing a shared channel, and the two checkpoint SRAMs on the east side with their pins facing west.
+Routed layout of the run of commit 6f9aa94 (`flow/picture.tcl` on its `6_final.odb`, signal layers M1 to M7 only): the four queue-bank pairs along the north edge, each pair's pins facing a shared channel, and the two checkpoint SRAMs on the east side with their pins facing west.
 
-**Status: signed off.** The design is placed, routed clean and streamed to GDS at full size and at the real clock. The whole `make signoff` run of commit 8a513e2 (the flow of 61335d3 with the slew ECO at the final stage) gives `SIGNOFF PASS renamer: 28 passed`, and every one of the project's own checks in it passes (15 of 15 steps in 52.7 min, scan shift, clock tree at the tree stage and final, drop estimate, SLVT share, floorplan, excluded cells and reset simulation). One row stays in `signoff/pending`, under a key of the project's own and with a reason that starts with `tool:`: the sign-off command's `ir` check can't judge a floorplan database, so `scripts/ir_floorplan.tcl` stands in for the floorplan estimate. Setup (+25.9 ps), hold (+6.7 ps), clock slew (40.6 ps at TT, 0 of 11,611 pins over 60 ps), electrical limits (worst slew 319.3 ps against 320 ps at SS), static IR drop (4.2 mV on VDD and 13.0 mV on VSS against 21 mV), DRC, LVS, equivalence, gate-level simulation, crossings and power pass.**
+**Status: not signed off.** The design is placed, routed clean and streamed to GDS at full size and at the real clock. The last whole `make signoff` run, on commit 6f9aa94 (scan-enable tree rebuilt on the legal placement, `scan_en` timed in shift), gives `SIGNOFF FAIL renamer: 24 passed; failed: crossings, slack, electrical`. Two of the failures have one cause: the chain input `scan_in[9]` meets its first flop with no buffer (port buffers) and misses hold by 16.1 ps at SS (1.6 ps at FF). The stitch leaves every `scan_in` port unbuffered, and on earlier runs hold repair had happened to put a buffer on each. The third was 5,359 reset crossings in shift that no entry listed; the entry added at commit d4c40bd makes `crossings` pass 11 of 11 on that run's final database. The fix for `scan_in[9]` is a routed ECO (`eco/scan_in_buffers.tcl`, two `BUFx2` at the pin), which is in progress, so both rows stand in `signoff/pending`. Setup (+31.4 ps), clock skew and insertion delay, clock slew, electrical limits (worst slew 295.5 ps at SS, and 132.2 ps on the scan-enable tree with no SLVT swap), static IR drop, DRC, LVS, routing, equivalence, gate-level simulation and power pass. The run before, of commit 8a513e2, gave SIGNOFF PASS with the enable held constant in both modes (`runs/runs.rst`).
 
 ## Targets and results
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| throughput on the workload | at least 6.0 uops per cycle | 6.0 | `signoff` bench on RTL and the final netlist, run of 8a513e2 | met |
-| rename latency into an empty queue | at most 8 cycles | 7 (8 for a uop sent right after a redirect) | bench `+test=latency`, `+test=scarce` | met |
-| testbench runs | all pass | 16 of 16 items | `signoff` bench, run of 8a513e2 | met |
-| RTL coverage, lines and branches | 90% each | 99.7% and 99.1% | `signoff --only coverage`, 3e09d67 | met |
-| mutants caught, all and control logic | 85% and 70% | 96.7% and 100% | `signoff --only mutants`, 3e09d67 | met, 1 survivor that no legal input shows |
-| gate-level simulation, equivalence, RTL match, crossings, structure | pass | pass (gate-level 24 of 24 items) | whole `signoff` run, run of 8a513e2 | met |
-| four-state reset simulation | no unknown control output | passes, and fails on a removed reset | `scripts/reset_xsim.sh` | met |
-| scan shift through every chain | every chain flushes | 24 chains (11,603 scan flops) pass on the final netlist | `make scan-shift`, run of 8a513e2 | met |
-| planned size | about 50,000 placed instances | 75,662 placed, 85,191 after the tree, 85,327 at global route (67,786 cells without buffers and ties at sign-off) | run of 61335d3 | corrected to about 80,000 before the tree in the specification |
-| setup at SS, hold at SS and FF, both modes | no negative slack | WNS +25.9 ps, TNS 0; hold +6.7 ps (FF) | whole `signoff` run, run of 8a513e2 | met |
-| SLVT share | at most 35% of instances | 23.0% of 85,317 | `scripts/vt_share.py` on the final database, run of 8a513e2 | met |
-| excluded cells | zero in every netlist | zero in every netlist from synthesis to the final netlist | `scripts/count_excluded.py`, run of 8a513e2 | met |
-| outline | 1.5:1 at 52% starting utilization | die 209.74 x 139.86 µm, 51.7% at the floorplan | `make check-floorplan` | met, fixed at RTL freeze |
-| clock insertion delay | at most 350 ps | 311.7 ps at the tree stage, 290.8 ps on the final database with its extracted wires | `scripts/clock_tree.tcl`, run of 8a513e2 | met |
-| clock skew | at most 80 ps | 58.0 ps at the tree stage, 51.6 ps on the final database | `scripts/clock_tree.tcl`, run of 8a513e2 | met |
-| clock slew at the registers | 60 ps at TT (sign-off's bar for the kit) | 40.6 ps, 0 of 11,611 pins over (62.9 ps at 2 pins on bc73c96, 148.4 ps at 6,538 pins on 2562ab4) | whole `signoff` run, run of 8a513e2 | met |
-| routing | no overflow, clean detailed route on M2 to M7 | global route 0 overflow; detailed route 0 violations after eight passes; sign-off DRC, LVS and routing pass | run of 61335d3, sign-off of 8a513e2 | met |
-| static IR drop | 3% per rail (21 mV) | 4.2 mV on VDD and 13.0 mV on VSS at 95.3 mW (34.9 and 46.0 mV on 2562ab4) | whole `signoff` run, run of 8a513e2 | met |
-| electrical limits | Liberty slew and capacitance, buffered ports | 0 pins over; worst slew 319.3 ps at SS at a map-table scan-enable pin after the final-stage ECO (340.9 ps at 4 pins before it, 379.2 ps at 125 pins on bc73c96); capacitance at most 20.9 of 23.0 fF | whole `signoff` run, run of 8a513e2 | met, 0.7 ps inside the limit at the worst pin |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS renamer: 28 passed | `make signoff BUILD=build/run8 NUM_CORES=12 SIGNOFF_ARGS=--record` | met |
+| throughput on the workload | at least 6.0 uops per cycle | 6.0 | `signoff` bench on RTL and the final netlist, run of 6f9aa94 | met |
+| rename latency into an empty queue | at most 8 cycles | 7 (8 for a uop sent right after a redirect) | bench `+test=latency`, `+test=scarce`, run of 6f9aa94 | met |
+| testbench runs | all pass | 16 of 16 items | `signoff` bench, run of 6f9aa94, and `--only design,bench` on d414e49 | met |
+| RTL coverage, lines and branches | 90% each | 99.7% and 99.1% | `signoff --only coverage,mutants` on ca31d87 | met |
+| mutants caught, all and control logic | 85% and 70% | 29 of 30 and 20 of 20 | `signoff --only coverage,mutants` on ca31d87 | met, 1 survivor that no legal input shows |
+| faults of the earlier rules (review rows R14, R16 to R18) | each caught by the bench | 4 of 4 | `signoff --only faults` on ca31d87 | met |
+| gate-level simulation, equivalence, RTL match, structure | pass | pass (gate-level 24 of 24 items) | whole `signoff` run, run of 6f9aa94; gate-level also on d414e49's bank model | met |
+| crossings | every crossing listed | 11 of 11 with the shift-mode reset entry (9 of 10 in the run itself) | `signoff --only crossings` on the final database of 6f9aa94, d4c40bd | met |
+| four-state reset simulation | no unknown control output | passes, and fails on a removed reset | `scripts/reset_xsim.sh`, d414e49 | met |
+| scan shift through every chain | every chain flushes | 24 chains pass on the final netlist | `make scan-shift`, run of 6f9aa94 | met |
+| planned size | about 50,000 placed instances | 75,580 placed, 84,927 at global route (67,786 cells without buffers and ties at sign-off); by unit in the specification | run of 6f9aa94 | corrected to about 80,000 before the tree in the specification |
+| setup at SS, both modes | no negative slack | WNS +31.4 ps (func), +1,617.5 ps (shift) | whole `signoff` run, run of 6f9aa94 | met |
+| hold at SS and FF, both modes | no negative slack | -16.1 ps at SS, -1.6 ps at FF, one endpoint (`scan_in[9]` to its first flop) | whole `signoff` run, run of 6f9aa94 | open, ECO in progress |
+| scan enable in shift | timed | setup +4,393.3 ps at SS, hold +98.8 ps at FF, worst tree slew 132.2 ps at SS | scratch session on the run's sign-off layout and SPEF (`runs/scan_enable.rst`) | met |
+| SLVT share | at most 35% of instances | 23.2% of 84,927 | `scripts/vt_share.py` on the final database, run of 6f9aa94 | met |
+| excluded cells | zero in every netlist | zero in every netlist from synthesis to the final netlist | `scripts/count_excluded.py`, run of 6f9aa94 | met |
+| outline | 1.5:1 at 52% starting utilization, die 29,333.0 to 29,334.5 µm² | die 209.74 x 139.86 µm (29,333.7 µm²) | `make check-floorplan`, sign-off goals | met, fixed at RTL freeze |
+| clock insertion delay | at most 350 ps | 306.8 ps at the tree stage, 284.5 ps on the final database with its extracted wires | `scripts/clock_tree.tcl`, run of 6f9aa94 | met |
+| clock skew | at most 80 ps | 72.1 ps at the tree stage, 62.0 ps on the final database | `scripts/clock_tree.tcl`, run of 6f9aa94 | met |
+| clock slew at the registers | 60 ps at TT (sign-off's bar for the kit) | 42.1 ps | whole `signoff` run, run of 6f9aa94 | met |
+| routing | no overflow, clean detailed route on M2 to M7 | global route 0 overflow (29.96% used); detailed route 0 violations; sign-off DRC, LVS and routing pass | run of 6f9aa94 | met |
+| static IR drop | 3% per rail (21 mV) | 12.9 mV worst rail at 95.1 mW | whole `signoff` run, run of 6f9aa94 | met |
+| electrical limits | Liberty slew and capacitance, buffered ports | 0 pins over, worst slew 295.5 ps at SS (`u_map_table/place7191/A`), capacitance at most 18.9 of 23.0 fF; `scan_in[9]` unbuffered | whole `signoff` run, run of 6f9aa94 | open for the one port, ECO in progress |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL renamer: 24 passed; failed: crossings, slack, electrical | `make signoff BUILD=build/run9 NUM_CORES=12 SIGNOFF_ARGS=--record` | open |
 
-Layout figures come from the run of commit 61335d3 (`make signoff BUILD=build/run8 NUM_CORES=12 SIGNOFF_ARGS=--record`, 12 threads): synthesis to GDS in 3 h 25 min, 2 h 12 min and 33.8 GB of it in the router, which ended clean after eight passes. Commit 8a513e2 changes only the final stage, so `make signoff` on the same build redid the final stage with the slew ECO (17 min) and the sign-off run (27 min), which wrote `runs/signoff.csv`; its figures for timing, clock tree, drop and power equal those of 61335d3, and only the slew at the one swapped leaf differs. The run of 0bd75d5 between them extracted inside the final stage's session and failed DRC and LVS on the GDS (`runs/routing.rst`). Function figures come from the same sign-off run and from the CI dry run of commit 3e09d67. A CI dry run of commit 422cae5, which holds the flow of 8a513e2, in a fresh clone with an empty HOME passed 8 of 8 steps in 39.9 min while the sign-off run shared the machine. Earlier runs are in `runs/runs.rst`.
+Layout figures come from the run of commit 6f9aa94 (`make signoff BUILD=build/run9 NUM_CORES=12 SIGNOFF_ARGS=--record` in a clean clone, 12 threads): synthesis to GDS in 3 h 42 min, 2 h 3 min and 32.8 GB of it in the router (7 min of which it was held while a scratch ECO finished), which ended clean. The sign-off command ran 30 min and wrote `runs/signoff.csv`. A first start of the run on commit 0d5e040 was stopped in the tree stage (`runs/scan_enable.rst`). Earlier runs are in `runs/runs.rst`.
 
 ## Closed and open
 
-Closed: the interface and specification with every case of the second plan review settled (review rows R14 to R18), the reference model, the two Murphi models, the whole RTL at full size, frozen at commit 1ef9257, the self-checking testbench with twelve runs, coverage and mutants in CI, the cell list with its removal report, constraints by mode with the crossings and resets listed for sign-off, the flow from synthesis to GDS with content stamps per stage, a clean detailed route and GDS of the full design, the slew ECO at the final stage, the hand-off views (`make handoff`), the clock-tree and scan-shift scripts with their failing cases, the floorplan and placement checks in CI, the outline fixed from the measured area, the static IR drop on the routed database (review row R10), the clock skew and insertion delay at the tree stage and on the final database (review rows R8 and R9), and the clock slew at every register clock pin.
+Closed: the interface and specification with every case of the second plan review settled (review rows R14 to R18, each earlier rule kept as a `[[fault]]` that the bench catches), the staging cycle of the queues reviewed by reading with its cases shown in the redirect and core-reset runs (review row R13), the reference model, the two Murphi models, the whole RTL at full size, frozen at commit 1ef9257, its size by unit (specification, section Measured size), the self-checking testbench with twelve runs, coverage and mutants in CI, the cell list with its removal report, constraints by mode with `scan_en` timed in shift, the flow from synthesis to GDS with content stamps per stage, the scan-enable tree built on the legal placement and sized from its loads (no SLVT swap needed, the final-stage swap found nothing to do), a clean detailed route and GDS of the full design, the hand-off views with their checks (`make handoff`, `runs/handoff.rst`) and the integration notes (`doc/integration.rst`), the clock-tree and scan-shift scripts with their failing cases, the floorplan and placement checks in CI, the outline fixed from the measured area, the static IR drop on the routed database (review row R10), the clock skew and insertion delay at the tree stage and on the final database (review rows R8 and R9), and the clock slew at every register clock pin.
 
 Open:
 
-- The floorplan drop with sign-off's own `ir` check. That check extracts routed nets first and stops on a floorplan database ("extraction found no routed net", again with signoff 1.6d on the floorplan of 61335d3), so `scripts/ir_floorplan.tcl` stands in for it there (3.04 and 11.4 mV on that floorplan, against 4.2 and 13.0 mV from the check on the routed database), and the row stays in `signoff/pending` with a reason that starts with `tool:`.
+- `scan_in[9]` has no port buffer and misses hold by 16.1 ps at SS on the run of 6f9aa94 (`signoff/pending`). `flow/scan_stitch.tcl` connects each `scan_in` port straight to its chain's first flop. The routed ECO `eco/scan_in_buffers.tcl` puts two `BUFx2` at the pin of each unbuffered one; its run on that database is in progress (`runs/eco.rst`). A port buffer in the stitch itself needs a full run.
+- A clean routed ECO with its own sign-off. `make eco` changes only the cells that its edits name and routes only their nets; on the routed database of 61335d3 it routed its first pass without DRT-1231 and left 76 violations, and was stopped in the second pass for memory (`runs/eco.rst`).
+- Release 1.0 needs a release run from a clean checkout after the above.
 
 Known weaknesses:
 
-- `flow/scan_enable.tcl` groups the scan-enable loads by their positions after the first global placement, which runs without the pins. Global placement then moved four map-table flops 130 µm away from the rest of their leaf (`scan_enable_leaf_219`), whose slew at SS was 340.9 ps on the run of 61335d3. The final-stage ECO mends it by an SLVT driver to 319.3 ps, 0.7 ps inside the 320 ps limit. Regrouping the leaves once the placement is final would remove the cause, and needs a full run (`runs/routing.rst`).
-- `make eco`, the buffering ECO on the routed database, stopped twice on DRT-1231 in its detailed route on 2562ab4 and is not part of the flow.
+- Each pass of the ECO's detailed route sweeps the whole die, so even a five-cell ECO costs about as much as a pass of the full route (34 min at six threads).
 - One mutant survives: `dec_valid[2]` stuck at 0 in the payload clock-gate enable of `decode_port` changes nothing for the prefix-valid inputs that the interface allows.
-- The staging cycle added to the queues after the design review (review row R13) has not been reviewed outside the design.
-- The scratch copies of the RTL that showed the tests of review rows R16 to R18 failing are not kept in `tests/cases`.
-- `scan_en` is constant in both sign-off modes, so its tree's timing is not signed off; the flow bounds it from the clock edge and repairs hold on the scan paths.
 - The scan shift simulation uses its own models of the scan flop and clock gate, and is zero-delay.
-- The hand-off Liberty views are written from the flow's SDC, whose `set_driving_cell` on the clock port adds that cell's delay to every arc.
-- The floorplan drop script spreads the logic power evenly over the rows and takes the SRAMs' Liberty power as figures of the run of 2562ab4, so it reads somewhat low against the sign-off check on the routed database.
+- The hand-off Liberty views leave out the SDC's 5% derates (clock-to-output arcs 4 to 5% low), their setup and hold arcs are up to 26.5 ps optimistic at SS, and each output has only its late clock-to-output, so the parent's hold check at outputs is optimistic (`runs/handoff.rst`).
+- The floorplan drop script (`scripts/ir_floorplan.tcl`, the floorplan's planning estimate) spreads the logic power evenly over the rows and takes the SRAMs' Liberty power as figures of the run of 2562ab4, so it reads somewhat low against the sign-off check on the routed database.
 - The grid variants were chosen with scratch solves on the routed database of 2562ab4 (`runs/ir_floorplan.rst`); the scratch script is not kept in the repository.
+- The replay copy of the dependence logic in the rename stage synthesizes to 858 cells, of which 385 drive nothing and are removed at the floorplan (specification, section Measured size).
 - SRAM timing and power rest on the kit's typical-only views, so the figures that involve them are estimates.
 
 ## RTL freeze and outline
@@ -74,8 +77,18 @@ The RTL is frozen. Its last change is commit 1ef9257 (the output-buffer stall, p
 | `scripts/` | cell list, excluded-cell count, floorplan check, static drop on the floorplan, SLVT share, clock-tree figures, scan shift simulation, reset X simulation |
 | `signoff/` | sign-off configuration, the specification's limits, the bump feed points and the pending list |
 | `runs/` | the run table, `signoff.csv` and a record of each run that decided something |
-| `tests/cases/` | test inputs written for this project |
+| `tests/cases/` | test inputs written for this project, including the demonstration edits of the routed ECO |
+| `tests/faults/` | deliberate RTL bugs that sign-off's `faults` check plants, one for each earlier rule of review rows R14 and R16 to R18 |
+| `eco/` | edits of routed ECOs on the signed-off database |
 
 ## Tools and commands
 
-The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and Python 3, and Rumur for the Murphi models. The test command is `make ci`, which `.ci/run` calls after installing what it uses. `make final` builds the routed database and GDS, with the slew ECO of `flow/eco_swap.tcl` at the start of the final stage, `make eco` runs the timing and electrical ECO on the routed database into a database of its own, `make signoff` rebuilds the level from a clean checkout to GDS and runs `signoff` and the project's own checks, `make handoff` writes the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC and the cell list), and `make model` runs the Murphi models. Every stage of the flow is redone when the content of its own inputs changes (checksum stamps in `build/flow/stamps`), not their dates.
+The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and Python 3, and Rumur for the Murphi models. The test command is `make ci`, which `.ci/run` calls after installing what it uses. Every stage of the flow is redone when the content of its own inputs changes (checksum stamps in `build/flow/stamps`), not their dates.
+
+| command | what it does |
+|---|---|
+| `make final` | synthesis to the routed database and GDS |
+| `make signoff BUILD=build/NAME NUM_CORES=12 SIGNOFF_ARGS=--record` | rebuilds the level from a clean checkout to GDS, runs `signoff` and the project's own checks |
+| `make handoff BUILD=build/NAME` | writes and checks the hand-off views of a finished build (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC for each mode, cell list) |
+| `make eco ECO_EDITS=FILE`, then `make eco-signoff` | routed ECO on the final database, its final stage as a flow variant, and sign-off against the start database |
+| `make model` | the Murphi models, outside CI |
