@@ -85,15 +85,28 @@ dict for {name net} $touched {
 global_route -end_incremental
 
 # A pin that a router worker finds without an access point in its box stops
-# the route with DRT-1231. The pin's net then loses its old wires too and
-# the route is run again, up to three times.
+# the route with DRT-1231, on nets that the edits did not touch as well. The
+# pin's net then loses its old wires too and the route is run again, up to
+# three times. The error carries only its code, so the pin is read from the
+# router's output.
 set rounds 0
-while {[catch {detailed_route -output_drc $::env(ECO_WORK)/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+set route_log $::env(ECO_WORK)/detailed_route.log
+while {[catch {tee -file $route_log {detailed_route -output_drc $::env(ECO_WORK)/eco_drc.rpt -droute_end_iter 64 -verbose 1}} message]} {
   incr rounds
-  if {$rounds > 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+  set handle [open $route_log]
+  set output [read $handle]
+  close $handle
+  if {$rounds > 3 || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
     error "eco: detailed route failed: $message"
   }
-  set net [[$block findITerm [string map {\\ {}} $pin]] getNet]
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} {
+    set iterm [$block findITerm [string map {\\ {}} $pin]]
+  }
+  if {$iterm eq "NULL"} {
+    error "eco: DRT-1231 at $pin, which the database does not hold"
+  }
+  set net [$iterm getNet]
   puts "eco: DRT-1231 at $pin, wires of [$net getName] removed"
   set wire [$net getWire]
   if {$wire ne "NULL"} {

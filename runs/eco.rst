@@ -90,3 +90,35 @@ violations, most of them where the kept wires meet the new ones::
 The second pass swept the die at about the same rate, and the run was
 stopped 9 min into it so that the full run's detailed route could have the
 memory (the two together need more than the machine's 47 GB).
+
+ECO for the unbuffered scan input of 6f9aa94
+--------------------------------------------
+
+The run of 6f9aa94 left ``scan_in[9]`` with no port buffer and a hold miss
+of 16.1 ps at SS (``runs/scan_enable.rst``). ``eco/scan_in_buffers.tcl``
+puts two ``BUFx2`` at the pin of every ``scan_in`` port that meets a flop
+with no buffer between, the first as the port buffer and the second for
+hold. On the routed database of that run (``make flow-run BUILD=build/run9
+NUM_CORES=10 RUN_SCRIPT=flow/eco.tcl ECO_EDITS=eco/scan_in_buffers.tcl
+...``)::
+
+   eco: routed setup WNS 31.4 ps, hold WNS -16.9 ps, slew 0, capacitance 0
+   eco: scan_in[9] buffered twice at (1.08, 132.576) ahead of u_int_list/g_row[1].position_tag[1][23]$_SDFFCE_PN0P_/SI
+   eco: 2 cells new, resized or moved, 3 nets routed again
+
+This time the router's first pass raised DRT-1231, at 30%, on a pin far
+from the change and on a net whose wires were kept::
+
+   Completing 30% with 22 violations.
+   [ERROR DRT-1231] Pin u_checkpoint/g_record\[0\].fields\[6\]$_DFF_P_/D does not have access point
+   Completing 50% with 22 violations.
+   Error: eco.tcl, 102 eco: detailed route failed: DRT-1231
+
+So the error is not tied to the nets that lose their wires, and a change of
+two cells can raise it. The router raises it when a worker holds a pin of a
+net all of whose access points lie outside the worker's box, and a net with
+kept wires is given to every worker that its wires cross. The stage's retry
+did not act, because the Tcl error carries only the code. It now captures
+the router's output with ``tee`` and reads the pin from it, takes the wires
+off that pin's net and routes again. That run was started at 22:31 on the
+same database; its result is not in this record.
