@@ -116,8 +116,9 @@ from the change and on a net whose wires were kept::
 
 So the error is not tied to the nets that lose their wires, and a change of
 two cells can raise it. The router raises it when a worker holds a pin of a
-net all of whose access points lie outside the worker's box, and a net with
-kept wires is given to every worker that its wires cross. The stage's retry
+net all of whose access points lie outside the worker's box (read in the
+router's source); why a kept net's pin reaches such a worker here was not
+found. The stage's retry
 did not act, because the Tcl error carries only the code. It now captures
 the router's output with ``tee`` and reads the pin from it, takes the wires
 off that pin's net and routes again. That run was started at 22:31 on the
