@@ -104,6 +104,19 @@ dict for {chain members} $chains {
     set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
     $scan_in connect $previous
   }
+
+  # scan_in reached no logic when the placer buffered the ports, so it gets a
+  # port buffer of its own beside the pin. Unbuffered, scan_in[9] of the run
+  # of 6f9aa94 drove its first flop straight and missed hold by 16.1 ps at SS
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_in_buffer_$chain"]
+  set buffered [odb::dbNet_create $block "scan_in_buffer_${chain}_y"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $buffered
+  $previous setDoNotTouch 1
+  set core [$block getCoreArea]
+  $buffer setLocation [$core xMin] [expr {max([$core yMin], min([$core yMax] - 270, [pin_y $scan_in]))}]
+  $buffer setPlacementStatus PLACED
+  set previous $buffered
   foreach member $members {
     set inst [lindex $member 0]
     [$inst findITerm SI] connect $previous

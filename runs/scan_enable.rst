@@ -175,3 +175,22 @@ the tree's worst slew:
      - 319.3 ps (``u_map_table/g_entry[17].tag[2]`` SE)
 
 The slew equals the sign-off command's electrical figure for that database.
+
+Port buffers on the scan inputs
+-------------------------------
+
+``flow/scan_stitch.tcl`` now puts a ``BUFx2`` beside each ``scan_in`` pin
+as it stitches the chain, with the port's net kept from repair, so that a
+chain input never meets its first flop straight and hold repair can still
+add cells behind the buffer. The flow through global placement of this
+change (``make global-place``, ``check-place``, ``check-floorplan``,
+``early``, ``count-excluded`` and ``vt-share`` on ``3_3_place_gp.odb``,
+``BUILD=build/stitch_try``) passed, with every ``scan_in`` port on its own
+buffer::
+
+   0 scan_in[0] [('scan_in_buffer_0', 'BUFx2_ASAP7_75t_R')]
+   check_place: 0 failures
+   check_floorplan: 0 failures, 0 listed in signoff/pending
+   build/stitch_try/results/asap7/renamer/base/3_3_place_gp.odb: 75587 instances, 0 of excluded cells
+
+It changes the placement, so it is judged by the next full run.
