@@ -45,7 +45,7 @@ Closed: the interface and specification with every case of the second plan revie
 
 Open:
 
-- `scan_in[9]` has no port buffer and misses hold by 16.1 ps at SS on the run of 6f9aa94 (`signoff/pending`). `flow/scan_stitch.tcl` connects each `scan_in` port straight to its chain's first flop. The routed ECO `eco/scan_in_buffers.tcl` puts two `BUFx2` at the pin of each unbuffered one; its run on that database is in progress (`runs/eco.rst`). The stitch itself now gives each `scan_in` a port buffer (flow through global placement and its checks pass, `runs/scan_enable.rst`), which the next full run judges.
+- `scan_in[9]` has no port buffer and misses hold by 16.1 ps at SS on the run of 6f9aa94 (`signoff/pending`). On that run `flow/scan_stitch.tcl` connected each `scan_in` port straight to its chain's first flop. The routed ECO `eco/scan_in_buffers.tcl` puts two `BUFx2` at the pin of each unbuffered one; its run on that database is in progress (`runs/eco.rst`). The stitch itself now gives each `scan_in` a port buffer (flow through global placement and its checks pass, `runs/scan_enable.rst`), which the next full run judges.
 - A clean routed ECO with its own sign-off. `make eco` changes only the cells that its edits name and routes only their nets. On the routed database of 61335d3 it routed its first pass without DRT-1231 and left 76 violations, and was stopped in the second pass for memory. On that of 6f9aa94 a two-cell ECO raised DRT-1231 on an untouched flop's D pin; the stage now reads the pin from the router's output, takes the wires off its net and routes again, and that run had not ended when these records were written (`runs/eco.rst`).
 - Release 1.0 needs a release run from a clean checkout after the above.
 
