@@ -589,7 +589,7 @@ Control values and core register reads cross between the domains by request and 
 Scan
 ~~~~
 
-Every flop is on a scan chain except the first stage of each ``sync_cell`` and the two ``DFFASRHQNx1`` flops of each ``reset_sync``, which have no scan form. The project's own odb script swaps flops to ``SDFHx1_ASAP7_75t_L`` and stitches the chains after placement, since ``scan_replace`` fails on ASAP7. There are 24 chains: chains 0 to 22 on ``clk`` and chain 23 on ``apb_clk``, each of at most 600 flops. At 192 tags the core holds about 11,300 flops, which needs at least 19 chains and puts about 490 on each of 23. ``SDFHx1`` has only a QN output, so every link inverts, and a bit arrives at ``scan_out`` inverted when its chain has an odd number of flops. A scan shift simulation passes a pattern through every chain.
+Every flop is on a scan chain except the first stage of each ``sync_cell`` and the two ``DFFASRHQNx1`` flops of each ``reset_sync``, which have no scan form. The project's own odb script swaps flops to ``SDFHx1_ASAP7_75t_L`` and stitches the chains after placement, since ``scan_replace`` fails on ASAP7. There are 24 chains: chains 0 to 22 on ``clk`` and chain 23 on ``apb_clk``, each of at most 600 flops. At 192 tags the core holds about 11,300 flops, which needs at least 19 chains and puts about 490 on each of 23. ``SDFHx1`` has only a QN output, so every link inverts, and a bit arrives at ``scan_out`` inverted when its chain has an odd number of flops. Each chain is entered from its ``scan_in`` pin and left to its ``scan_out`` pin through a ``BUFx2`` beside the pin, placed by the stitch, since the ports reach no logic when the flow buffers its ports. A scan shift simulation passes a pattern through every chain.
 
 ``scan_en`` reaches about 13,000 SE and test-enable pins through a buffer tree of the flow's own, whose nets are kept from the placer's buffer removal and from repair. Its leaves drive clusters of at most 24 pins within 40 µm of half perimeter, cut by the same recursive bisection as the clock clusters. Leaves are clustered in turn under trunks (16 within 80 µm) and branches (8 within 120 µm), and the branches under one stem, which the root buffer at the ``scan_en`` pin drives alone. Each buffer is the smallest of ``BUFx2`` to ``BUFx16f`` that drives its estimated load (Liberty pin capacitance and a Steiner estimate of the wire at 0.173 fF/µm) at no more than 8 fF per unit of drive. The tree is built on the first global placement for timing-driven placement, again after the stitch, and last at the start of the tree stage. Built on the global placement alone, some leaves had reached 130 µm once the flops were legalised, with 340.9 ps of slew at SS against the 320 ps limit on the run of 61335d3.
 
