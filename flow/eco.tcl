@@ -91,7 +91,8 @@ global_route -end_incremental
 # router's output.
 set rounds 0
 set route_log $::env(ECO_WORK)/detailed_route.log
-while {[catch {tee -file $route_log {detailed_route -output_drc $::env(ECO_WORK)/eco_drc.rpt -droute_end_iter 64 -verbose 1}} message]} {
+set route [list detailed_route -output_drc $::env(ECO_WORK)/eco_drc.rpt -droute_end_iter 64 -verbose 1]
+while {[catch {tee -file $route_log $route} message]} {
   incr rounds
   set handle [open $route_log]
   set output [read $handle]

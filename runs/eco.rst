@@ -121,5 +121,25 @@ router's source); why a kept net's pin reaches such a worker here was not
 found. The stage's retry
 did not act, because the Tcl error carries only the code. It now captures
 the router's output with ``tee`` and reads the pin from it, takes the wires
-off that pin's net and routes again. That run was started at 22:31 on the
-same database; its result is not in this record.
+off that pin's net and routes again.
+
+The second attempt, on the same database with ten threads, found the pin
+and routed again::
+
+   eco: DRT-1231 at u_checkpoint/g_record\[0\].fields\[6\]$_DFF_P_/D, wires of net7492 removed
+
+The route then came down from 92 violations after its first pass to 45, 23
+and 22, and stayed at 22 for the remaining 60 passes::
+
+   [INFO DRT-0199]   Number of violations = 22.
+   Viol/Layer          M1     M2     M3
+   Metal Spacing        1     10      2
+   Short                0      0      9
+
+The router's DRC report of that run was not written: the command inside
+``tee`` was given in braces, so ``$::env(ECO_WORK)`` was not substituted
+(``ODB-0269 Unable to open $::env(ECO_WORK)/eco_drc.rpt``), and the stage
+stopped there. The command is now built as a list. Where the 22 violations
+lie, and whether they are those of the first pass at 30% (22 in the probe
+on 61335d3 as well), was not found. The ECO therefore does not route clean
+yet, and its final stage and ``make eco-signoff`` have not run.

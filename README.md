@@ -6,7 +6,7 @@
 
 Routed layout of the run of commit 6f9aa94 (`flow/picture.tcl` on its `6_final.odb`, signal layers M1 to M7 only): the four queue-bank pairs along the north edge, each pair's pins facing a shared channel, and the two checkpoint SRAMs on the east side with their pins facing west.
 
-**Status: not signed off.** The design is placed, routed clean and streamed to GDS at full size and at the real clock. The last whole `make signoff` run, on commit 6f9aa94 (scan-enable tree rebuilt on the legal placement, `scan_en` timed in shift), gives `SIGNOFF FAIL renamer: 24 passed; failed: crossings, slack, electrical`. Two of the failures have one cause: the chain input `scan_in[9]` meets its first flop with no buffer (port buffers) and misses hold by 16.1 ps at SS (1.6 ps at FF). The stitch leaves every `scan_in` port unbuffered, and on earlier runs hold repair had happened to put a buffer on each. The third was 5,359 reset crossings in shift that no entry listed; the entry added at commit d4c40bd makes `crossings` pass 11 of 11 on that run's final database. The fix for `scan_in[9]` is a routed ECO (`eco/scan_in_buffers.tcl`, two `BUFx2` at the pin), which is in progress, so both rows stand in `signoff/pending`. Setup (+31.4 ps), clock skew and insertion delay, clock slew, electrical limits (worst slew 295.5 ps at SS, and 132.2 ps on the scan-enable tree with no SLVT swap), static IR drop, DRC, LVS, routing, equivalence, gate-level simulation and power pass. The run before, of commit 8a513e2, gave SIGNOFF PASS with the enable held constant in both modes (`runs/runs.rst`).
+**Status: not signed off.** The design is placed, routed clean and streamed to GDS at full size and at the real clock. The last whole `make signoff` run, on commit 6f9aa94 (scan-enable tree rebuilt on the legal placement, `scan_en` timed in shift), gives `SIGNOFF FAIL renamer: 24 passed; failed: crossings, slack, electrical`. Two of the failures have one cause: the chain input `scan_in[9]` meets its first flop with no buffer (port buffers) and misses hold by 16.1 ps at SS (1.6 ps at FF). The stitch leaves every `scan_in` port unbuffered, and on earlier runs hold repair had happened to put a buffer on each. The third was 5,359 reset crossings in shift that no entry listed; the entry added at commit d4c40bd makes `crossings` pass 11 of 11 on that run's final database. The routed ECO for `scan_in[9]` (`eco/scan_in_buffers.tcl`, two `BUFx2` at the pin) did not route clean, and the stitch now buffers every `scan_in` for the next run, so both rows stand in `signoff/pending`. Setup (+31.4 ps), clock skew and insertion delay, clock slew, electrical limits (worst slew 295.5 ps at SS, and 132.2 ps on the scan-enable tree with no SLVT swap), static IR drop, DRC, LVS, routing, equivalence, gate-level simulation and power pass. The run before, of commit 8a513e2, gave SIGNOFF PASS with the enable held constant in both modes (`runs/runs.rst`).
 
 ## Targets and results
 
@@ -45,8 +45,8 @@ Closed: the interface and specification with every case of the second plan revie
 
 Open:
 
-- `scan_in[9]` has no port buffer and misses hold by 16.1 ps at SS on the run of 6f9aa94 (`signoff/pending`). On that run `flow/scan_stitch.tcl` connected each `scan_in` port straight to its chain's first flop. The routed ECO `eco/scan_in_buffers.tcl` puts two `BUFx2` at the pin of each unbuffered one; its run on that database is in progress (`runs/eco.rst`). The stitch itself now gives each `scan_in` a port buffer (flow through global placement and its checks pass, `runs/scan_enable.rst`), which the next full run judges.
-- A clean routed ECO with its own sign-off. `make eco` changes only the cells that its edits name and routes only their nets. On the routed database of 61335d3 it routed its first pass without DRT-1231 and left 76 violations, and was stopped in the second pass for memory. On that of 6f9aa94 a two-cell ECO raised DRT-1231 on an untouched flop's D pin; the stage now reads the pin from the router's output, takes the wires off its net and routes again, and that run had not ended when these records were written (`runs/eco.rst`).
+- `scan_in[9]` has no port buffer and misses hold by 16.1 ps at SS on the run of 6f9aa94 (`signoff/pending`). On that run `flow/scan_stitch.tcl` connected each `scan_in` port straight to its chain's first flop. The routed ECO `eco/scan_in_buffers.tcl` puts two `BUFx2` at the pin of each unbuffered one; on that database its route did not end clean (`runs/eco.rst`). The stitch itself now gives each `scan_in` a port buffer (flow through global placement and its checks pass, `runs/scan_enable.rst`), which the next full run judges.
+- A clean routed ECO with its own sign-off. `make eco` changes only the cells that its edits name and routes only their nets. On the routed database of 61335d3 it routed its first pass without DRT-1231 and left 76 violations, and was stopped in the second pass for memory. On that of 6f9aa94 a two-cell ECO raised DRT-1231 on an untouched flop's D pin; the stage now reads the pin from the router's output, takes the wires off its net and routes again, which then left 22 spacing and short violations on M1 to M3 that 60 more passes did not remove (`runs/eco.rst`).
 - Release 1.0 needs a release run from a clean checkout after the above.
 
 Known weaknesses:
