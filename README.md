@@ -37,7 +37,7 @@ Routed layout of the run of commit 6f9aa94 (`flow/picture.tcl` on its `6_final.o
 | electrical limits | Liberty slew and capacitance, buffered ports | 0 pins over, worst slew 295.5 ps at SS (`u_map_table/place7191/A`), capacitance at most 18.9 of 23.0 fF; `scan_in[9]` unbuffered | whole `signoff` run, run of 6f9aa94 | open for the one port, ECO in progress |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL renamer: 24 passed; failed: crossings, slack, electrical | `make signoff BUILD=build/run9 NUM_CORES=12 SIGNOFF_ARGS=--record` | open |
 
-Layout figures come from the run of commit 6f9aa94 (`make signoff BUILD=build/run9 NUM_CORES=12 SIGNOFF_ARGS=--record` in a clean clone, 12 threads): synthesis to GDS in 3 h 42 min, 2 h 3 min and 32.8 GB of it in the router (7 min of which it was held while a scratch ECO finished), which ended clean. The sign-off command ran 30 min and wrote `runs/signoff.csv`. A first start of the run on commit 0d5e040 was stopped in the tree stage (`runs/scan_enable.rst`). A CI dry run of commit eba579c in a fresh clone with an empty HOME passed 8 of 8 steps in 33.0 min while the ECO shared the machine. Earlier runs are in `runs/runs.rst`.
+Layout figures come from the run of commit 6f9aa94 (`make signoff BUILD=build/run9 NUM_CORES=12 SIGNOFF_ARGS=--record` in a clean clone, 12 threads): synthesis to GDS in 3 h 42 min, 2 h 3 min and 32.8 GB of it in the router (7 min of which it was held while a scratch ECO finished), which ended clean. The sign-off command ran 30 min and wrote `runs/signoff.csv`. A first start of the run on commit 0d5e040 was stopped in the tree stage (`runs/scan_enable.rst`). CI dry runs in a fresh clone with an empty HOME passed 8 of 8 steps on commit eba579c (33.0 min) and on commit b2c636d, which holds the stitch's port buffers (35.7 min), both while the ECO shared the machine. Earlier runs are in `runs/runs.rst`.
 
 ## Closed and open
 
