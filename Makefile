@@ -124,10 +124,17 @@ eco: $(RESULTS)/5_4_eco.odb
 
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/6_final.gds $(STAMPS)/eco.sum $(ECO_EDITS)
 	mkdir -p $(BUILD)/eco
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		ECO_IN=$(WORK)/results/asap7/renamer/base/5_route.odb ECO_OUT=$(WORK)/results/asap7/renamer/base/5_4_eco.odb \
-		ECO_SPEF=$(WORK)/results/asap7/renamer/base/6_final.spef ECO_SDC=$(CURDIR)/$(SDC) ECO_WORK=$(WORK)/eco \
-		ECO_EDITS=$(CURDIR)/$(ECO_EDITS)
+	rm -f $(BUILD)/eco/extra_nets.txt
+	@for attempt in 1 2 3 4; do \
+		echo "eco: attempt $$attempt"; \
+		if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+			ECO_IN=$(WORK)/results/asap7/renamer/base/5_route.odb ECO_OUT=$(WORK)/results/asap7/renamer/base/5_4_eco.odb \
+			ECO_SPEF=$(WORK)/results/asap7/renamer/base/6_final.spef ECO_SDC=$(CURDIR)/$(SDC) ECO_WORK=$(WORK)/eco \
+			ECO_EDITS=$(CURDIR)/$(ECO_EDITS); then break; fi; \
+		cp $(LOGS)/5_4_eco.log $(BUILD)/eco/5_4_eco_attempt$$attempt.log; \
+		grep -q "^eco: DRT-1231 at .* added to" $(LOGS)/5_4_eco.log && test $$attempt -lt 4 || \
+			{ grep "^eco: " $(LOGS)/5_4_eco.log; exit 1; }; \
+	done
 	grep "^eco: " $(LOGS)/5_4_eco.log
 
 $(ECO_RESULTS)/6_final.gds: $(RESULTS)/5_4_eco.odb
@@ -165,12 +172,14 @@ $(LEVEL)/final.gds: $(RESULTS)/6_final.gds
 # the build does not start the flow again under it. Each abstract is
 # written in an openroad session of its own, and a view is copied into
 # the folder only once its check has passed.
-HANDOFF := $(BUILD)/handoff
+# a finished build's views; HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF=$(BUILD)/handoff_eco for the routed ECO
+HANDOFF_RESULTS ?= $(RESULTS)
+HANDOFF ?= $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
-HANDOFF_FINAL := $(addprefix $(RESULTS)/,6_final.odb 6_final.gds 6_final.v 6_final.spef) $(CELLS)/dont_use.txt $(CELLS)/removed.tsv
+HANDOFF_FINAL := $(addprefix $(HANDOFF_RESULTS)/,6_final.odb 6_final.gds 6_final.v 6_final.spef) $(CELLS)/dont_use.txt $(CELLS)/removed.tsv
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,renamer.gds renamer.v renamer.spef renamer_func.sdc renamer_shift.sdc \
 	renamer.lef renamer_slow.lib renamer_fast.lib cell_list.py dont_use.txt removed.tsv)
-HANDOFF_DEF = $(if $(wildcard $(RESULTS)/6_final.def),$(RESULTS)/6_final.def,$(HANDOFF_WORK)/6_final.def)
+HANDOFF_DEF = $(if $(wildcard $(HANDOFF_RESULTS)/6_final.def),$(HANDOFF_RESULTS)/6_final.def,$(HANDOFF_WORK)/6_final.def)
 HANDOFF_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 HANDOFF_SESSION = openroad -exit -no_splash -threads $(NUM_CORES)
 HANDOFF_FAST_LIBS = $(shell $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -199,18 +208,18 @@ handoff-final:
 
 # the final stage's views; its netlist is written without the physical-only cells
 $(HANDOFF)/renamer.gds: handoff-final
-	cp $(RESULTS)/6_final.gds $@
+	cp $(HANDOFF_RESULTS)/6_final.gds $@
 
 $(HANDOFF)/renamer.v: handoff-final
-	@if grep -qE "^ *(FILLER|DECAP|TAPCELL)[A-Za-z0-9]*_ASAP7_75t_" $(RESULTS)/6_final.v; then \
-		echo "handoff: $(RESULTS)/6_final.v holds fill, decap or tap cells"; exit 1; fi
-	@grep -q "^ *SDFHx1_ASAP7_75t_L " $(RESULTS)/6_final.v && grep -q " clkbuf_" $(RESULTS)/6_final.v || \
-		{ echo "handoff: $(RESULTS)/6_final.v lacks the scan flops or the clock tree"; exit 1; }
-	cp $(RESULTS)/6_final.v $@
+	@if grep -qE "^ *(FILLER|DECAP|TAPCELL)[A-Za-z0-9]*_ASAP7_75t_" $(HANDOFF_RESULTS)/6_final.v; then \
+		echo "handoff: $(HANDOFF_RESULTS)/6_final.v holds fill, decap or tap cells"; exit 1; fi
+	@grep -q "^ *SDFHx1_ASAP7_75t_L " $(HANDOFF_RESULTS)/6_final.v && grep -q " clkbuf_" $(HANDOFF_RESULTS)/6_final.v || \
+		{ echo "handoff: $(HANDOFF_RESULTS)/6_final.v lacks the scan flops or the clock tree"; exit 1; }
+	cp $(HANDOFF_RESULTS)/6_final.v $@
 
 # ASAP7 has one extraction rule set, so the one SPEF serves SS and FF
 $(HANDOFF)/renamer.spef: handoff-final
-	cp $(RESULTS)/6_final.spef $@
+	cp $(HANDOFF_RESULTS)/6_final.spef $@
 
 # the cell-list script with the list and removal report that it wrote for this build
 $(HANDOFF)/cell_list.py: handoff-final
@@ -222,8 +231,8 @@ $(HANDOFF)/dont_use.txt $(HANDOFF)/removed.tsv: $(HANDOFF)/%: handoff-final
 # SDC of each mode, resolved from the flow's on the routed database, then
 # read once with the hand-off netlist and SPEF; any warning fails it
 $(HANDOFF_WORK)/renamer_%.sdc: handoff-final
-	HANDOFF_SDC_SOURCE=$(SDC) HANDOFF_SDC_MODE=$* HANDOFF_SDC_OUT=$@ HANDOFF_ODB=$(RESULTS)/6_final.odb \
-		HANDOFF_SPEF=$(RESULTS)/6_final.spef $(HANDOFF_LIBS) $(HANDOFF_SESSION) scripts/handoff_sdc.tcl > $@.log 2>&1 || \
+	HANDOFF_SDC_SOURCE=$(SDC) HANDOFF_SDC_MODE=$* HANDOFF_SDC_OUT=$@ HANDOFF_ODB=$(HANDOFF_RESULTS)/6_final.odb \
+		HANDOFF_SPEF=$(HANDOFF_RESULTS)/6_final.spef $(HANDOFF_LIBS) $(HANDOFF_SESSION) scripts/handoff_sdc.tcl > $@.log 2>&1 || \
 		{ tail -n 5 $@.log; exit 1; }
 	grep "^handoff_sdc: " $@.log
 
@@ -239,11 +248,11 @@ $(HANDOFF)/renamer_%.sdc: $(HANDOFF_WORK)/renamer_%.sdc $(HANDOFF)/renamer.v $(H
 
 # LEF abstract, held to the pin plan and to the final DEF
 $(HANDOFF_WORK)/renamer.lef: handoff-final
-	echo "read_db $(RESULTS)/6_final.odb; write_abstract_lef -bloat_occupied_layers $@" > $(HANDOFF_WORK)/abstract.tcl
+	echo "read_db $(HANDOFF_RESULTS)/6_final.odb; write_abstract_lef -bloat_occupied_layers $@" > $(HANDOFF_WORK)/abstract.tcl
 	$(HANDOFF_SESSION) $(HANDOFF_WORK)/abstract.tcl > $@.log 2>&1 || { tail -n 5 $@.log; exit 1; }
 
 $(HANDOFF_WORK)/6_final.def: handoff-final
-	echo "read_db $(RESULTS)/6_final.odb; write_def $@" > $(HANDOFF_WORK)/def.tcl
+	echo "read_db $(HANDOFF_RESULTS)/6_final.odb; write_def $@" > $(HANDOFF_WORK)/def.tcl
 	$(HANDOFF_SESSION) $(HANDOFF_WORK)/def.tcl > $@.log 2>&1 || { tail -n 5 $@.log; exit 1; }
 
 $(HANDOFF)/renamer.lef: $(HANDOFF_WORK)/renamer.lef $(HANDOFF_DEF)
@@ -254,8 +263,8 @@ $(HANDOFF)/renamer.lef: $(HANDOFF_WORK)/renamer.lef $(HANDOFF_DEF)
 # without a driving cell on the clock ports, held to the routed paths of
 # every port at the same corner
 $(HANDOFF_WORK)/renamer_%.lib: $(HANDOFF)/renamer_func.sdc
-	HANDOFF_CORNER=$* HANDOFF_LIBS="$(if $(filter slow,$*),$(SLOW_LIBS),$(HANDOFF_FAST_LIBS))" HANDOFF_ODB=$(RESULTS)/6_final.odb \
-		HANDOFF_SDC=$< HANDOFF_SPEF=$(RESULTS)/6_final.spef HANDOFF_LIB_OUT=$@ HANDOFF_PATHS_OUT=$(HANDOFF_WORK)/renamer_$*_paths.json \
+	HANDOFF_CORNER=$* HANDOFF_LIBS="$(if $(filter slow,$*),$(SLOW_LIBS),$(HANDOFF_FAST_LIBS))" HANDOFF_ODB=$(HANDOFF_RESULTS)/6_final.odb \
+		HANDOFF_SDC=$< HANDOFF_SPEF=$(HANDOFF_RESULTS)/6_final.spef HANDOFF_LIB_OUT=$@ HANDOFF_PATHS_OUT=$(HANDOFF_WORK)/renamer_$*_paths.json \
 		$(HANDOFF_SESSION) scripts/handoff_model.tcl > $@.log 2>&1 || { tail -n 5 $@.log; exit 1; }
 	grep "^handoff_model: " $@.log
 

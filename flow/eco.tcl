@@ -75,7 +75,22 @@ foreach inst $changed {
   puts $handle "[$inst getName] [[$inst getMaster] getName] [$inst getLocation]"
 }
 close $handle
-puts "eco: [llength $changed] cells new, resized or moved, [dict size $touched] nets routed again"
+puts "eco: [llength $changed] cells new, resized or moved, [dict size $touched] nets on them"
+# nets that an earlier attempt of this stage found with a pin that the
+# router could not reach (DRT-1231) lose their wires as well
+set extra_nets $::env(ECO_WORK)/extra_nets.txt
+if {[file exists $extra_nets]} {
+  set handle [open $extra_nets]
+  foreach name [split [string trim [read $handle]] "\n"] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: $extra_nets names $name, which the database does not hold"
+    }
+    dict set touched $name $net
+  }
+  close $handle
+}
+puts "eco: [dict size $touched] nets lose their wires"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -85,19 +100,21 @@ dict for {name net} $touched {
 global_route -end_incremental
 
 # A pin that a router worker finds without an access point in its box stops
-# the route with DRT-1231, on nets that the edits did not touch as well. The
-# pin's net then loses its old wires too and the route is run again, up to
-# three times. The error carries only its code, so the pin is read from the
-# router's output.
-set rounds 0
+# the route with DRT-1231, on nets that the edits did not touch as well. A
+# second route in the same session starts from the first one's half-done
+# workers: on the run of 6f9aa94 it kept 22 violations through 60 passes.
+# So the pin's net is written to extra_nets.txt and the stage ends; the
+# Makefile runs it again in a new session from the routed database, with
+# that net's wires removed as well. The error carries only its code, so the
+# pin is read from the router's output.
 set route_log $::env(ECO_WORK)/detailed_route.log
-set route [list detailed_route -output_drc $::env(ECO_WORK)/eco_drc.rpt -droute_end_iter 64 -verbose 1]
-while {[catch {tee -file $route_log $route} message]} {
-  incr rounds
+set route [list detailed_route -output_drc $::env(ECO_WORK)/eco_drc.rpt -droute_end_iter 64 \
+  -drc_report_iter_step 5 -verbose 1]
+if {[catch {tee -file $route_log $route} message]} {
   set handle [open $route_log]
   set output [read $handle]
   close $handle
-  if {$rounds > 3 || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+  if {![regexp {Pin (\S+) does not have access point} $output -> pin]} {
     error "eco: detailed route failed: $message"
   }
   set iterm [$block findITerm $pin]
@@ -108,14 +125,23 @@ while {[catch {tee -file $route_log $route} message]} {
     error "eco: DRT-1231 at $pin, which the database does not hold"
   }
   set net [$iterm getNet]
-  puts "eco: DRT-1231 at $pin, wires of [$net getName] removed"
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
+  set handle [open $extra_nets a]
+  puts $handle [$net getName]
+  close $handle
+  puts "eco: DRT-1231 at $pin, net [$net getName] added to $extra_nets"
+  error "eco: DRT-1231 at $pin, run the stage again"
 }
+
+# the router's own report of what is left
+set handle [open $::env(ECO_WORK)/eco_drc.rpt]
+set left [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
+puts "eco: $left violations after the detailed route ($::env(ECO_WORK)/eco_drc.rpt)"
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 write_db $::env(ECO_OUT)
+if {$left > 0} {
+  error "eco: $left routing violations remain"
+}

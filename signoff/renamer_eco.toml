@@ -134,3 +134,20 @@ input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
+
+# deliberate RTL bugs, each breaking a rule that the bench checks (Renamer design review, R14 and R16 to R18)
+[[fault]]
+patch = "tests/faults/stall_after_refusal.patch"
+fails = "bench:run/test=backpressure,seed=2"
+
+[[fault]]
+patch = "tests/faults/restore_not_cancelled.patch"
+fails = "bench:run/test=redirect,seed=4"
+
+[[fault]]
+patch = "tests/faults/early_counter_load.patch"
+fails = "bench:run/test=scarce,seed=3"
+
+[[fault]]
+patch = "tests/faults/resend_on_seen_reset.patch"
+fails = "bench:run/test=core_reset,seed=5"

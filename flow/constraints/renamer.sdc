@@ -101,12 +101,17 @@ set core_scan_out [get_ports -filter "name != scan_out\[23\]" scan_out*]
 set apb_scan_in [get_ports {scan_in[23]}]
 set apb_scan_out [get_ports {scan_out[23]}]
 set scan_enable [get_ports scan_en]
+# The flow repairs the chain inputs' hold as if they arrived 25 ps early.
+# Each is a port buffer and a wire to its first flop, and two of them have
+# ended about 20 ps below the estimate that the last hold repair, at global
+# route, had seen.
+set scan_in_hold [expr {$mode eq "flow" ? -25 : 0}]
 set_input_delay {*}$core_clock -max $test_budget $core_scan_in
-set_input_delay {*}$core_clock -min 0 $core_scan_in
+set_input_delay {*}$core_clock -min $scan_in_hold $core_scan_in
 set_output_delay {*}$core_clock -max $test_budget $core_scan_out
 set_output_delay {*}$core_clock -min 0 $core_scan_out
 set_input_delay {*}$apb_clock -max $apb_test_budget $apb_scan_in
-set_input_delay {*}$apb_clock -min 0 $apb_scan_in
+set_input_delay {*}$apb_clock -min $scan_in_hold $apb_scan_in
 set_output_delay {*}$apb_clock -max $apb_test_budget $apb_scan_out
 set_output_delay {*}$apb_clock -min 0 $apb_scan_out
 if {$mode eq "flow"} {
