@@ -1,6 +1,37 @@
 Hand-off views
 ==============
 
+The latest views were written by ``make handoff BUILD=build/run10
+NUM_CORES=2`` from a clean checkout of commit 62e7a21 after its full run
+(24 min 15 s, every check passed). The SDC checks read the hand-off netlist
+and SPEF with worst setup slack +22.0 ps (function mode) and +1,606.2 ps
+(shift mode), and worst hold slack -7.0 ps in both, the hold miss at the
+first flop of ``scan_in[6]`` that sign-off also finds on that run. Sizes of
+that run's views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - bytes
+   * - ``renamer.gds``
+     - 148,101,102
+   * - ``renamer.v``
+     - 15,316,559
+   * - ``renamer.spef``
+     - 185,392,881
+   * - ``renamer_func.sdc``, ``renamer_shift.sdc``
+     - 7,187, 7,610
+   * - ``renamer.lef``
+     - 161,485
+   * - ``renamer_slow.lib``, ``renamer_fast.lib``
+     - 1,113,820, 1,110,145
+   * - ``cell_list.py``, ``dont_use.txt``, ``removed.tsv``
+     - 7,833, 5,682, 14,021
+
+The rest of this record, arcs and figures included, is of the earlier
+views below.
+
 The views for the integrator were written by ``make handoff BUILD=build/run8
 NUM_CORES=2`` from the build of commit 61335d3, whose final stage was redone
 on commit 8a513e2 (the slew ECO). The checkout was at commit ca31d87 with the

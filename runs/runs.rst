@@ -171,3 +171,14 @@ Every run that decided something, in order. Timing is setup at the SS corner wit
      - 75,580 placed, 84,927 at global route
      - 11,622 of standard cells and 3,929 of macros
      - Scan-enable tree (scan_enable); Routed ECO (eco)
+   * - every scan chain's input through a port buffer, pending list empty (``BUILD=build/run10``, 12 threads, clean clone)
+     - 62e7a21, run from a copy whose pending list was emptied (the flow does not read it); the copy's own commit did not land
+     - GDS, and a whole sign-off run on it (``--record``, run alone after the flow)
+     - +9.6 at placement, +12.4 after the tree, +10.6 at global route, +22.0 on the final database with extracted parasitics (sign-off)
+     - 0.0 after the tree, at global route and at the end
+     - -7.5 ps at sign-off (FF), two endpoints, the first flops of ``scan_in[6]`` and ``scan_in[4]``; 7,055 hold buffers from the tree stage and 158 from global route
+     - none, 29.96% of the M2 to M7 resources used
+     - 0 after the detailed route; sign-off DRC, LVS and routing pass
+     - 75,606 placed, 84,897 at global route
+     - 11,711 of standard cells and 3,929 of macros
+     - Routed ECO (eco)

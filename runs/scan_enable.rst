@@ -194,3 +194,13 @@ buffer::
    build/stitch_try/results/asap7/renamer/base/3_3_place_gp.odb: 75587 instances, 0 of excluded cells
 
 It changes the placement, so it is judged by the next full run.
+
+On the run of 62e7a21, the same scratch session on sign-off's layout and
+SS extraction gave::
+
+   scan_en SS max: slack 4370.1 ps at u_apb_regs/read_data[16]$_SDFF_PP0_/SE
+   scan_en SS min: slack 157.5 ps at u_checkpoint/g_record[59].fields[14]$_DFF_P_/SE
+   scan_en tree SS: worst slew 123.6 ps at scan_enable_branch_5/A
+
+The FF corner was not run in that session; sign-off's shift mode found no
+hold miss from ``scan_en`` at FF on that run.

@@ -4,54 +4,53 @@
 
 ![routed layout](doc/figures/layout.png)
 
-Routed layout of the run of commit 6f9aa94 (`flow/picture.tcl` on its `6_final.odb`, signal layers M1 to M7 only): the four queue-bank pairs along the north edge, each pair's pins facing a shared channel, and the two checkpoint SRAMs on the east side with their pins facing west.
+Routed layout of the run of commit 62e7a21 (`flow/picture.tcl` on its `6_final.odb`, signal layers M1 to M7 only): the four queue-bank pairs along the north edge, each pair's pins facing a shared channel, and the two checkpoint SRAMs on the east side with their pins facing west.
 
-**Status: not signed off.** The design is placed, routed clean and streamed to GDS at full size and at the real clock. The last whole `make signoff` run, on commit 6f9aa94 (scan-enable tree rebuilt on the legal placement, `scan_en` timed in shift), gives `SIGNOFF FAIL renamer: 24 passed; failed: crossings, slack, electrical`. Two of the failures have one cause: the chain input `scan_in[9]` meets its first flop with no buffer (port buffers) and misses hold by 16.1 ps at SS (1.6 ps at FF). The stitch leaves every `scan_in` port unbuffered, and on earlier runs hold repair had happened to put a buffer on each. The third was 5,359 reset crossings in shift that no entry listed; the entry added at commit d4c40bd makes `crossings` pass 11 of 11 on that run's final database. The routed ECO for `scan_in[9]` (`eco/scan_in_buffers.tcl`, two `BUFx2` at the pin) did not route clean, and the stitch now buffers every `scan_in` for the next run, so both rows stand in `signoff/pending`. Setup (+31.4 ps), clock skew and insertion delay, clock slew, electrical limits (worst slew 295.5 ps at SS, and 132.2 ps on the scan-enable tree with no SLVT swap), static IR drop, DRC, LVS, routing, equivalence, gate-level simulation and power pass. The run before, of commit 8a513e2, gave SIGNOFF PASS with the enable held constant in both modes (`runs/runs.rst`).
+**Status: signed off on the routed ECO of the run of commit 62e7a21; not released.** The last whole `make signoff` run, on commit 62e7a21 (each scan chain's input through a port buffer), gives `SIGNOFF FAIL renamer: 27 passed; failed: slack, electrical` on its own database. Hold misses by 7.5 ps at FF from `scan_in[6]` (and 2.3 ps from `scan_in[4]`) to each chain's first flop, which the flow's last hold repair left inside its 12 ps margin, and two loads of the 123-pin net `u_alloc_port/net7187` see 320.6 ps of slew at FF against 320 ps. Both rows stand in `signoff/pending` for that database. The routed ECO `eco/signoff_misses.tcl` on it puts an RVT buffer ahead of three chain inputs' first flops and splits the net with `repair_design`; it routed clean, and the whole sign-off run on it (`signoff/renamer_eco.toml`, frozen against the run's final database) gives `SIGNOFF PASS renamer_eco: 30 passed` with setup +21.3 ps, hold +6.0 ps and worst slew 287.4 ps (`runs/eco.rst`). A first ECO, which upsized the net's driver instead, made the slew worse (324.9 ps). `make signoff` does not yet run the ECO stage itself, and release 1.0 has not been made.
 
 ## Targets and results
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| throughput on the workload | at least 6.0 uops per cycle | 6.0 | `signoff` bench on RTL and the final netlist, run of 6f9aa94 | met |
-| rename latency into an empty queue | at most 8 cycles | 7 (8 for a uop sent right after a redirect) | bench `+test=latency`, `+test=scarce`, run of 6f9aa94 | met |
-| testbench runs | all pass | 16 of 16 items | `signoff` bench, run of 6f9aa94, and `--only design,bench` on d414e49 | met |
-| RTL coverage, lines and branches | 90% each | 99.7% and 99.1% | `signoff --only coverage,mutants` on ca31d87 | met |
-| mutants caught, all and control logic | 85% and 70% | 29 of 30 and 20 of 20 | `signoff --only coverage,mutants` on ca31d87 | met, 1 survivor that no legal input shows |
-| faults of the earlier rules (review rows R14, R16 to R18) | each caught by the bench | 4 of 4 | `signoff --only faults` on ca31d87 | met |
-| gate-level simulation, equivalence, RTL match, structure | pass | pass (gate-level 24 of 24 items) | whole `signoff` run, run of 6f9aa94; gate-level also on d414e49's bank model | met |
-| crossings | every crossing listed | 11 of 11 with the shift-mode reset entry (9 of 10 in the run itself) | `signoff --only crossings` on the final database of 6f9aa94, d4c40bd | met |
-| four-state reset simulation | no unknown control output | passes, and fails on a removed reset | `scripts/reset_xsim.sh`, d414e49 | met |
-| scan shift through every chain | every chain flushes | 24 chains pass on the final netlist | `make scan-shift`, run of 6f9aa94 | met |
-| planned size | about 50,000 placed instances | 75,580 placed, 84,927 at global route (67,786 cells without buffers and ties at sign-off); by unit in the specification | run of 6f9aa94 | corrected to about 80,000 before the tree in the specification |
-| setup at SS, both modes | no negative slack | WNS +31.4 ps (func), +1,617.5 ps (shift) | whole `signoff` run, run of 6f9aa94 | met |
-| hold at SS and FF, both modes | no negative slack | -16.1 ps at SS, -1.6 ps at FF, one endpoint (`scan_in[9]` to its first flop) | whole `signoff` run, run of 6f9aa94 | open, ECO in progress |
-| scan enable in shift | timed | setup +4,393.3 ps at SS, hold +98.8 ps at FF, worst tree slew 132.2 ps at SS | scratch session on the run's sign-off layout and SPEF (`runs/scan_enable.rst`) | met |
-| SLVT share | at most 35% of instances | 23.2% of 84,927 | `scripts/vt_share.py` on the final database, run of 6f9aa94 | met |
-| excluded cells | zero in every netlist | zero in every netlist from synthesis to the final netlist | `scripts/count_excluded.py`, run of 6f9aa94 | met |
+| throughput on the workload | at least 6.0 uops per cycle | 6.0 | `signoff` bench on RTL and the final netlist, run of 62e7a21 | met |
+| rename latency into an empty queue | at most 8 cycles | 7 (8 for a uop sent right after a redirect) | bench `+test=latency`, `+test=scarce`, run of 62e7a21 | met |
+| testbench runs | all pass | 16 of 16 items | `signoff` bench, run of 62e7a21 | met |
+| RTL coverage, lines and branches | 90% each | 99.7% and 99.1% | whole `signoff` run, run of 62e7a21 | met |
+| mutants caught, all and control logic | 85% and 70% | 29 of 30 and 20 of 20 | whole `signoff` run, run of 62e7a21 | met, 1 survivor that no legal input shows |
+| faults of the earlier rules (review rows R14, R16 to R18) | each caught by the bench | 4 of 4 | `signoff` faults, run of 62e7a21 | met |
+| gate-level simulation, equivalence, RTL match, structure | pass | pass (gate-level 24 of 24 items) | whole `signoff` run, run of 62e7a21 | met |
+| crossings | every crossing listed | 11 of 11 | whole `signoff` run, run of 62e7a21 | met |
+| four-state reset simulation | no unknown control output | passes (1,538 checks), and fails on a removed reset | `scripts/reset_xsim.sh`, run of 62e7a21 | met |
+| scan shift through every chain | every chain flushes | 24 chains, 11,603 scan flops, pass on the final netlist | `make scan-shift`, run of 62e7a21 | met |
+| planned size | about 50,000 placed instances | 75,606 placed, 84,897 at global route; by unit in the specification | run of 62e7a21 | corrected to about 80,000 before the tree in the specification |
+| setup at SS, both modes | no negative slack | WNS +22.0 ps (func) on the run's database, +21.3 ps after the ECO | whole `signoff` runs of 62e7a21 and of its ECO | met |
+| hold at SS and FF, both modes | no negative slack | +6.0 ps at FF after the ECO; -7.5 ps at FF on the run's own database (first flops of `scan_in[6]` and `scan_in[4]`) | whole `signoff` runs of the ECO and of 62e7a21 | met after the routed ECO |
+| scan enable in shift | timed | setup +4,370.1 ps and hold +157.5 ps at SS, worst tree slew 123.6 ps at SS (target 288 ps); no scan_en hold miss at FF in sign-off's shift mode | scratch session (`runs/scan_enable.rst`) on the sign-off layout and SPEF of the run of 62e7a21, and its whole `signoff` run | met |
+| SLVT share | at most 35% of instances | 23.1% of 84,887 | `scripts/vt_share.py` on the final database, run of 62e7a21 | met |
+| excluded cells | zero in every netlist | zero in every netlist from synthesis to the final netlist | `scripts/count_excluded.py`, run of 62e7a21 | met |
 | outline | 1.5:1 at 52% starting utilization, die 29,333.0 to 29,334.5 µm² | die 209.74 x 139.86 µm (29,333.7 µm²) | `make check-floorplan`, sign-off goals | met, fixed at RTL freeze |
-| clock insertion delay | at most 350 ps | 306.8 ps at the tree stage, 284.5 ps on the final database with its extracted wires | `scripts/clock_tree.tcl`, run of 6f9aa94 | met |
-| clock skew | at most 80 ps | 72.1 ps at the tree stage, 62.0 ps on the final database | `scripts/clock_tree.tcl`, run of 6f9aa94 | met |
-| clock slew at the registers | 60 ps at TT (sign-off's bar for the kit) | 42.1 ps | whole `signoff` run, run of 6f9aa94 | met |
-| routing | no overflow, clean detailed route on M2 to M7 | global route 0 overflow (29.96% used); detailed route 0 violations; sign-off DRC, LVS and routing pass | run of 6f9aa94 | met |
-| static IR drop | 3% per rail (21 mV) | 12.9 mV worst rail at 95.1 mW | whole `signoff` run, run of 6f9aa94 | met |
-| electrical limits | Liberty slew and capacitance, buffered ports | 0 pins over, worst slew 295.5 ps at SS (`u_map_table/place7191/A`), capacitance at most 18.9 of 23.0 fF; `scan_in[9]` unbuffered | whole `signoff` run, run of 6f9aa94 | open for the one port, ECO in progress |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL renamer: 24 passed; failed: crossings, slack, electrical | `make signoff BUILD=build/run9 NUM_CORES=12 SIGNOFF_ARGS=--record` | open |
+| clock insertion delay | at most 350 ps | 310.2 ps at the tree stage, 288.9 ps on the final database with its extracted wires | `scripts/clock_tree.tcl`, run of 62e7a21 | met |
+| clock skew | at most 80 ps | 77.1 ps at the tree stage, 71.9 ps on the final database | `scripts/clock_tree.tcl`, run of 62e7a21 | met |
+| clock slew at the registers | 60 ps at TT (sign-off's bar for the kit) | 43.7 ps | whole `signoff` run, run of 62e7a21 | met |
+| routing | no overflow, clean detailed route on M2 to M7 | global route 0 overflow (29.96% used); detailed route 0 violations; sign-off DRC, LVS and routing pass | run of 62e7a21 | met |
+| static IR drop | 3% per rail (21 mV) | 12.9 mV worst rail (VSS) at 95.1 mW | whole `signoff` run, run of 62e7a21 | met |
+| electrical limits | Liberty slew and capacitance, buffered ports | after the ECO 0 pins over, worst slew 287.4 ps at FF; on the run's own database 320.6 ps at FF at two loads of `u_alloc_port/net7187`; capacitance at most 19.4 of 23.0 fF; every port buffered | whole `signoff` runs of the ECO and of 62e7a21 | met after the routed ECO |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS renamer_eco: 30 passed, on the routed ECO of the run of 62e7a21; SIGNOFF FAIL renamer: 27 passed; failed: slack, electrical, on that run's own database | `signoff run signoff/renamer_eco.toml -j 12 --record` after `eco/signoff_misses.tcl`; `make signoff BUILD=build/run10 NUM_CORES=12`, then `signoff run signoff/renamer.toml -j 12 --record` | met on the ECO database |
 
-Layout figures come from the run of commit 6f9aa94 (`make signoff BUILD=build/run9 NUM_CORES=12 SIGNOFF_ARGS=--record` in a clean clone, 12 threads): synthesis to GDS in 3 h 42 min, 2 h 3 min and 32.8 GB of it in the router (7 min of which it was held while a scratch ECO finished), which ended clean. The sign-off command ran 30 min and wrote `runs/signoff.csv`. A first start of the run on commit 0d5e040 was stopped in the tree stage (`runs/scan_enable.rst`). CI dry runs in a fresh clone with an empty HOME passed 8 of 8 steps on commit eba579c (33.0 min) and on commit b2c636d, which holds the stitch's port buffers (35.7 min), both while the ECO shared the machine. Earlier runs are in `runs/runs.rst`.
+Layout figures come from the run of commit 62e7a21 (`make signoff BUILD=build/run10 NUM_CORES=12` in a clean clone, 12 threads, whose copy had an empty `signoff/pending`; that copy's own commit and the records written from it did not land, so they are entered here against 62e7a21, whose flow files are the same): synthesis to GDS in 3 h 20 min, 2 h 6 min and 33.6 GB of it in the router, which ended clean. Its sign-off step stopped at once, because the command writes the record (`--record`) only in a run of its own and the run had asked for `--record --release` together, so the sign-off command was then run alone on the same build with `--record` (30.5 min) and wrote `runs/signoff.csv`. The project's own checks in the run passed 14 of 14. Earlier runs are in `runs/runs.rst`.
 
 ## Closed and open
 
-Closed: the interface and specification with every case of the second plan review settled (review rows R14 to R18, each earlier rule kept as a `[[fault]]` that the bench catches), the staging cycle of the queues reviewed by reading with its cases shown in the redirect and core-reset runs (review row R13), the reference model, the two Murphi models, the whole RTL at full size, frozen at commit 1ef9257, its size by unit (specification, section Measured size), the self-checking testbench with twelve runs, coverage and mutants in CI, the cell list with its removal report, constraints by mode with `scan_en` timed in shift, the flow from synthesis to GDS with content stamps per stage, the scan-enable tree built on the legal placement and sized from its loads (no SLVT swap needed, the final-stage swap found nothing to do), a clean detailed route and GDS of the full design, the hand-off views with their checks (`make handoff`, `runs/handoff.rst`) and the integration notes (`doc/integration.rst`), the clock-tree and scan-shift scripts with their failing cases, the floorplan and placement checks in CI, the outline fixed from the measured area, the static IR drop on the routed database (review row R10), the clock skew and insertion delay at the tree stage and on the final database (review rows R8 and R9), and the clock slew at every register clock pin.
+Closed: the interface and specification with every case of the second plan review settled (review rows R14 to R18, each earlier rule kept as a `[[fault]]` that the bench catches), the staging cycle of the queues reviewed by reading with its cases shown in the redirect and core-reset runs (review row R13), the reference model, the two Murphi models, the whole RTL at full size, frozen at commit 1ef9257, its size by unit (specification, section Measured size), the self-checking testbench with twelve runs, coverage and mutants in CI, the cell list with its removal report, constraints by mode with `scan_en` timed in shift, the flow from synthesis to GDS with content stamps per stage, the scan-enable tree built on the legal placement and sized from its loads (no SLVT swap needed, the final-stage swap found nothing to do), a clean detailed route and GDS of the full design, the hand-off views with their checks (`make handoff`, `runs/handoff.rst`) and the integration notes (`doc/integration.rst`), the clock-tree and scan-shift scripts with their failing cases, the floorplan and placement checks in CI, the outline fixed from the measured area, the static IR drop on the routed database (review row R10), the clock skew and insertion delay at the tree stage and on the final database (review rows R8 and R9), the clock slew at every register clock pin, and a routed ECO that routes clean in a new session and passes the frozen, routing, DRC, LVS, electrical and timing checks against its start (two buffers at `scan_in[9]` on the routed database of 6f9aa94, `runs/eco.rst`).
 
 Open:
 
-- `scan_in[9]` has no port buffer and misses hold by 16.1 ps at SS on the run of 6f9aa94 (`signoff/pending`). On that run `flow/scan_stitch.tcl` connected each `scan_in` port straight to its chain's first flop. The routed ECO `eco/scan_in_buffers.tcl` puts two `BUFx2` at the pin of each unbuffered one; on that database its route did not end clean (`runs/eco.rst`). The stitch itself now gives each `scan_in` a port buffer (flow through global placement and its checks pass, `runs/scan_enable.rst`), which the next full run judges.
-- A clean routed ECO with its own sign-off. `make eco` changes only the cells that its edits name and routes only their nets. On the routed database of 61335d3 it routed its first pass without DRT-1231 and left 76 violations, and was stopped in the second pass for memory. On that of 6f9aa94 a two-cell ECO raised DRT-1231 on an untouched flop's D pin; the stage now reads the pin from the router's output, takes the wires off its net and routes again, which then left 22 spacing and short violations on M1 to M3 that 60 more passes did not remove (`runs/eco.rst`).
-- Release 1.0 needs a release run from a clean checkout after the above.
+- SIGNOFF PASS from `make signoff` alone. The run of 62e7a21 passes only after the routed ECO, which was run by hand on its build (`runs/eco.rst`); `make signoff` does not run an ECO stage. For the next full run the flow's own mode repairs the chain inputs' hold as if they arrived 25 ps early (flow SDC), which is not yet judged by a full run.
+- Release 1.0. The hand-off views of the run of 62e7a21 (base database) were written and checked (`make handoff`, 24 min, `runs/handoff.rst`); those of the signed-off ECO database (`make handoff HANDOFF_RESULTS=... HANDOFF=...`) and the release run (`signoff run --release`, nothing open) have not been made.
 
 Known weaknesses:
 
-- Each pass of the ECO's detailed route sweeps the whole die, so even a five-cell ECO costs about as much as a pass of the full route (34 min at six threads).
+- The first two passes of the ECO's detailed route sweep the whole die, so even a four-cell ECO costs about 50 min at eight to ten threads and 33 GB, and it can't run beside a full run's router. A second route in one session after DRT-1231 kept the first's violations, so `make eco` restarts the stage in a new session instead; that restart itself has not yet been exercised by a run.
 - One mutant survives: `dec_valid[2]` stuck at 0 in the payload clock-gate enable of `decode_port` changes nothing for the prefix-valid inputs that the interface allows.
 - The scan shift simulation uses its own models of the scan flop and clock gate, and is zero-delay.
 - The hand-off Liberty views leave out the SDC's 5% derates (clock-to-output arcs 4 to 5% low), their setup and hold arcs are up to 26.5 ps optimistic at SS, and each output has only its late clock-to-output, so the parent's hold check at outputs is optimistic (`runs/handoff.rst`).
