@@ -172,8 +172,9 @@ $(LEVEL)/final.gds: $(RESULTS)/6_final.gds
 # the build does not start the flow again under it. Each abstract is
 # written in an openroad session of its own, and a view is copied into
 # the folder only once its check has passed.
-# a finished build's views; HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF=$(BUILD)/handoff_eco for the routed ECO
-HANDOFF_RESULTS ?= $(RESULTS)
+# the hand-off database is that of the closing ECO (make signoff, or make
+# eco ECO_EDITS=eco/signoff_misses.tcl and its final stage), or HANDOFF_RESULTS=$(RESULTS)
+HANDOFF_RESULTS ?= $(ECO_RESULTS)
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_FINAL := $(addprefix $(HANDOFF_RESULTS)/,6_final.odb 6_final.gds 6_final.v 6_final.spef) $(CELLS)/dont_use.txt $(CELLS)/removed.tsv
@@ -202,7 +203,7 @@ handoff: $(HANDOFF_VIEWS)
 # views of an earlier run go first, so that none is left that this run did not write
 handoff-final:
 	@for file in $(HANDOFF_FINAL); do \
-		test -s $$file || { echo "handoff: $$file is missing or empty, run make final BUILD=$(BUILD) first"; exit 1; }; done
+		test -s $$file || { echo "handoff: $$file is missing or empty, run make signoff BUILD=$(BUILD) first"; exit 1; }; done
 	rm -f $(HANDOFF_VIEWS)
 	mkdir -p $(HANDOFF_WORK)
 

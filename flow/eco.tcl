@@ -91,6 +91,15 @@ if {[file exists $extra_nets]} {
   close $handle
 }
 puts "eco: [dict size $touched] nets lose their wires"
+
+# An ECO that finds nothing to change keeps the routed database as it is,
+# since the router's first passes sweep the whole die even with no work.
+if {[dict size $touched] == 0} {
+  file copy -force $::env(ECO_IN) $::env(ECO_OUT)
+  puts "eco: no edits, $::env(ECO_IN) kept as $::env(ECO_OUT)"
+  exit
+}
+
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

@@ -7,6 +7,7 @@ cd "$(dirname "$0")/.."
 threads=${NUM_CORES:-8}
 build=${BUILD:-build/flow}
 results=$build/results/asap7/renamer/base
+eco_results=$build/results/asap7/renamer/eco
 list=$build/cells/dont_use.txt
 passed=0
 failed=0
@@ -36,23 +37,30 @@ if ! make build/renamer/final.gds BUILD=$build NUM_CORES=$threads; then
 fi
 echo "=== flow to GDS: $((SECONDS - started)) s"
 
-# the sign-off command, every check in both modes
+# the sign-off command, every check in both modes, on the flow's database
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
-step signoff signoff run signoff/renamer.toml -j $threads --out build/signoff/renamer ${SIGNOFF_ARGS:-}
+step "signoff renamer" signoff run signoff/renamer.toml -j $threads --out build/signoff/renamer ${SIGNOFF_ARGS:-}
 
-# own checks: excluded cells in every netlist the flow wrote
+# The last misses are mended by the routed ECO eco/signoff_misses.tcl, which
+# finds them in its own view of the routed database and keeps it when there
+# are none. Its result is the hand-off database, signed against the flow's.
+step eco make build/renamer_eco/final.gds BUILD=$build NUM_CORES=$threads ECO_EDITS=eco/signoff_misses.tcl
+step "signoff renamer_eco" signoff run signoff/renamer_eco.toml -j $threads --out build/signoff/renamer_eco ${SIGNOFF_ARGS:-}
+
+# own checks: excluded cells in every netlist from synthesis to the ECO
 for netlist in $results/1_2_yosys.v $results/2_floorplan.odb $results/3_place.odb $results/4_cts.odb \
-  $results/5_route.odb $results/6_final.odb $results/6_final.v; do
-  step "count-excluded $(basename $netlist)" python3 scripts/count_excluded.py --list $list $netlist
+  $results/5_route.odb $results/6_final.odb $results/6_final.v $eco_results/6_final.odb $eco_results/6_final.v; do
+  step "count-excluded ${netlist#$build/results/asap7/renamer/}" python3 scripts/count_excluded.py --list $list $netlist
 done
 
-# own checks: SLVT share, floorplan and scan targets, drop estimate, clock tree, scan shift, reset
+# own checks on the hand-off database: SLVT share, floorplan and scan
+# targets, drop estimate, clock tree, scan shift, reset
 step ir-floorplan make ir-floorplan BUILD=$build
-step vt-share python3 scripts/vt_share.py $results/6_final.odb
-step check-floorplan make check-floorplan BUILD=$build PLACED=$results/6_final.odb
+step vt-share python3 scripts/vt_share.py $eco_results/6_final.odb
+step check-floorplan make check-floorplan BUILD=$build PLACED=$eco_results/6_final.odb
 step clock-tree-cts make clock-tree BUILD=$build ODB=$results/4_cts.odb
-step clock-tree-final make clock-tree BUILD=$build ODB=$results/6_final.odb SPEF=$results/6_final.spef
-step scan-shift make scan-shift BUILD=$build NETLIST=$results/6_final.v
+step clock-tree-final make clock-tree BUILD=$build ODB=$eco_results/6_final.odb SPEF=$eco_results/6_final.spef
+step scan-shift make scan-shift BUILD=$build NETLIST=$eco_results/6_final.v
 step reset-xsim bash scripts/reset_xsim.sh
 
 echo "=== total: $((SECONDS - started)) s"
