@@ -182,3 +182,14 @@ Every run that decided something, in order. Timing is setup at the SS corner wit
      - 75,606 placed, 84,897 at global route
      - 11,711 of standard cells and 3,929 of macros
      - Routed ECO (eco)
+   * - chain inputs' hold repaired with 25 ps of margin in the flow's own mode (``BUILD=build/run11``, 14 threads, clean clone)
+     - f20dbc2
+     - GDS; not yet signed
+     - +15.1 in the final stage's own report
+     - 0.0 in the final stage's own report
+     - not judged by sign-off yet
+     - none, 29.96% of the M2 to M7 resources used
+     - 0 after the detailed route (46 min, 33.9 GB)
+     - not read yet
+     - not read yet
+     - none yet

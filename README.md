@@ -6,7 +6,7 @@
 
 Routed layout of the run of commit 62e7a21 (`flow/picture.tcl` on its `6_final.odb`, signal layers M1 to M7 only): the four queue-bank pairs along the north edge, each pair's pins facing a shared channel, and the two checkpoint SRAMs on the east side with their pins facing west.
 
-**Status: signed off on the routed ECO of the run of commit 62e7a21; not released.** The last whole `make signoff` run, on commit 62e7a21 (each scan chain's input through a port buffer), gives `SIGNOFF FAIL renamer: 27 passed; failed: slack, electrical` on its own database. Hold misses by 7.5 ps at FF from `scan_in[6]` (and 2.3 ps from `scan_in[4]`) to each chain's first flop, which the flow's last hold repair left inside its 12 ps margin, and two loads of the 123-pin net `u_alloc_port/net7187` see 320.6 ps of slew at FF against 320 ps. Both rows stand in `signoff/pending` for that database. The routed ECO `eco/signoff_misses.tcl` on it puts an RVT buffer ahead of three chain inputs' first flops and splits the net with `repair_design`; it routed clean, and the whole sign-off run on it (`signoff/renamer_eco.toml`, frozen against the run's final database) gives `SIGNOFF PASS renamer_eco: 30 passed` with setup +21.3 ps, hold +6.0 ps and worst slew 287.4 ps (`runs/eco.rst`). A first ECO, which upsized the net's driver instead, made the slew worse (324.9 ps). `make signoff` does not yet run the ECO stage itself, and release 1.0 has not been made.
+**Status: signed off on the routed ECO of the run of commit 62e7a21; not released.** The last whole `make signoff` run, on commit 62e7a21 (each scan chain's input through a port buffer), gives `SIGNOFF FAIL renamer: 27 passed; failed: slack, electrical` on its own database. Hold misses by 7.5 ps at FF from `scan_in[6]` (and 2.3 ps from `scan_in[4]`) to each chain's first flop, which the flow's last hold repair left inside its 12 ps margin, and two loads of the 123-pin net `u_alloc_port/net7187` see 320.6 ps of slew at FF against 320 ps. Both rows stand in `signoff/pending` for that database. The routed ECO `eco/signoff_misses.tcl` on it puts an RVT buffer ahead of three chain inputs' first flops and splits the net with `repair_design`; it routed clean, and the whole sign-off run on it (`signoff/renamer_eco.toml`, frozen against the run's final database) gives `SIGNOFF PASS renamer_eco: 30 passed` with setup +21.3 ps, hold +6.0 ps and worst slew 287.4 ps (`runs/eco.rst`). A first ECO, which upsized the net's driver instead, made the slew worse (324.9 ps). `make signoff` now runs that ECO as a stage of its own and signs both databases (`flow/signoff.sh`), which no full run has shown yet. The flow of commit f20dbc2, whose SDC repairs the chain inputs' hold with 25 ps of margin in the flow's own mode, was run from a clean clone at 14 threads (`make build/renamer/final.gds BUILD=build/run11 NUM_CORES=14`) and reached GDS with a clean detailed route (0 violations, 46 min, 33.9 GB), no global-route overflow (29.96% used) and +15.1 ps of setup in the final stage's own report; it has not been signed, so none of its figures enter the table. Release 1.0 has not been made.
 
 ## Targets and results
 
@@ -45,7 +45,7 @@ Closed: the interface and specification with every case of the second plan revie
 
 Open:
 
-- SIGNOFF PASS from `make signoff` alone. The run of 62e7a21 passes only after the routed ECO, which was run by hand on its build (`runs/eco.rst`); `make signoff` does not run an ECO stage. For the next full run the flow's own mode repairs the chain inputs' hold as if they arrived 25 ps early (flow SDC), which is not yet judged by a full run.
+- SIGNOFF PASS from `make signoff` alone. The run of 62e7a21 passes only after the routed ECO, which was run by hand on its build (`runs/eco.rst`). `make signoff` now holds that ECO stage, and the flow SDC's 25 ps hold margin at the chain inputs is in, but no `make signoff` run has yet gone through sign-off with both; the routed database of f20dbc2 (build run11) awaits its sign-off.
 - Release 1.0. The hand-off views of the run of 62e7a21 (base database) were written and checked (`make handoff`, 24 min, `runs/handoff.rst`); those of the signed-off ECO database (`make handoff HANDOFF_RESULTS=... HANDOFF=...`) and the release run (`signoff run --release`, nothing open) have not been made.
 
 Known weaknesses:
@@ -87,7 +87,7 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-
 | command | what it does |
 |---|---|
 | `make final` | synthesis to the routed database and GDS |
-| `make signoff BUILD=build/NAME NUM_CORES=12 SIGNOFF_ARGS=--record` | rebuilds the level from a clean checkout to GDS, runs `signoff` and the project's own checks |
+| `make signoff BUILD=build/NAME NUM_CORES=12 SIGNOFF_ARGS=--record` | rebuilds the level from a clean checkout to GDS, signs it, runs the closing ECO `eco/signoff_misses.tcl` with its final stage, signs that as `renamer_eco`, and runs the project's own checks on the ECO's database |
 | `make handoff BUILD=build/NAME` | writes and checks the hand-off views of a finished build (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC for each mode, cell list) |
 | `make eco ECO_EDITS=FILE`, then `make eco-signoff` | routed ECO on the final database, its final stage as a flow variant, and sign-off against the start database |
 | `make model` | the Murphi models, outside CI |
