@@ -45,7 +45,24 @@ step "signoff renamer" signoff run signoff/renamer.toml -j $threads --out build/
 # finds them in its own view of the routed database and keeps it when there
 # are none. Its result is the hand-off database, signed against the flow's.
 step eco make build/renamer_eco/final.gds BUILD=$build NUM_CORES=$threads ECO_EDITS=eco/signoff_misses.tcl
-step "signoff renamer_eco" signoff run signoff/renamer_eco.toml -j $threads --out build/signoff/renamer_eco ${SIGNOFF_ARGS:-}
+
+# When the ECO found nothing to mend it keeps the routed database, and its
+# final stage writes the same database and netlist again. Sign-off's frozen
+# check then stops with "frozen.start is the final layout itself", so in that
+# case the ECO's database is shown equal to the flow's, which is signed above
+# as renamer, and renamer_eco is not signed again.
+eco_log=$build/logs/asap7/renamer/base/5_4_eco.log
+same_as_flow() {
+  grep -q '^eco: no edits' "$eco_log" &&
+    cmp "$results/6_final.odb" "$eco_results/6_final.odb" &&
+    cmp "$results/6_final.v" "$eco_results/6_final.v"
+}
+if grep -q '^eco: no edits' "$eco_log" 2>/dev/null; then
+  step "eco unchanged" same_as_flow
+  echo "=== signoff renamer_eco: not run; the closing ECO made no edit, so the hand-off database is the flow's, signed as renamer"
+else
+  step "signoff renamer_eco" signoff run signoff/renamer_eco.toml -j $threads --out build/signoff/renamer_eco ${SIGNOFF_ARGS:-}
+fi
 
 # own checks: excluded cells in every netlist from synthesis to the ECO
 for netlist in $results/1_2_yosys.v $results/2_floorplan.odb $results/3_place.odb $results/4_cts.odb \

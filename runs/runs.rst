@@ -184,7 +184,7 @@ Every run that decided something, in order. Timing is setup at the SS corner wit
      - Routed ECO (eco)
    * - chain inputs' hold repaired with 25 ps of margin in the flow's own mode (``BUILD=build/run11``, 14 threads, clean clone)
      - f20dbc2
-     - GDS; not yet signed
+     - GDS; not signed, since the session ended first; the run below repeats it at the same thread count with the same figures up to the final stage's report
      - +15.1 in the final stage's own report
      - 0.0 in the final stage's own report
      - not judged by sign-off yet
@@ -193,3 +193,14 @@ Every run that decided something, in order. Timing is setup at the SS corner wit
      - not read yet
      - not read yet
      - none yet
+   * - the same flow, whole ``make signoff`` with ``--record`` (``BUILD=build/run12``, 14 threads, clean clone, pending list empty)
+     - b535cee (flow files equal to f20dbc2's)
+     - GDS in 2 h 41 min (detailed route 1 h 32 min, 33.7 GB), ``SIGNOFF PASS renamer: 29 passed`` on the flow's own database; the closing ECO found nothing to mend and kept it
+     - +9.6 at placement, +12.4 after the tree, +10.6 at global route, +15.1 in the final stage's report and at sign-off
+     - 0.0 after the tree, at global route and at the end
+     - +6.2 ps at sign-off (FF), ``u_map_table/old_map_tag[27]`` to the SI pin of ``u_rename_stage/prev_live[2]``; 7,106 hold buffers from the tree stage and 161 from global route
+     - none, 29.96% of the M2 to M7 resources used
+     - 0 after the detailed route; sign-off DRC, LVS and routing pass
+     - 75,606 placed, 84,951 at global route
+     - 11,623 of standard cells (sign-off) and 3,929 of macros
+     - ``signoff.csv``, Hand-off views (handoff)
