@@ -1,13 +1,17 @@
 Hand-off views
 ==============
 
-The latest views were written by ``make handoff BUILD=build/run10
-NUM_CORES=2`` from a clean checkout of commit 62e7a21 after its full run
-(24 min 15 s, every check passed). The SDC checks read the hand-off netlist
-and SPEF with worst setup slack +22.0 ps (function mode) and +1,606.2 ps
-(shift mode), and worst hold slack -7.0 ps in both, the hold miss at the
-first flop of ``scan_in[6]`` that sign-off also finds on that run. Sizes of
-that run's views:
+The latest views were written by ``make handoff BUILD=build/run12
+NUM_CORES=2`` in the clean clone of commit b535cee after its whole
+``make signoff`` run, from the hand-off database (the closing ECO's, which
+kept the flow's routed database unchanged). It took about 21 min while the
+ECO's sign-off shared the machine, and every check passed. The SDC checks
+read the hand-off netlist and SPEF with worst setup slack +15.06 ps (function
+mode) and +1,602.27 ps (shift mode), and worst hold slack +6.22 ps in both,
+the figures that sign-off gives on that database (+15.1 ps and +6.2 ps). The
+LEF pin check found 1,010 pins in the abstract and the final DEF, on the
+plan's edges and layers (101 east and 50 west on M4, 314 north and 543 south
+on M5). Sizes of that run's views:
 
 .. list-table::
    :header-rows: 1
@@ -15,21 +19,56 @@ that run's views:
    * - file
      - bytes
    * - ``renamer.gds``
-     - 148,101,102
+     - 148,250,406
    * - ``renamer.v``
-     - 15,316,559
+     - 15,320,825
    * - ``renamer.spef``
-     - 185,392,881
+     - 185,581,161
    * - ``renamer_func.sdc``, ``renamer_shift.sdc``
-     - 7,187, 7,610
+     - 7,016, 7,439
    * - ``renamer.lef``
      - 161,485
    * - ``renamer_slow.lib``, ``renamer_fast.lib``
-     - 1,113,820, 1,110,145
+     - 1,113,733, 1,110,080
    * - ``cell_list.py``, ``dont_use.txt``, ``removed.tsv``
      - 7,833, 5,682, 14,021
 
-The rest of this record, arcs and figures included, is of the earlier
+The timing models of that run against its routed paths
+(``scripts/check_timing_model.py``, model less routed, 10 fF load):
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - arcs
+     - SS (ps)
+     - FF (ps)
+     - least routed slack at SS and FF (ps)
+   * - setup at inputs
+     - 404
+     - -22.8 to -9.7
+     - -14.4 to -6.9
+     - 82.9, 280.6 (``alloc_ready``)
+   * - hold at inputs
+     - 423 at SS, 424 at FF
+     - -22.1 to -7.0
+     - -13.6 to -4.2
+     - 38.5, 14.6 (``apb_pwdata[1]``)
+   * - clock to output, late path
+     - 533
+     - -25.8 to -15.3
+     - -14.9 to -7.3
+     - 237.4 (``scan_out[16]``), 380.3 (``scan_out[0]``)
+   * - combinational, APB
+     - 39
+     - -16.0 to -7.3
+     - -9.4 to -3.4
+     - 1,632.0 (``apb_pready``), 1,786.0 (``apb_prdata[16]``)
+
+The differences have the causes that section Timing models gives for the
+earlier views: the model leaves out the SDC's 5% derates, and the setup and
+hold arcs at the inputs are the model's own checks against the routed
+paths. The rest of this record, arcs and figures included, is of the earlier
 views below.
 
 The views for the integrator were written by ``make handoff BUILD=build/run8
