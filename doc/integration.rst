@@ -3,7 +3,7 @@ Renamer integration
 
 The renamer is handed to the application processor as a hardened block, which the processor places eight times. It is closed flat on ASAP7 at 900 MHz on ``clk``, with its own clock tree, scan chains, power mesh up to M9 and ten SRAM macros inside. This document gives what the parent needs to place, connect, clock, power and time the copies. The ports' behaviour is specified in Renamer interface, and the design in Renamer specification.
 
-Every figure names the run that made it. The layout is that of the run of commit 61335d3, whose final stage was redone on commit 8a513e2 (the slew ECO), and the views are those that Runs, Hand-off views describes. A later run replaces these figures.
+Every figure names the run that made it. The hand-off views are those of the run of commit b535cee (Runs, Hand-off views), and the clock tree's figures, the models' clock-tree arcs and their margins at the inputs below are of that run. Figures that do not name b535cee are of the run of commit 61335d3, whose final stage was redone on commit 8a513e2 (the slew ECO); the outline, pins, grid and macros are the same in both runs, and the port budgets are those of the SDC, which neither run changed.
 
 Views
 -----
@@ -138,15 +138,15 @@ Clock
      - tree stage
      - final database
    * - insertion delay of ``clk`` (latest register or SRAM clock pin, SS)
-     - 311.7 ps
-     - 290.8 ps
+     - 310.2 ps
+     - 291.2 ps
    * - skew of ``clk``
-     - 58.0 ps
-     - 51.6 ps
+     - 77.1 ps
+     - 75.0 ps
 
-These are the run of 61335d3, measured by ``scripts/clock_tree.tcl`` at SS with the flow's ``BUFx8_ASAP7_75t_L`` driving the port, on the tree stage's database with its clock wires estimated on M5 and on the final database with its SPEF (Runs, Clock tree). The final figure is the one to balance. The insertion delay limit was 350 ps and the skew limit 80 ps.
+These are the run of b535cee (the hand-off database of release 1.0's closure run), measured by ``scripts/clock_tree.tcl`` at SS with the flow's ``BUFx8_ASAP7_75t_L`` driving the port, on the tree stage's database with its clock wires estimated on M5 and on the final database with its SPEF (Runs, Clock tree). The final figure is the one to balance. The insertion delay limit was 350 ps and the skew limit 80 ps.
 
-The port budgets count from the mean clock arrival at the registers, which the hand-off SDC gives as the clock pin of the register nearest that mean. With no driving cell on the port, that register's clock arrives 254.9 ps after the ``clk`` pin at SS and 167.2 ps at FF, and ``apb_clk`` 77.0 ps and 50.0 ps after its pin (Runs, Hand-off views). The timing models carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``, 210.3 and 268.0 ps at SS and 139.1 and 176.5 ps at FF for a rising edge, without the derates.
+The port budgets count from the mean clock arrival at the registers, which the hand-off SDC gives as the clock pin of the register nearest that mean. With no driving cell on the port, that register's clock arrives 254.9 ps after the ``clk`` pin at SS and 167.2 ps at FF, and ``apb_clk`` 77.0 ps and 50.0 ps after its pin (Runs, Hand-off views). That paragraph's arrivals are of the run of 61335d3; the run of b535cee takes the clock pin of ``u_checkpoint/g_record[53].fields[22]$_DFF_P_`` as its reference, and its arrivals were not read out. The timing models of the run of b535cee carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``, 189.9 and 267.7 ps at SS and 125.2 and 176.3 ps at FF for a rising edge (``apb_clk`` 63.4 and 78.4 ps, 43.4 and 50.8 ps), without the derates.
 
 Port budgets and timing views
 -----------------------------
@@ -193,7 +193,7 @@ The period of ``clk`` is 1,111 ps in the function mode and 10,000 ps in shift, a
 
 The views go with the modes as follows. The Liberty models are of the function mode only, one for SS and one for FF, each written in a session with its own corner loaded. The SDC of each mode holds the budgets above with the derates, exceptions and case analysis of that mode, and times the block with ``renamer.v`` and ``renamer.spef``. The shift mode has no model, and the parent times scan shift flat or with the block's own SDC.
 
-The models hold nominal delays, since ``write_timing_model`` leaves out the SDC's 5% derates. Clock-to-output arcs come out 4 to 5% under the routed paths, and a 5% cell derate on the block's instance brings them back. Setup and hold arcs at the inputs are up to 26.5 ps (setup) and 21.7 ps (hold) short of the routed block at SS, and 16.3 ps and 13.6 ps at FF, which the parent must leave as margin at the block's inputs or take from flat timing. Each output also has only its late clock-to-output, which the parent's hold check takes for the early path, though the early paths are 18 to 214 ps shorter. The block meets its own output hold budget with at least 92.7 ps at SS and 43.2 ps at FF, and a parent that needs more hold at an output must read it from flat timing (Runs, Hand-off views, section Timing models).
+The models hold nominal delays, since ``write_timing_model`` leaves out the SDC's 5% derates. Clock-to-output arcs come out 4 to 5% under the routed paths, and a 5% cell derate on the block's instance brings them back. Setup and hold arcs at the inputs are up to 22.8 ps (setup) and 22.1 ps (hold) short of the routed block at SS, and 14.4 ps and 13.6 ps at FF (run of b535cee), which the parent must leave as margin at the block's inputs or take from flat timing. Each output also has only its late clock-to-output, which the parent's hold check takes for the early path, though the early paths are 18 to 214 ps shorter. The block meets its own output hold budget with at least 92.7 ps at SS and 43.2 ps at FF, and a parent that needs more hold at an output must read it from flat timing (Runs, Hand-off views, section Timing models).
 
 The APB port has combinational paths from ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr`` and some ``apb_pwdata`` bits to ``apb_pready``, ``apb_pslverr`` and ``apb_prdata``, 207.9 ps from ``apb_psel`` to ``apb_pready`` at SS in the model. The two 4,000 ps budgets leave them about 2 ns of the 10 ns period.
 
