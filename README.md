@@ -6,7 +6,7 @@
 
 Routed layout of the run of commit b535cee (build run12; `flow/picture.tcl` on the hand-off `6_final.odb`, signal layers M1 to M7 only): the four queue-bank pairs along the north edge, each pair's pins facing a shared channel, and the two checkpoint SRAMs on the east side with their pins facing west.
 
-**Status: signed off (`SIGNOFF PASS renamer: 29 passed`) on the flow's own routed database, from a whole `make signoff` run; release 1.0 not yet made.** The flow of commit f20dbc2, whose SDC repairs the chain inputs' hold with 25 ps of margin in the flow's own mode, was built from a clean clone of commit b535cee (same flow files, pending list empty) with `make signoff BUILD=build/run12 NUM_CORES=14 SIGNOFF_ARGS=--record`: synthesis to GDS in 2 h 41 min, a clean detailed route (0 violations, 1 h 32 min, 33.7 GB), no global-route overflow (29.96% used), and sign-off on that database passed every check with setup +15.1 ps, hold +6.2 ps and worst slew 314.7 ps against 320 ps. The closing ECO `eco/signoff_misses.tcl` found no miss in its own view and kept the database. Signing that unchanged copy as `renamer_eco` stopped with `frozen.start is the final layout itself` (the run's one failed step, 18 of 19 steps passed), so `make signoff` now shows the ECO's final database and netlist byte-equal to the flow's instead (commit 88cfa43); its run on the same build is under way (see Closed and open). Setup margin is less than on 8a513e2 (+25.9 ps) and on 62e7a21 (+22.0 ps): the three runs share the placement, and they part at the tree stage's hold repair (7,106 hold buffers against 7,055 on 62e7a21, for the 25 ps margin at the chain inputs) and in the detailed route, which this run made at 14 threads against 12; the worst path is the redirect event of the checkpoint unit through the arbiter into `u_queue0/read_pointer[3]`, and this record does not separate the two causes.
+**Status: signed off (`SIGNOFF PASS renamer: 29 passed`) on the flow's own routed database, from a whole `make signoff` run; release 1.0 not yet made.** The flow of commit f20dbc2, whose SDC repairs the chain inputs' hold with 25 ps of margin in the flow's own mode, was built from a clean clone of commit b535cee (same flow files, pending list empty) with `make signoff BUILD=build/run12 NUM_CORES=14 SIGNOFF_ARGS=--record`: synthesis to GDS in 2 h 41 min, a clean detailed route (0 violations, 1 h 32 min, 33.7 GB), no global-route overflow (29.96% used), and sign-off on that database passed every check with setup +15.1 ps, hold +6.2 ps and worst slew 314.7 ps against 320 ps. The closing ECO `eco/signoff_misses.tcl` found no miss in its own view and kept the database. Signing that unchanged copy as `renamer_eco` stopped with `frozen.start is the final layout itself` (the run's one failed step, 18 of 19 steps passed), so `make signoff` now shows the ECO's final database and netlist byte-equal to the flow's instead (commit 88cfa43); its run on the same build is under way (see Closed and open). Setup margin is less than on 8a513e2 (+25.9 ps) and on 62e7a21 (+22.0 ps). The run of 8a513e2 predates the scan-enable tree at the tree stage and the scan port buffers, so its placement differs. The run of 62e7a21 has this run's placement (75,606 placed instances) and the same setup slack in the flow's reports after placement, the tree and global route (+9.6, +12.4 and +10.6 ps); the two part at the tree stage's hold repair (7,106 hold buffers against 7,055, for the 25 ps margin at the chain inputs) and in the detailed route, which this run made at 14 threads against 12. The worst path is the redirect event of the checkpoint unit through the arbiter into `u_queue0/read_pointer[3]`; this record does not separate the two causes.
 
 ## Targets and results
 
@@ -46,7 +46,7 @@ Closed: the interface and specification with every case of the second plan revie
 Open:
 
 - Release 1.0. The sign-off run with `--release` (nothing open) and the `v1.0` tag follow the whole `make signoff` run of commit 88cfa43 on the build of run12, which is under way.
-- Setup margin. The run of b535cee meets setup with +15.1 ps against +25.9 ps on 8a513e2; the cause (the tree stage's extra hold buffers or the detailed route at another thread count) is not separated.
+- Setup margin. The run of b535cee meets setup with +15.1 ps against +25.9 ps on 8a513e2 and +22.0 ps on 62e7a21, whose placement it shares; the cause (the tree stage's 51 more hold buffers or the detailed route at another thread count) is not separated.
 
 Known weaknesses:
 
