@@ -204,3 +204,14 @@ Every run that decided something, in order. Timing is setup at the SS corner wit
      - 75,606 placed, 84,951 at global route
      - 11,623 of standard cells (sign-off) and 3,929 of macros
      - ``signoff.csv``, Hand-off views (handoff)
+   * - ``make signoff`` with ``--record`` again on the same build, after the change to the ECO's sign-off (``BUILD=build/run12``, 14 threads)
+     - 88cfa43 (the clone of b535cee brought forward; no flow stage was redone, since the stamps by content matched)
+     - ``SIGNOFF PASS renamer: 29 passed`` with the same figures (``runs/signoff.csv`` unchanged); the ECO found nothing, its final database and netlist equal the flow's, and every one of the 19 steps passed in 36 min
+     - +15.1 at sign-off
+     - 0.0
+     - +6.2 ps at sign-off (FF)
+     - as above
+     - as above
+     - as above
+     - as above
+     - ``signoff.csv``

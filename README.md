@@ -6,7 +6,7 @@
 
 Routed layout of the run of commit b535cee (build run12; `flow/picture.tcl` on the hand-off `6_final.odb`, signal layers M1 to M7 only): the four queue-bank pairs along the north edge, each pair's pins facing a shared channel, and the two checkpoint SRAMs on the east side with their pins facing west.
 
-**Status: signed off (`SIGNOFF PASS renamer: 29 passed`) on the flow's own routed database, from a whole `make signoff` run; release 1.0 not yet made.** The flow of commit f20dbc2, whose SDC repairs the chain inputs' hold with 25 ps of margin in the flow's own mode, was built from a clean clone of commit b535cee (same flow files, pending list empty) with `make signoff BUILD=build/run12 NUM_CORES=14 SIGNOFF_ARGS=--record`: synthesis to GDS in 2 h 41 min, a clean detailed route (0 violations, 1 h 32 min, 33.7 GB), no global-route overflow (29.96% used), and sign-off on that database passed every check with setup +15.1 ps, hold +6.2 ps and worst slew 314.7 ps against 320 ps. The closing ECO `eco/signoff_misses.tcl` found no miss in its own view and kept the database. Signing that unchanged copy as `renamer_eco` stopped with `frozen.start is the final layout itself` (the run's one failed step, 18 of 19 steps passed), so `make signoff` now shows the ECO's final database and netlist byte-equal to the flow's instead (commit 88cfa43); its run on the same build is under way (see Closed and open). Setup margin is less than on 8a513e2 (+25.9 ps) and on 62e7a21 (+22.0 ps). The run of 8a513e2 predates the scan-enable tree at the tree stage and the scan port buffers, so its placement differs. The run of 62e7a21 has this run's placement (75,606 placed instances) and the same setup slack in the flow's reports after placement, the tree and global route (+9.6, +12.4 and +10.6 ps); the two part at the tree stage's hold repair (7,106 hold buffers against 7,055, for the 25 ps margin at the chain inputs) and in the detailed route, which this run made at 14 threads against 12. The worst path is the redirect event of the checkpoint unit through the arbiter into `u_queue0/read_pointer[3]`; this record does not separate the two causes.
+**Status: signed off (`SIGNOFF PASS renamer: 29 passed`) on the flow's own routed database, from a whole `make signoff` run; release 1.0 not yet made.** The flow of commit f20dbc2, whose SDC repairs the chain inputs' hold with 25 ps of margin in the flow's own mode, was built from a clean clone of commit b535cee (same flow files, pending list empty) with `make signoff BUILD=build/run12 NUM_CORES=14 SIGNOFF_ARGS=--record`: synthesis to GDS in 2 h 41 min, a clean detailed route (0 violations, 1 h 32 min, 33.7 GB), no global-route overflow (29.96% used), and sign-off on that database passed every check with setup +15.1 ps, hold +6.2 ps and worst slew 314.7 ps against 320 ps. The closing ECO `eco/signoff_misses.tcl` found no miss in its own view and kept the database. Signing that unchanged copy as `renamer_eco` stopped with `frozen.start is the final layout itself` (the run's one failed step, 18 of 19 steps passed), so `make signoff` now shows the ECO's final database and netlist byte-equal to the flow's instead (commit 88cfa43). `make signoff BUILD=build/run12 NUM_CORES=14 SIGNOFF_ARGS=--record` on commit 88cfa43, on the same build with no flow stage redone, then passed all 19 steps in 36 min, with `SIGNOFF PASS renamer: 29 passed` and the same figures. Setup margin is less than on 8a513e2 (+25.9 ps) and on 62e7a21 (+22.0 ps). The run of 8a513e2 predates the scan-enable tree at the tree stage and the scan port buffers, so its placement differs. The run of 62e7a21 has this run's placement (75,606 placed instances) and the same setup slack in the flow's reports after placement, the tree and global route (+9.6, +12.4 and +10.6 ps); the two part at the tree stage's hold repair (7,106 hold buffers against 7,055, for the 25 ps margin at the chain inputs) and in the detailed route, which this run made at 14 threads against 12. The worst path is the redirect event of the checkpoint unit through the arbiter into `u_queue0/read_pointer[3]`; this record does not separate the two causes.
 
 ## Targets and results
 
@@ -35,9 +35,9 @@ Routed layout of the run of commit b535cee (build run12; `flow/picture.tcl` on t
 | routing | no overflow, clean detailed route on M2 to M7 | global route 0 overflow (29.96% used); detailed route 0 violations; sign-off DRC, LVS and routing pass | run of b535cee | met |
 | static IR drop | 3% per rail (21 mV) | 12.9 mV worst rail (VSS), 3.8 mV on VDD, at 95.1 mW | whole `signoff` run, run of b535cee | met |
 | electrical limits | Liberty slew and capacitance, buffered ports | 0 pins over; worst slew 314.7 ps at SS (`u_map_table/place7191/A`) against 320 ps; capacitance at most 19.6 of 23.0 fF; every port buffered | whole `signoff` run, run of b535cee | met, slew within 1.7% of its limit |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS renamer: 29 passed, on the flow's own database | `make signoff BUILD=build/run12 NUM_CORES=14 SIGNOFF_ARGS=--record`, run of b535cee | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS renamer: 29 passed, on the flow's own database; `make signoff` 19 of 19 steps | `make signoff BUILD=build/run12 NUM_CORES=14 SIGNOFF_ARGS=--record`, runs of b535cee and (same build) 88cfa43 | met |
 
-Layout figures come from the run of commit b535cee (`make signoff BUILD=build/run12 NUM_CORES=14 SIGNOFF_ARGS=--record` in a clean clone, 14 threads; the flow files are those of f20dbc2): synthesis to GDS in 2 h 41 min, 1 h 32 min and 33.7 GB of it in the router, which ended clean; sign-off of the flow's database in 23.3 min (`runs/signoff.csv`); the closing ECO and its final stage in 12.5 min; the project's own checks, 16 steps, all passed. Its one failed step was the sign-off of the ECO's unchanged copy as `renamer_eco` (Status). Earlier runs are in `runs/runs.rst`.
+Layout figures come from the run of commit b535cee (`make signoff BUILD=build/run12 NUM_CORES=14 SIGNOFF_ARGS=--record` in a clean clone, 14 threads; the flow files are those of f20dbc2): synthesis to GDS in 2 h 41 min, 1 h 32 min and 33.7 GB of it in the router, which ended clean; sign-off of the flow's database in 23.3 min (`runs/signoff.csv`); the closing ECO and its final stage in 12.5 min; the project's own checks, 16 steps, all passed. Its one failed step was the sign-off of the ECO's unchanged copy as `renamer_eco` (Status); `make signoff` of commit 88cfa43 on the same build then passed all 19 steps in 36 min. Earlier runs are in `runs/runs.rst`.
 
 ## Closed and open
 
