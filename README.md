@@ -6,7 +6,7 @@
 
 Routed layout of the run of commit b535cee (build run12; `flow/picture.tcl` on the hand-off `6_final.odb`, signal layers M1 to M7 only): the four queue-bank pairs along the north edge, each pair's pins facing a shared channel, and the two checkpoint SRAMs on the east side with their pins facing west.
 
-**Status: signed off (`SIGNOFF PASS renamer: 29 passed`) on the flow's own routed database, from a whole `make signoff` run; release 1.0 not yet made.** The flow of commit f20dbc2, whose SDC repairs the chain inputs' hold with 25 ps of margin in the flow's own mode, was built from a clean clone of commit b535cee (same flow files, pending list empty) with `make signoff BUILD=build/run12 NUM_CORES=14 SIGNOFF_ARGS=--record`: synthesis to GDS in 2 h 41 min, a clean detailed route (0 violations, 1 h 32 min, 33.7 GB), no global-route overflow (29.96% used), and sign-off on that database passed every check with setup +15.1 ps, hold +6.2 ps and worst slew 314.7 ps against 320 ps. The closing ECO `eco/signoff_misses.tcl` found no miss in its own view and kept the database. Signing that unchanged copy as `renamer_eco` stopped with `frozen.start is the final layout itself` (the run's one failed step, 18 of 19 steps passed), so `make signoff` now shows the ECO's final database and netlist byte-equal to the flow's instead (commit 88cfa43). `make signoff BUILD=build/run12 NUM_CORES=14 SIGNOFF_ARGS=--record` on commit 88cfa43, on the same build with no flow stage redone, then passed all 19 steps in 36 min, with `SIGNOFF PASS renamer: 29 passed` and the same figures. Setup margin is less than on 8a513e2 (+25.9 ps) and on 62e7a21 (+22.0 ps). The run of 8a513e2 predates the scan-enable tree at the tree stage and the scan port buffers, so its placement differs. The run of 62e7a21 has this run's placement (75,606 placed instances) and the same setup slack in the flow's reports after placement, the tree and global route (+9.6, +12.4 and +10.6 ps); the two part at the tree stage's hold repair (7,106 hold buffers against 7,055, for the 25 ps margin at the chain inputs) and in the detailed route, which this run made at 14 threads against 12. The worst path is the redirect event of the checkpoint unit through the arbiter into `u_queue0/read_pointer[3]`; this record does not separate the two causes.
+**Status: signed off and released as 1.0 at commit 88cfa43 (`SIGNOFF PASS renamer: 30 passed` with `--release`, nothing open), on the flow's own routed database from a whole `make signoff` run.** The flow of commit f20dbc2, whose SDC repairs the chain inputs' hold with 25 ps of margin in the flow's own mode, was built from a clean clone of commit b535cee (same flow files, pending list empty) with `make signoff BUILD=build/run12 NUM_CORES=14 SIGNOFF_ARGS=--record`: synthesis to GDS in 2 h 41 min, a clean detailed route (0 violations, 1 h 32 min, 33.7 GB), no global-route overflow (29.96% used), and sign-off on that database passed every check with setup +15.1 ps, hold +6.2 ps and worst slew 314.7 ps against 320 ps. The closing ECO `eco/signoff_misses.tcl` found no miss in its own view and kept the database. Signing that unchanged copy as `renamer_eco` stopped with `frozen.start is the final layout itself` (the run's one failed step, 18 of 19 steps passed), so `make signoff` now shows the ECO's final database and netlist byte-equal to the flow's instead (commit 88cfa43). `make signoff BUILD=build/run12 NUM_CORES=14 SIGNOFF_ARGS=--record` on commit 88cfa43, on the same build with no flow stage redone, then passed all 19 steps in 36 min, with `SIGNOFF PASS renamer: 29 passed` and the same figures. Setup margin is less than on 8a513e2 (+25.9 ps) and on 62e7a21 (+22.0 ps). The run of 8a513e2 predates the scan-enable tree at the tree stage and the scan port buffers, so its placement differs. The run of 62e7a21 has this run's placement (75,606 placed instances) and the same setup slack in the flow's reports after placement, the tree and global route (+9.6, +12.4 and +10.6 ps); the two part at the tree stage's hold repair (7,106 hold buffers against 7,055, for the 25 ps margin at the chain inputs) and in the detailed route, which this run made at 14 threads against 12. The worst path is the redirect event of the checkpoint unit through the arbiter into `u_queue0/read_pointer[3]`; this record does not separate the two causes.
 
 ## Targets and results
 
@@ -45,7 +45,6 @@ Closed: the interface and specification with every case of the second plan revie
 
 Open:
 
-- Release 1.0. The sign-off run with `--release` (nothing open) and the `v1.0` tag follow the whole `make signoff` run of commit 88cfa43 on the build of run12, which is under way.
 - Setup margin. The run of b535cee meets setup with +15.1 ps against +25.9 ps on 8a513e2 and +22.0 ps on 62e7a21, whose placement it shares; the cause (the tree stage's 51 more hold buffers or the detailed route at another thread count) is not separated.
 
 Known weaknesses:
@@ -58,6 +57,28 @@ Known weaknesses:
 - The grid variants were chosen with scratch solves on the routed database of 2562ab4 (`runs/ir_floorplan.rst`); the scratch script is not kept in the repository.
 - The replay copy of the dependence logic in the rename stage synthesizes to 858 cells, of which 385 drive nothing and are removed at the floorplan (specification, section Measured size).
 - SRAM timing and power rest on the kit's typical-only views, so the figures that involve them are estimates.
+
+## Release 1.0
+
+Release 1.0 is commit 88cfa43, tagged `v1.0`. Its runs, all on one build that began empty in a clean clone:
+
+| step | command | commit | time (UTC, 2026-12-22) | result |
+|---|---|---|---|---|
+| closure run | `make signoff BUILD=build/run12 NUM_CORES=14 SIGNOFF_ARGS=--record` | b535cee | 17:58 to 22:02 | flow to GDS 2 h 41 min; `SIGNOFF PASS renamer: 29 passed`; 18 of 19 steps (the ECO copy's sign-off, Status) |
+| record run | the same command, no flow stage redone | 88cfa43 | 22:03 to 22:39 | `SIGNOFF PASS renamer: 29 passed`, 19 of 19 steps, `runs/signoff.csv` unchanged |
+| release run | `signoff run signoff/renamer.toml --release -j 14 --out build/signoff/release` | 88cfa43 | 22:32 to 23:01 | `SIGNOFF PASS renamer: 30 passed` (record within 2%: 19 of 19 figures), nothing open |
+| hand-off | `make handoff BUILD=build/run12 NUM_CORES=2` | b535cee, on the same database | 21:29 to 21:50 | every view written and checked (`runs/handoff.rst`) |
+
+No figure moved between the closure run and the release run. Commit 88cfa43 differs from b535cee only in `flow/signoff.sh` (the ECO's sign-off when the ECO edits nothing), the records and the picture; the hand-off scripts and flow files are the same, so the views of the hand-off row are those of the release database.
+
+To rebuild and hand off from a clean checkout of `v1.0` (about 3 h 45 min at 14 threads, 34 GB for the router):
+
+    ln -s /var/cache/renamer-build build        # any empty folder with room for 30 GB
+    make signoff BUILD=build/run NUM_CORES=14     # flow to GDS, sign-off, closing ECO, own checks
+    signoff run signoff/renamer.toml --release -j 14 --out build/signoff/release
+    make handoff BUILD=build/run NUM_CORES=2      # views in build/run/handoff
+
+Two runs of the flow at 14 threads (builds run11 and run12) gave the same figures up to the final stage's report; another thread count gives another detailed route.
 
 ## RTL freeze and outline
 
