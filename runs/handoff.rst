@@ -4,7 +4,8 @@ Hand-off views
 The latest views were written by ``make handoff BUILD=build/run12
 NUM_CORES=2`` in the clean clone of commit b535cee after its whole
 ``make signoff`` run, from the hand-off database (the closing ECO's, which
-kept the flow's routed database unchanged). It took about 21 min while the
+kept the flow's routed database unchanged), which is the database of release
+1.0 (commit 88cfa43, whose release run gave the same figures). It took about 21 min while the
 ECO's sign-off shared the machine, and every check passed. The SDC checks
 read the hand-off netlist and SPEF with worst setup slack +15.06 ps (function
 mode) and +1,602.27 ps (shift mode), and worst hold slack +6.22 ps in both,

@@ -215,3 +215,14 @@ Every run that decided something, in order. Timing is setup at the SS corner wit
      - as above
      - as above
      - ``signoff.csv``
+   * - release run, ``signoff run signoff/renamer.toml --release -j 14`` on the same build
+     - 88cfa43, tagged ``v1.0``
+     - ``SIGNOFF PASS renamer: 30 passed`` in 29 min, nothing open, the record check holding all 19 figures within 2% of ``signoff.csv``
+     - +15.1 at sign-off
+     - 0.0
+     - +6.2 ps at sign-off (FF)
+     - as above
+     - as above
+     - as above
+     - as above
+     - ``signoff.csv``, Hand-off views (handoff)
