@@ -69,7 +69,7 @@ Release 1.0 is commit 88cfa43, tagged `v1.0`. Its runs, all on one build that be
 | release run | `signoff run signoff/renamer.toml --release -j 14 --out build/signoff/release` | 88cfa43 | 22:32 to 23:01 | `SIGNOFF PASS renamer: 30 passed` (record within 2%: 19 of 19 figures), nothing open |
 | hand-off | `make handoff BUILD=build/run12 NUM_CORES=2` | b535cee, on the same database | 21:29 to 21:50 | every view written and checked (`runs/handoff.rst`) |
 
-No figure moved between the closure run and the release run. Commit 88cfa43 differs from b535cee only in `flow/signoff.sh` (the ECO's sign-off when the ECO edits nothing), the records and the picture; the hand-off scripts and flow files are the same, so the views of the hand-off row are those of the release database.
+No figure moved between the closure run and the release run. `.ci/run` on a fresh clone of f5050dc (the release commit's code with later records) with an empty HOME passed 8 of 8 steps in 37.2 min. Commit 88cfa43 differs from b535cee only in `flow/signoff.sh` (the ECO's sign-off when the ECO edits nothing), the records and the picture; the hand-off scripts and flow files are the same, so the views of the hand-off row are those of the release database.
 
 To rebuild and hand off from a clean checkout of `v1.0` (about 3 h 45 min at 14 threads, 34 GB for the router):
 
