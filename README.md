@@ -52,10 +52,12 @@ Known weaknesses:
 - The closing ECO found nothing to mend on the run of b535cee, so `make signoff` has not yet shown an ECO that edits; a run that needs one signs its database as `renamer_eco`. The first two passes of the ECO's detailed route sweep the whole die, so even a four-cell ECO costs about 50 min at eight to ten threads and 33 GB, and it can't run beside a full run's router. A second route in one session after DRT-1231 kept the first's violations, so `make eco` restarts the stage in a new session instead; that restart itself has not yet been exercised by a run.
 - One mutant survives: `dec_valid[2]` stuck at 0 in the payload clock-gate enable of `decode_port` changes nothing for the prefix-valid inputs that the interface allows.
 - The scan shift simulation uses its own models of the scan flop and clock gate, and is zero-delay.
-- The hand-off Liberty views leave out the SDC's 5% derates (clock-to-output arcs 4 to 5% low), their setup and hold arcs are up to 26.5 ps optimistic at SS, and each output has only its late clock-to-output, so the parent's hold check at outputs is optimistic (`runs/handoff.rst`).
+- The hand-off Liberty views leave out the SDC's 5% derates (clock-to-output arcs 4 to 5% low), their setup and hold arcs are up to 22.8 ps optimistic at SS on the release views, and each output has only its late clock-to-output, so the parent's hold check at outputs is optimistic (`runs/handoff.rst`).
 - The floorplan drop script (`scripts/ir_floorplan.tcl`, the floorplan's planning estimate) spreads the logic power evenly over the rows and takes the SRAMs' Liberty power as figures of the run of 2562ab4, so it reads somewhat low against the sign-off check on the routed database.
 - The grid variants were chosen with scratch solves on the routed database of 2562ab4 (`runs/ir_floorplan.rst`); the scratch script is not kept in the repository.
 - The replay copy of the dependence logic in the rename stage synthesizes to 858 cells, of which 385 drive nothing and are removed at the floorplan (specification, section Measured size).
+- The integration notes give the clock tree and the models' arcs of the release run; their reference-pin arrivals and output hold margins are still those of the run of 61335d3 (`doc/integration.rst` says which figure is of which run).
+- The worst slew on the release database is 314.7 ps at SS against the 320 ps limit (1.7% margin), at `u_map_table/place7191/A`.
 - SRAM timing and power rest on the kit's typical-only views, so the figures that involve them are estimates.
 
 ## Release 1.0
