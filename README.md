@@ -62,7 +62,7 @@ Known weaknesses:
 
 ## Release 1.0
 
-Release 1.0 is commit 88cfa43, tagged `v1.0`. Its runs, all on one build that began empty in a clean clone:
+Release 1.0 is commit 88cfa43 (the repository holds no tag for it). Its runs, all on one build that began empty in a clean clone:
 
 | step | command | commit | time (UTC, 2026-12-22) | result |
 |---|---|---|---|---|
@@ -73,14 +73,14 @@ Release 1.0 is commit 88cfa43, tagged `v1.0`. Its runs, all on one build that be
 
 No figure moved between the closure run and the release run. `.ci/run` on a fresh clone of f5050dc (the release commit's code with later records) with an empty HOME passed 8 of 8 steps in 37.2 min. Commit 88cfa43 differs from b535cee only in `flow/signoff.sh` (the ECO's sign-off when the ECO edits nothing), the records and the picture; the hand-off scripts and flow files are the same, so the views of the hand-off row are those of the release database.
 
-To rebuild and hand off from a clean checkout of `v1.0` (about 3 h 45 min at 14 threads, 34 GB for the router):
+To rebuild and hand off from a clean checkout of commit 88cfa43 (34 GB for the router):
 
     ln -s /var/cache/renamer-build build        # any empty folder with room for 30 GB
     make signoff BUILD=build/run NUM_CORES=14     # flow to GDS, sign-off, closing ECO, own checks
     signoff run signoff/renamer.toml --release -j 14 --out build/signoff/release
     make handoff BUILD=build/run NUM_CORES=2      # views in build/run/handoff
 
-Two runs of the flow at 14 threads (builds run11 and run12) gave the same figures up to the final stage's report; another thread count gives another detailed route.
+The closure run above took 4 h 4 min to the end of `make signoff` on a machine that other runs shared. A rebuild of commit 0b1eb98 (the code of 1.0 with later records) from a clean checkout with no other files beside it, by the first command above on an otherwise idle 15-core machine, passed 19 of 19 steps in 1 h 47 min, 1 h 22 min of it the flow to GDS, with `SIGNOFF PASS renamer: 28 passed` (the lock check has nothing to compare without the specification's lock copy) and the figures of the targets table: setup +15.055 ps, hold +6.215 ps at FF, 95.06 mW, 12.914 mV of drop, insertion delay 291.2 ps and skew 75.0 ps on the final database (310.2 and 77.1 ps at the tree stage), SLVT 23.1%, no router violation, and a clean `git status` afterwards. Runs of the flow at 14 threads (builds run11, run12 and that rebuild) gave the same figures; another thread count gives another detailed route.
 
 ## RTL freeze and outline
 
