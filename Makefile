@@ -179,7 +179,7 @@ HANDOFF ?= $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_FINAL := $(addprefix $(HANDOFF_RESULTS)/,6_final.odb 6_final.gds 6_final.v 6_final.spef) $(CELLS)/dont_use.txt $(CELLS)/removed.tsv
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,renamer.gds renamer.v renamer.spef renamer_func.sdc renamer_shift.sdc \
-	renamer.lef renamer_slow.lib renamer_fast.lib cell_list.py dont_use.txt removed.tsv)
+	renamer.lef renamer_slow_max.lib renamer_slow_min.lib renamer_fast_max.lib renamer_fast_min.lib cell_list.py dont_use.txt removed.tsv)
 HANDOFF_DEF = $(if $(wildcard $(HANDOFF_RESULTS)/6_final.def),$(HANDOFF_RESULTS)/6_final.def,$(HANDOFF_WORK)/6_final.def)
 HANDOFF_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 HANDOFF_SESSION = openroad -exit -no_splash -threads $(NUM_CORES)
@@ -191,13 +191,14 @@ HANDOFF_LIBS = HANDOFF_SLOW_LIBS="$(SLOW_LIBS)" HANDOFF_FAST_LIBS="$(HANDOFF_FAS
 HANDOFF_SHOWN := dec0_valid[0] dec0_uop_credit[0] alloc_valid[0] alloc_ready retire_valid[0] retire_tag[0] \
 	redirect_valid redirect_checkpoint[0] apb_psel apb_paddr[2] apb_prdata[31]
 
-.PHONY: handoff-final check-lef-pins-case
-.SECONDARY: $(addprefix $(HANDOFF_WORK)/,renamer_func.sdc renamer_shift.sdc renamer_slow.lib renamer_fast.lib)
+.PHONY: handoff-final check-lef-pins-case check-timing-model-case
+.SECONDARY: $(addprefix $(HANDOFF_WORK)/,renamer_func.sdc renamer_shift.sdc) \
+	$(foreach corner,slow fast,$(addprefix $(HANDOFF_WORK)/renamer_$(corner)_,nominal.lib max.lib min.lib))
 
 handoff: $(HANDOFF_VIEWS)
 	@for view in $(HANDOFF_VIEWS); do \
 		test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; done
-	cat $(HANDOFF_WORK)/renamer_slow.arcs $(HANDOFF_WORK)/renamer_fast.arcs
+	cat $(addprefix $(HANDOFF_WORK)/,renamer_slow_max.arcs renamer_slow_min.arcs renamer_fast_max.arcs renamer_fast_min.arcs)
 	ls -l $(HANDOFF)
 
 # views of an earlier run go first, so that none is left that this run did not write
@@ -260,19 +261,26 @@ $(HANDOFF)/renamer.lef: $(HANDOFF_WORK)/renamer.lef $(HANDOFF_DEF)
 	python3 scripts/check_lef_pins.py --lef $< --def $(HANDOFF_DEF) --plan flow/pins.py --tech-lef $(HANDOFF_TECH_LEF)
 	cp $< $@
 
-# Liberty of the function mode, one corner a session, from a hand-off SDC
-# without a driving cell on the clock ports, held to the routed paths of
-# every port at the same corner
-$(HANDOFF_WORK)/renamer_%.lib: $(HANDOFF)/renamer_func.sdc
+# Nominal model of the function mode, one corner a session, from a hand-off
+# SDC without a driving cell on the clock ports, and the routed arcs of every
+# port at the same corner
+$(HANDOFF_WORK)/renamer_%_nominal.lib: $(HANDOFF)/renamer_func.sdc
 	HANDOFF_CORNER=$* HANDOFF_LIBS="$(if $(filter slow,$*),$(SLOW_LIBS),$(HANDOFF_FAST_LIBS))" HANDOFF_ODB=$(HANDOFF_RESULTS)/6_final.odb \
-		HANDOFF_SDC=$< HANDOFF_SPEF=$(HANDOFF_RESULTS)/6_final.spef HANDOFF_LIB_OUT=$@ HANDOFF_PATHS_OUT=$(HANDOFF_WORK)/renamer_$*_paths.json \
+		HANDOFF_SDC=$< HANDOFF_SPEF=$(HANDOFF_RESULTS)/6_final.spef HANDOFF_LIB_OUT=$@ HANDOFF_ARCS_OUT=$(HANDOFF_WORK)/renamer_$*_routed.tsv \
 		$(HANDOFF_SESSION) scripts/handoff_model.tcl > $@.log 2>&1 || { tail -n 5 $@.log; exit 1; }
 	grep "^handoff_model: " $@.log
 
+# late (max) and early (min) views, each arc moved onto its routed path with
+# the SDC's derates
+$(HANDOFF_WORK)/renamer_%_max.lib $(HANDOFF_WORK)/renamer_%_min.lib: $(HANDOFF_WORK)/renamer_%_nominal.lib
+	python3 scripts/bound_timing_model.py --nominal $< --routed $(HANDOFF_WORK)/renamer_$*_routed.tsv \
+		--sdc $(HANDOFF)/renamer_func.sdc --corner $* --max $(HANDOFF_WORK)/renamer_$*_max.lib --min $(HANDOFF_WORK)/renamer_$*_min.lib
+
+# each view held to the routed arcs of its corner
 $(HANDOFF)/renamer_%.lib: $(HANDOFF_WORK)/renamer_%.lib
-	python3 scripts/check_timing_model.py --liberty $< --paths $(HANDOFF_WORK)/renamer_$*_paths.json \
-		--sdc $(HANDOFF)/renamer_func.sdc --corner $* --show $(foreach port,$(HANDOFF_SHOWN),'$(port)') \
-		> $(HANDOFF_WORK)/renamer_$*.arcs || { cat $(HANDOFF_WORK)/renamer_$*.arcs; exit 1; }
+	python3 scripts/check_timing_model.py --liberty $< --routed $(HANDOFF_WORK)/renamer_$(firstword $(subst _, ,$*))_routed.tsv \
+		--sdc $(HANDOFF)/renamer_func.sdc --corner $(firstword $(subst _, ,$*)) --view $(lastword $(subst _, ,$*)) \
+		--show $(foreach port,$(HANDOFF_SHOWN),'$(port)') > $(HANDOFF_WORK)/renamer_$*.arcs || { cat $(HANDOFF_WORK)/renamer_$*.arcs; exit 1; }
 	tail -n 1 $(HANDOFF_WORK)/renamer_$*.arcs
 	cp $< $@
 
@@ -288,6 +296,22 @@ check-lef-pins-case:
 		{ echo "check-lef-pins-case: failed for another reason"; tail -n 5 $(BUILD)/cases/moved_lef_pin.log; exit 1; }
 	@grep "in the final DEF" $(BUILD)/cases/moved_lef_pin.log
 	@echo "check-lef-pins-case: failed as expected"
+
+# a copy of the late SS view with the rising setup arc of alloc_ready 1 ps
+# short must fail the model check
+check-timing-model-case:
+	@test -s $(HANDOFF)/renamer_slow_max.lib && test -s $(HANDOFF_WORK)/renamer_slow_routed.tsv || \
+		{ echo "check-timing-model-case: $(HANDOFF)/renamer_slow_max.lib or its routed arcs are missing, run make handoff first"; exit 1; }
+	mkdir -p $(BUILD)/cases
+	python3 tests/cases/shortened_model_arc.py $(HANDOFF)/renamer_slow_max.lib $(BUILD)/cases/shortened_model_arc.lib alloc_ready
+	@if python3 scripts/check_timing_model.py --liberty $(BUILD)/cases/shortened_model_arc.lib --routed $(HANDOFF_WORK)/renamer_slow_routed.tsv \
+		--sdc $(HANDOFF)/renamer_func.sdc --corner slow --view max > $(BUILD)/cases/shortened_model_arc.log 2>&1; then \
+		echo "check-timing-model-case: the shortened arc passed"; exit 1; fi
+	@grep "alloc_ready setup rise: .* on the unsafe side" $(BUILD)/cases/shortened_model_arc.log || \
+		{ echo "check-timing-model-case: failed for another reason"; tail -n 5 $(BUILD)/cases/shortened_model_arc.log; exit 1; }
+	@grep "FAIL, 1 problems" $(BUILD)/cases/shortened_model_arc.log || \
+		{ echo "check-timing-model-case: other arcs failed too"; tail -n 5 $(BUILD)/cases/shortened_model_arc.log; exit 1; }
+	@echo "check-timing-model-case: failed as expected"
 
 # bump feed points of this floorplan for the sign-off drop analysis
 bumps: $(PLAN)/plan.json

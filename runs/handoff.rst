@@ -1,6 +1,290 @@
 Hand-off views
 ==============
 
+Late and early timing views
+---------------------------
+
+The timing views of the renamer are four Liberty files, a late (max) and an
+early (min) view at SS and at FF, each of one cell ``renamer``. They were
+written by ``make handoff BUILD=build/run12 HANDOFF=build/run12/handoff_101
+NUM_CORES=4`` in the checkout of main with the model changes, from the
+release database of commit b535cee. The run took 22 min 5 s on 4 threads and
+every check passed. Its other views have the sizes of the release views
+below, the SDC checks gave the same worst slacks (+15.06 ps and +1,602.27 ps
+of setup, +6.22 ps of hold) and the LEF check the same 1,010 pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - arcs
+     - OpenSTA takes from it
+     - bytes
+   * - ``renamer_slow_max.lib``
+     - setup, hold, late clock to output, late input to output
+     - setup checks and late paths at SS
+     - 1,075,114
+   * - ``renamer_slow_min.lib``
+     - setup, hold, early clock to output, early input to output
+     - hold checks and early paths at SS
+     - 1,075,115
+   * - ``renamer_fast_max.lib``
+     - as the SS late view
+     - setup checks and late paths at FF
+     - 1,071,808
+   * - ``renamer_fast_min.lib``
+     - as the SS early view
+     - hold checks and early paths at FF
+     - 1,071,546
+
+Each corner is written in an openroad session of its own, since with several
+corners loaded the fast view gets the slow delays. The session reads the
+final database, the hand-off ``renamer_func.sdc`` and the SPEF, and first
+measures every arc on the routed block with the SDC's derates through
+OpenSTA's path ends (``find_timing_paths``), which carry full precision where
+the JSON reports carry four digits. It measures by edge at the pin: setup and
+hold from ``-rise_from`` and ``-fall_from`` each input, clock to output from
+``-rise_to`` and ``-fall_to`` each output, and input to output for each pair.
+The worst path over all endpoints is kept, the latest for setup, hold and
+late arcs and the earliest for early arcs. The same session then writes the
+nominal model with ``write_timing_model``. ``scripts/bound_timing_model.py``
+moves each table of that model onto its routed figure at the SDC's 10 fF plus
+the pin's own capacitance, which a parent counts into the load of the net,
+and rounds each entry by at most 0.01 ps to the safe side. The load slope of
+a delay table is the nominal driver's, times 1.05 in the late view and 0.95
+in the early view, because the parent's derates do not reach the block's
+output driver. Setup and hold arcs are the same in both views, and a parent
+that reads both, as it must, checks setup with the late view and hold with
+the early view.
+
+The routed arcs are in ``work/renamer_slow_routed.tsv`` and
+``renamer_fast_routed.tsv`` of the run, with the data delay, clock latency,
+library margin, slack against the port budget and the endpoint of each.
+``scripts/check_timing_model.py`` holds every table of a view to them, and
+every routed arc to a table. An arc fails on the unsafe side by any amount,
+and on the safe side by more than 10% of the routed figure or 25 ps,
+whichever is larger.
+
+Causes
+~~~~~~
+
+OpenSTA has no way to write these views itself. ``write_timing_model`` takes
+only ``-scene``, ``-library_name`` and ``-cell_name``. Its source
+(``MakeTimingModel::saveSdc``) sets the derating factors aside together with
+the port delays and loads before it times the block, and it writes the max
+delay of each output only. The differences of the earlier views have these
+causes, with figures at SS:
+
+* The SDC's 5% derates on cells and nets. A setup arc holds the late data
+  delay and the early capture latency, and a hold arc the reverse. For the
+  rising setup arc of ``alloc_ready`` the routed path has 289.73 ps of data,
+  a setup time of 51.66 ps and 159.37 ps of clock latency, which gives
+  182.02 ps. The nominal model has 289.73 / 1.05 + 51.66 - 159.37 / 0.95 =
+  159.84 ps, 13.80 ps short on the data and 8.39 ps on the latency. Every
+  setup arc of the earlier views agrees with that reconstruction within
+  0.01 ps at SS and 0.88 ps at FF, and every hold arc within 0.44 ps and
+  0.01 ps.
+* The clock tree's early and late latency. The nominal model has one latency
+  of the tree, where the routed setup check uses the early one and hold the
+  late one. The rising hold arc of ``alloc_ready`` is 249.82 ps of late
+  latency less 95.41 ps of early data less 0.54 ps, that is 153.86 ps,
+  against the nominal 136.95 ps.
+* A late arc to an output is short by its derate and by 0.3 to 4.5 ps more
+  (0.3 to 4.8 ps at FF). The table adds only the output driver's delay for
+  the load, not the longer wire delay from the driver to the pin under that
+  load. The rising clock-to-output arc of ``apb_prdata[26]`` is 373.67 ps
+  on the routed path without derates (a scratch openroad session on the
+  same database and SDC with the derates set to 1.0) and 369.88 ps in the
+  model at its 20.56 fF (10 fF and the pin's 10.56 fF), and the path ends
+  in 16.26 ps of wire after the driver. Routed with derates it is
+  392.36 ps.
+* Each output had only its late arc. The early routed paths are 28.4 to
+  206.3 ps shorter at SS and 14.4 to 107.2 ps at FF, which a parent's hold
+  check at the output took as margin.
+* The SRAMs' 10% derate enters no arc. None of the 4,902 routed arcs at
+  either corner passes an SRAM. If one did, its routed figure would carry
+  that derate.
+* The reference pin of the port budgets is no cause. The arcs count from
+  the block's clock pin in the model and in the routed measurement alike,
+  so the reference drops out, as the setup reconstruction shows.
+
+The earlier check compared the worst path of each port with the larger of the
+rise and fall tables, and read its paths after ``write_timing_model``. That
+command leaves the paths to the outputs without the SDC's 10 fF load once it
+has run. A development run of the same command into
+``build/run12/handoff_dev``, which still measured after the model, had them
+0.5 to 33.4 ps short at SS (``apb_prdata[16]``). The session now measures
+before it writes the model. The nominal model is then written with that load
+still on the output nets, so its delay tables are 21 to 37 ps above those of
+the earlier views at SS (11 to 16 ps at FF), with the same slopes. Only the
+slopes are used.
+
+Model less routed at the hand-off load, by edge, before (the release views of
+``build/run12/handoff``, held to this run's routed arcs as the check holds a
+view) and after (this run), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - arcs by edge
+     - SS before
+     - SS after
+     - FF before
+     - FF after
+   * - setup at inputs
+     - 850
+     - -23.57 to -6.53
+     - 0.00 to 0.01
+     - -14.42 to -3.89
+     - 0.00 to 0.01
+   * - hold at inputs
+     - 848
+     - -22.54 to -6.97
+     - 0.00 to 0.01
+     - -13.58 to -4.18
+     - 0.00 to 0.01
+   * - clock to output, late
+     - 1,102
+     - -26.43 to -14.62
+     - 0.00 to 0.01
+     - -16.53 to -9.33
+     - 0.00 to 0.01
+   * - clock to output, early
+     - 1,102
+     - +28.44 to +206.34
+     - -0.01 to 0.00
+     - +14.36 to +107.23
+     - -0.01 to 0.00
+   * - input to output, late
+     - 500
+     - -21.47 to -11.60
+     - 0.00 to 0.01
+     - -13.08 to -7.12
+     - 0.00 to 0.01
+   * - input to output, early
+     - 500
+     - +16.26 to +77.54
+     - -0.01 to 0.00
+     - +8.00 to +39.32
+     - -0.01 to 0.00
+
+The earlier views had one table for both, so their early rows compare the
+late arc with the early path. The earlier table below counts 404 setup and 39
+input-to-output arcs because it took one path per port. The least routed
+slack against the port budgets is unchanged by the views: setup 82.9 ps at
+SS (``alloc_ready``), hold 38.5 ps at SS and 14.6 ps at FF
+(``apb_pwdata[1]``), early clock to output 96.3 ps at SS and 45.7 ps at FF
+(``alloc_uop[39]``).
+
+Clock tree arcs
+~~~~~~~~~~~~~~~
+
+The clock pins keep ``write_timing_model``'s ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs in both views, nominal and without derates.
+With propagated clocks OpenSTA does not use them, since the setup, hold and
+clock-to-output arcs hold the tree. With ideal clocks it takes the ideal
+clock as the clock at the registers and shifts each arc by the tree, which
+it reports as ``macro clock tree delay``. The arcs are bounds only with
+propagated clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS min, rise and fall (ps)
+     - SS max, rise and fall (ps)
+     - FF min, rise and fall (ps)
+     - FF max, rise and fall (ps)
+   * - ``clk``
+     - 189.89, 199.59
+     - 267.73, 276.35
+     - 125.17, 129.53
+     - 176.32, 182.77
+   * - ``apb_clk``
+     - 63.45, 71.57
+     - 78.41, 83.92
+     - 43.35, 43.81
+     - 50.78, 50.73
+
+Reading the views in a parent
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SS views of this run were read in a scratch OpenSTA session under a small
+parent netlist with one ``renamer`` instance, ``alloc_ready`` from a port with
+500 ps of input delay and ``alloc_valid`` to ports with 500 ps of output delay
+and 10 fF, and propagated clocks::
+
+   define_corners slow
+   read_liberty -corner slow -max renamer_slow_max.lib
+   read_liberty -corner slow -min renamer_slow_min.lib
+
+The setup check took 182.03 ps and the hold check 153.87 ps, against the
+routed 182.02 ps and 153.86 ps. The rising clock to ``alloc_valid[0]`` was
+476.23 ps late and 409.78 ps early, against the routed 476.23 ps and 409.79
+ps. A first version of these views, anchored at 10 fF without the pin's
+capacitance, gave an early arc of 410.54 ps in that parent, 0.75 ps too late,
+so the anchoring load now includes it. OpenSTA takes a check's margin at the
+analysis point of its data path (``PathEndCheck::margin``), so a setup
+constraint comes from the max library and a hold constraint from the min
+library. The same parent showed it with the release SS view as max library and
+a copy with every constraint 1,000 ps larger as min library, where only the
+hold check took the larger figure.
+
+The views hold the block's derates. A parent that derates every cell sets
+the factors of the renamer instances back to 1.0, and the derates of section
+Reading the views below belong to the views of release 1.0 only.
+
+Checks shown failing
+~~~~~~~~~~~~~~~~~~~~
+
+``make check-timing-model-case BUILD=build/run12
+HANDOFF=build/run12/handoff_101`` copies the SS late view with the rising
+setup arc of ``alloc_ready`` 1 ps short (``tests/cases/shortened_model_arc.py``)
+and expects the model check to fail on it::
+
+   shortened_model_arc: alloc_ready setup rise 182.03 ps written as 181.03 ps in build/run12/cases/shortened_model_arc.lib
+   check_timing_model: alloc_ready setup rise: the model's 181.03 ps lies 0.99 ps on the unsafe side of the routed 182.02 ps
+   check_timing_model: FAIL, 1 problems
+   check-timing-model-case: failed as expected
+
+The check was also run by hand on the SS views and routed arcs of that run,
+each time with one fault:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - failure reported
+   * - the view missing
+     - ``is missing or empty``
+   * - the rising hold arc of ``alloc_ready`` 30 ps long
+     - ``lies 30.01 ps on the safe side of the routed 153.86 ps, more than the 25.0 ps allowed``
+   * - the hold arc of ``alloc_ready`` removed
+     - ``has a routed hold rise path from clk but no such arc in the model``
+   * - a line of the routed arcs that does not parse
+     - ``line 11 has 1 fields``
+   * - a routed setup arc at ``apb_penable``, which has none
+     - ``has a routed setup rise path from clk but no such arc in the model``
+   * - the late view checked as the early one
+     - 1,602 arcs on the unsafe side
+
+Not checked
+~~~~~~~~~~~
+
+The arcs are bounds at the 10 fF load of the hand-off SDC. At other loads
+the tables follow the nominal driver slope times the derate, which leaves
+out the wire delay after the driver under the added load, as in the causes
+above. The setup and hold arcs are scalars, so a data slew at the pins other
+than the ``BUFx2_ASAP7_75t_L`` drive of the SDC, or a clock slew other than
+the ideal edge at the clock pins, is not modelled. The views' setup and
+hold arcs at ``rst_n`` and ``apb_rst_n`` are the clocked recovery checks of
+the reset synchronizers, which the hand-off SDC itself times with a
+``set_max_delay -ignore_clock_latency`` of one period.
+
+Views of release 1.0
+--------------------
+
 The latest views were written by ``make handoff BUILD=build/run12
 NUM_CORES=2`` in the clean clone of commit b535cee after its whole
 ``make signoff`` run, from the hand-off database (the closing ECO's, which

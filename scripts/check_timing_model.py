@@ -1,16 +1,26 @@
 #!/usr/bin/env python3
-"""Hold a hand-off Liberty model of the renamer against the routed paths of its ports."""
+"""Hold a hand-off timing view of the renamer to the routed arcs of its ports."""
 
 import argparse
 import bisect
-import json
+import csv
 import pathlib
 import re
 import sys
 
-SRAM_CELLS = ("fakeregfile_32x46", "fakeram7_64x256")
-PICOSECONDS = 1e12
-NOTED_PERCENT = 5.0
+ROUTED_FIELDS = ["port", "kind", "related", "edge", "value", "data", "latency", "margin", "slack", "sram", "through"]
+
+# an arc may lie this far on the safe side of the routed path
+PESSIMISM_PERCENT = 10.0
+PESSIMISM_PS = 25.0
+
+# model arc of each routed kind, and the routed kinds each view holds
+TIMING_TYPES = {"setup": "setup_rising", "hold": "hold_rising", "clock_late": "rising_edge", "clock_early": "rising_edge",
+                "combinational_late": "combinational", "combinational_early": "combinational"}
+VIEW_KINDS = {"max": ("setup", "hold", "clock_late", "combinational_late"),
+              "min": ("setup", "hold", "clock_early", "combinational_early")}
+TABLES = {"setup_rising": ("rise_constraint", "fall_constraint"), "hold_rising": ("rise_constraint", "fall_constraint"),
+          "rising_edge": ("cell_rise", "cell_fall"), "combinational": ("cell_rise", "cell_fall")}
 
 
 class ModelError(Exception):
@@ -65,6 +75,7 @@ def read_model(path):
     pins = {}
     for name, body in groups(cells["renamer"], "pin"):
         direction = re.search(r"direction\s*:\s*(\w+)", body)
+        capacitance = re.search(r"^\s*capacitance\s*:\s*([-0-9.eE]+)\s*;", body, flags=re.M)
         arcs = []
         for _arguments, timing in groups(body, "timing"):
             related = re.search(r'related_pin\s*:\s*"([^"]+)"', timing)
@@ -80,7 +91,8 @@ def read_model(path):
                 if found:
                     tables[table_name] = found
             arcs.append({"related": related.group(1) if related else None, "kind": kind.group(1), "tables": tables})
-        pins[name] = {"direction": direction.group(1) if direction else None, "arcs": arcs}
+        pins[name] = {"direction": direction.group(1) if direction else None, "arcs": arcs,
+                      "capacitance": float(capacitance.group(1)) if capacitance else 0.0}
     if not pins:
         raise ModelError(f"{path} has no pins")
     return pins
@@ -100,74 +112,57 @@ def at_load(entry, load):
     return values[low] + fraction * (values[low + 1] - values[low])
 
 
-def model_value(pins, port, kind, related, load):
+def model_value(pins, port, timing_type, related, edge, load):
     pin = pins.get(port)
     if pin is None:
         return None
-    wanted = {"setup": ("setup_rising", ("rise_constraint", "fall_constraint")),
-              "hold": ("hold_rising", ("rise_constraint", "fall_constraint")),
-              "clock to output": ("rising_edge", ("cell_rise", "cell_fall")),
-              "combinational": ("combinational", ("cell_rise", "cell_fall"))}[kind]
-    values = []
-    for arc in pin["arcs"]:
-        if arc["kind"] == wanted[0] and arc["related"] == related:
-            values += [at_load(arc["tables"][name], load) for name in wanted[1] if name in arc["tables"]]
-    return max(values) if values else None
+    table = TABLES[timing_type][0 if edge == "rise" else 1]
+    # a parent counts the pin's own capacitance into the load of its net
+    values = [at_load(arc["tables"][table], load + pin["capacitance"]) for arc in pin["arcs"]
+              if arc["kind"] == timing_type and arc["related"] == related and table in arc["tables"]]
+    if len(values) > 1:
+        raise ModelError(f"pin {port} has {len(values)} {timing_type} {table} tables from {related}")
+    return values[0] if values else None
 
 
-# routed paths
-
-def read_paths(path):
-    text = path.read_text()
-    decoder = json.JSONDecoder()
-    position = 0
-    reports = []
-    while True:
-        while position < len(text) and text[position].isspace():
-            position += 1
-        if position >= len(text):
-            break
-        try:
-            report, position = decoder.raw_decode(text, position)
-        except json.JSONDecodeError as error:
-            raise ModelError(f"{path}: unreadable report at character {position}: {error.msg}")
-        if "checks" not in report:
-            raise ModelError(f"{path}: a report without checks at character {position}")
-        reports.append(report)
-    if not reports:
-        raise ModelError(f"{path} holds no path report")
-    return reports
+def model_tables(pins):
+    """Every delay and constraint table of the model, without the clock tree."""
+    found = set()
+    for port, pin in pins.items():
+        for arc in pin["arcs"]:
+            if arc["kind"].endswith("clock_tree_path"):
+                continue
+            if arc["kind"] not in TABLES:
+                raise ModelError(f"pin {port} has a {arc['kind']} arc, which the check does not know")
+            for table in TABLES[arc["kind"]]:
+                if table in arc["tables"]:
+                    found.add((port, arc["kind"], arc["related"], "rise" if "rise" in table else "fall"))
+    return found
 
 
-def picoseconds(value):
-    return float(value) * PICOSECONDS
+# routed arcs
 
-
-def routed_arc(check, ports):
-    """The arc that the model makes of this path, as port, kind, clock or related pin, and value in ps."""
-    source = check["source_path"]
-    start = source[0]["pin"]
-    end = check["endpoint"]
-    arrival = picoseconds(check["data_arrival_time"])
-    if start in ports and check["type"] == "check":
-        target = check["target_clock_path"]
-        latency = picoseconds(target[-1]["arrival"]) - picoseconds(target[0]["arrival"])
-        data = arrival - picoseconds(source[0]["arrival"])
-        margin = picoseconds(check["margin"])
-        if check["path_type"] == "max":
-            return start, "setup", check["target_clock"], data + margin - latency
-        return start, "hold", check["target_clock"], latency - data + margin
-    if start in ports and end in ports and check["type"] == "output_delay":
-        return end, "combinational", start, arrival - picoseconds(source[0]["arrival"])
-    if end in ports and check["type"] == "output_delay" and "source_clock_path" in check:
-        edge = picoseconds(check["source_clock_path"][0]["arrival"])
-        return end, "clock to output", check["source_clock"], arrival - edge
-    return None
-
-
-def rests_on_sram(check):
-    points = check.get("source_clock_path", []) + check["source_path"] + check.get("target_clock_path", [])
-    return any(point.get("cell") in SRAM_CELLS for point in points)
+def read_routed(path):
+    rows = []
+    with path.open() as handle:
+        reader = csv.reader(handle, delimiter="\t")
+        if next(reader, None) != ROUTED_FIELDS:
+            raise ModelError(f"{path} does not begin with the routed arc header")
+        for number, fields in enumerate(reader, start=2):
+            if len(fields) != len(ROUTED_FIELDS):
+                raise ModelError(f"{path} line {number} has {len(fields)} fields")
+            row = dict(zip(ROUTED_FIELDS, fields))
+            if row["kind"] not in TIMING_TYPES or row["edge"] not in ("rise", "fall") or row["sram"] not in ("0", "1"):
+                raise ModelError(f"{path} line {number} is not a routed arc: {' '.join(fields[:4])}")
+            try:
+                for name in ("value", "data", "latency", "margin", "slack"):
+                    row[name] = float(row[name])
+            except ValueError:
+                raise ModelError(f"{path} line {number} has a field that is no number")
+            rows.append(row)
+    if not rows:
+        raise ModelError(f"{path} holds no routed arc")
+    return rows
 
 
 def sdc_load(path):
@@ -180,84 +175,91 @@ def sdc_load(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--liberty", required=True, type=pathlib.Path)
-    parser.add_argument("--paths", required=True, type=pathlib.Path)
+    parser.add_argument("--routed", required=True, type=pathlib.Path)
     parser.add_argument("--sdc", required=True, type=pathlib.Path)
     parser.add_argument("--corner", required=True)
+    parser.add_argument("--view", required=True, choices=("max", "min"))
     parser.add_argument("--show", nargs="*", default=[], help="ports whose arcs are listed")
     args = parser.parse_args()
 
     try:
-        for path in (args.liberty, args.paths, args.sdc):
+        for path in (args.liberty, args.routed, args.sdc):
             if not path.is_file() or path.stat().st_size == 0:
                 raise ModelError(f"{path} is missing or empty")
         pins = read_model(args.liberty)
-        reports = read_paths(args.paths)
+        tables = model_tables(pins)
+        routed = read_routed(args.routed)
         load = sdc_load(args.sdc)
+        failures = []
+        rows = []
+        held = set()
+        for row in routed:
+            if row["kind"] not in VIEW_KINDS[args.view]:
+                continue
+            timing_type = TIMING_TYPES[row["kind"]]
+            model = model_value(pins, row["port"], timing_type, row["related"], row["edge"], load)
+            if model is None:
+                failures.append(f"{row['port']} has a routed {row['kind']} {row['edge']} path from {row['related']} "
+                                f"but no such arc in the model")
+                continue
+            held.add((row["port"], timing_type, row["related"], row["edge"]))
+            # the amount by which the arc is on the safe side
+            early = row["kind"].endswith("early")
+            excess = row["value"] - model if early else model - row["value"]
+            rows.append(dict(row, model=model, excess=excess, model_slack=row["slack"] - excess))
+        for port, timing_type, related, edge in sorted(tables - held):
+            failures.append(f"{port} has a {timing_type} {edge} arc from {related} without a routed path")
     except ModelError as error:
         print(f"check_timing_model: FAIL, {error}")
         return 1
 
-    ports = set(pins)
-    failures = []
-    rows = []
-    for report in reports:
-        for check in report["checks"]:
-            if check["type"] == "path_delay":
-                continue
-            found = routed_arc(check, ports)
-            if found is None:
-                failures.append(f"path {check['startpoint']} to {check['endpoint']} ({check['type']}) fits no arc of the model")
-                continue
-            port, kind, related, routed = found
-            early = check["path_type"] == "min" and kind in ("clock to output", "combinational")
-            kind_shown = f"{kind}, early" if early else kind
-            model = model_value(pins, port, kind, related, load)
-            if model is None:
-                failures.append(f"{port} has a routed {kind} path from {related} but no such arc in the model")
-                continue
-            slack = picoseconds(check["slack"])
-            # The parent sees the model's arc in place of the routed one. The
-            # model has one clock-to-output per arc, the late one, which the
-            # parent's hold check at an output then takes as the early one.
-            if early:
-                model_slack = slack + model - routed
-            else:
-                model_slack = slack + routed - model
-            # a combinational arc is listed under its input
-            key, shown_as, shown_from = (related, f"{related} to {port}", "") if kind == "combinational" else (port, port, related)
-            rows.append({"port": port, "key": key, "name": shown_as, "kind": kind_shown, "related": shown_from,
-                         "routed": routed, "model": model, "slack": slack, "model_slack": model_slack,
-                         "estimate": rests_on_sram(check)})
+    print(f"check_timing_model: {args.liberty} at {args.corner}, {args.view} view, {len(pins)} pins, "
+          f"load {load:g} fF, {len(rows)} routed arcs held")
+    for row in rows:
+        allowed = max(PESSIMISM_PERCENT / 100 * abs(row["value"]), PESSIMISM_PS)
+        name = f"{row['related']} to {row['port']}" if row["kind"].startswith("combinational") else row["port"]
+        if row["excess"] < -1e-6:
+            failures.append(f"{name} {row['kind']} {row['edge']}: the model's {row['model']:.2f} ps lies "
+                            f"{-row['excess']:.2f} ps on the unsafe side of the routed {row['value']:.2f} ps")
+        elif row["excess"] > allowed:
+            failures.append(f"{name} {row['kind']} {row['edge']}: the model's {row['model']:.2f} ps lies "
+                            f"{row['excess']:.2f} ps on the safe side of the routed {row['value']:.2f} ps, "
+                            f"more than the {allowed:.1f} ps allowed")
+        if row["model_slack"] < 0:
+            failures.append(f"{name} {row['kind']} {row['edge']}: with the model's {row['model']:.2f} ps the port budget "
+                            f"fails by {-row['model_slack']:.2f} ps")
 
-    print(f"check_timing_model: {args.liberty} at {args.corner}, {len(pins)} pins, load {load:g} fF, "
-          f"{len(rows)} routed arcs compared")
-    shown = sorted((row for row in rows if row["key"] in args.show), key=lambda row: (args.show.index(row["key"]), row["kind"]))
-    missing = [port for port in args.show if port not in {row["key"] for row in rows}]
-    for port in missing:
-        failures.append(f"{port} was asked for but has no routed arc")
+    # listed ports, a combinational arc under its input
+    def key(row):
+        return row["related"] if row["kind"].startswith("combinational") else row["port"]
+    shown = sorted((row for row in rows if key(row) in args.show),
+                   key=lambda row: (args.show.index(key(row)), row["kind"], row["port"], row["edge"]))
+    for port in args.show:
+        if port not in {key(row) for row in rows}:
+            failures.append(f"{port} was asked for but has no routed arc")
     if shown:
-        print(f"  {'port':28s} {'arc':24s} {'clock':8s} {'model':>8s} {'routed':>8s} {'diff':>7s} {'slack':>8s} {'with model':>10s}")
+        print(f"  {'port':28s} {'arc':20s} {'edge':5s} {'clock':8s} {'model':>8s} {'routed':>8s} {'diff':>6s} "
+              f"{'slack':>8s} {'with model':>10s}")
         for row in shown:
-            difference = 100.0 * (row["model"] - row["routed"]) / abs(row["routed"]) if row["routed"] else float("nan")
-            note = " estimate" if row["estimate"] else ""
-            print(f"  {row['name']:28s} {row['kind']:24s} {row['related']:8s} {row['model']:8.1f} {row['routed']:8.1f} "
-                  f"{difference:6.1f}% {row['slack']:8.1f} {row['model_slack']:10.1f}{note}")
+            combinational = row["kind"].startswith("combinational")
+            name = f"{row['related']} to {row['port']}" if combinational else row["port"]
+            print(f"  {name:28s} {row['kind']:20s} {row['edge']:5s} {'' if combinational else row['related']:8s} "
+                  f"{row['model']:8.2f} {row['value']:8.2f} {row['model'] - row['value']:6.2f} "
+                  f"{row['slack']:8.1f} {row['model_slack']:10.1f}{' sram' if row['sram'] == '1' else ''}")
 
     # summary by kind
-    for kind in sorted({row["kind"] for row in rows}):
+    for kind in VIEW_KINDS[args.view]:
         group = [row for row in rows if row["kind"] == kind]
-        differences = [row["model"] - row["routed"] for row in group]
-        over = [row for row in group if row["routed"] and abs(row["model"] - row["routed"]) > NOTED_PERCENT / 100 * abs(row["routed"])]
-        worst = min(group, key=lambda row: row["model_slack"])
+        if not group:
+            failures.append(f"the routed arcs hold no {kind} arc")
+            continue
+        differences = [row["model"] - row["value"] for row in group]
         routed_worst = min(group, key=lambda row: row["slack"])
-        estimates = sum(row["estimate"] for row in group)
-        print(f"  {kind}: {len(group)} arcs, model less routed {min(differences):.1f} to {max(differences):.1f} ps, "
-              f"{len(over)} over {NOTED_PERCENT:g}%, least slack {routed_worst['slack']:.1f} ps routed at {routed_worst['port']} "
-              f"and {worst['model_slack']:.1f} ps with the model at {worst['port']}, {estimates} through an SRAM")
-        for row in group:
-            if row["model_slack"] < 0:
-                failures.append(f"{row['port']}: with the model's {kind} of {row['model']:.1f} ps the port budget fails by "
-                                f"{-row['model_slack']:.1f} ps (routed {row['routed']:.1f} ps, slack {row['slack']:.1f} ps)")
+        model_worst = min(group, key=lambda row: row["model_slack"])
+        print(f"  {kind}: {len(group)} arcs, model less routed {min(differences):.2f} to {max(differences):.2f} ps, "
+              f"least slack {routed_worst['slack']:.1f} ps routed at {routed_worst['port']} and "
+              f"{model_worst['model_slack']:.1f} ps with the model at {model_worst['port']}, "
+              f"{sum(row['sram'] == '1' for row in group)} through an SRAM")
 
     if failures:
         for failure in failures[:20]:
