@@ -3,7 +3,29 @@ Renamer integration
 
 The renamer is handed to the application processor as a hardened block, which the processor places eight times. It is closed flat on ASAP7 at 900 MHz on ``clk``, with its own clock tree, scan chains, power mesh up to M9 and ten SRAM macros inside. This document gives what the parent needs to place, connect, clock, power and time the copies. The ports' behaviour is specified in Renamer interface, and the design in Renamer specification.
 
-Every figure names the run that made it. The hand-off views are those of the run of commit b535cee (Runs, Hand-off views), and the clock tree's figures, the models' clock-tree arcs and their margins at the inputs below are of that run. Figures that do not name b535cee are of the run of commit 61335d3, whose final stage was redone on commit 8a513e2 (the slew ECO); the outline, pins, grid and macros are the same in both runs, and the port budgets are those of the SDC, which neither run changed.
+The figures are of release 1.0, whose database was built from commit b535cee (build ``run12``) and signed off at commit 88cfa43. Each names one of the runs on that database below. The hand-off views are those of release 1.0.1, written from the same database by the hand-off run of 1.0.1, which differs from the earlier hand-off run only in the timing models (Runs, Hand-off views).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - command
+   * - release run
+     - 88cfa43
+     - ``signoff run signoff/renamer.toml --release -j 14 --out build/signoff/release``
+   * - record run
+     - 88cfa43
+     - ``make signoff BUILD=build/run12 NUM_CORES=14 SIGNOFF_ARGS=--record``, whose own checks include the clock tree and the scan shift
+   * - hand-off run
+     - b535cee, whose hand-off scripts are those of 88cfa43
+     - ``make handoff BUILD=build/run12 NUM_CORES=2``
+   * - hand-off run of 1.0.1
+     - the checkout of main with the bounded timing models, committed as release 1.0.1
+     - ``make handoff BUILD=build/run12 HANDOFF=build/run12/handoff_101 NUM_CORES=4``
+   * - read-out
+     - 0b1eb98 with the read-out scripts
+     - ``scripts/integration_figures.tcl`` at SS and FF and ``scripts/integration_layout.tcl`` on the hand-off database (Runs, Integration figures)
 
 Views
 -----
@@ -21,8 +43,8 @@ Views
      - ``renamer.lef``
      - placement and routing of the parent
    * - timing models
-     - ``renamer_slow.lib`` (SS), ``renamer_fast.lib`` (FF)
-     - the parent's timing in the function mode, one corner a session
+     - ``renamer_slow_max.lib``, ``renamer_slow_min.lib`` (SS), ``renamer_fast_max.lib``, ``renamer_fast_min.lib`` (FF)
+     - the parent's timing in the function mode, a late and an early view of each corner, one corner a session
    * - netlist
      - ``renamer.v``
      - flat timing and equivalence of the parent, with scan and the clock tree and without fill, decap or tap cells
@@ -41,14 +63,14 @@ ASAP7 has one extraction rule set, so the one SPEF serves both corners.
 Outline and origin
 ------------------
 
-The block is a rectangle of 209.736 by 139.86 µm (29,334 µm²) with its origin at the south-west corner (``FOREIGN renamer 0 0``). The core lies 1.08 µm inside each edge, 207.58 by 137.70 µm, and its rows are 0.27 µm high on the 0.054 µm site. The outline was fixed at RTL freeze (Renamer specification, section Floorplan).
+The block is a rectangle of 209.736 by 139.86 µm (29,334 µm²) with its origin at the south-west corner (``FOREIGN renamer 0 0``). The core lies 1.08 µm inside each edge, 207.58 by 137.70 µm, and its rows are 0.27 µm high on the 0.054 µm site (read-out). The outline was fixed at RTL freeze (Renamer specification, section Floorplan).
 
 In orientation R0 the clock enters at the north-west corner, the decode clusters on the north edge and allocate and retire on the south edge. A copy mirrored about the y axis (MY) has its clock at the north-east corner and the pins of cluster 1 west of those of cluster 0.
 
 Pins
 ----
 
-Signal pins are 0.024 µm wide and 0.084 µm deep, on M5 on the north and south edges and on M4 on the east and west edges. Each group lies in a region along its edge, counted from the west end on the north and south edges and from the south end on the east and west edges. The order of the pins inside a region is the pin placer's, and the abstract gives each pin's position.
+Signal pins are 0.024 µm wide and 0.084 µm deep, on M5 on the north and south edges and on M4 on the east and west edges. Each group lies in a region along its edge, counted from the west end on the north and south edges and from the south end on the east and west edges. The order of the pins inside a region is the pin placer's, and the abstract gives each pin's position. The pin sizes and the positions as placed (pin centres) are the read-out's.
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +143,7 @@ Signal pins are 0.024 µm wide and 0.084 µm deep, on M5 on the north and south 
      - 2
      - the whole outline
      - M9
-     - 31 and 30 straps
+     - 30 and 29 straps
      -
 
 ``apb_clk`` lies at 89.87 µm and ``apb_rst_n`` at 90.35 µm on the east edge, ``scan_en`` at 70.09 µm and ``test_mode`` at 98.51 µm on the west edge. The densest run is the allocate port, 482 pins placed over 88.4 µm, one pin every 0.18 µm, which is about one in four M5 tracks at the 48 nm pitch. The pin plan is checked against the abstract and the final DEF by ``scripts/check_lef_pins.py`` on every hand-off.
@@ -129,7 +151,7 @@ Signal pins are 0.024 µm wide and 0.084 µm deep, on M5 on the north and south 
 Clock
 -----
 
-``clk`` enters at the north-west corner and ``apb_clk`` on the east edge. Each copy has its own tree from the pin. The parent's tree must deliver ``clk`` to each copy's pin early by the block's insertion delay, so that the block's registers are clocked with the parent's.
+``clk`` enters at the north-west corner and ``apb_clk`` on the east edge. Each copy has its own tree from the pin. The parent's tree must deliver ``clk`` to each copy's pin early by the clock arrival at the block's reference pin (below), so that the block's registers are clocked with the parent's and the port budgets hold.
 
 .. list-table::
    :header-rows: 1
@@ -144,14 +166,34 @@ Clock
      - 77.1 ps
      - 75.0 ps
 
-These are the run of b535cee (the hand-off database of release 1.0's closure run), measured by ``scripts/clock_tree.tcl`` at SS with the flow's ``BUFx8_ASAP7_75t_L`` driving the port, on the tree stage's database with its clock wires estimated on M5 and on the final database with its SPEF (Runs, Clock tree). The final figure is the one to balance. The insertion delay limit was 350 ps and the skew limit 80 ps.
+These are the record run's, measured by ``scripts/clock_tree.tcl`` at SS with the flow's ``BUFx8_ASAP7_75t_L`` driving the port, on the tree stage's database with its clock wires estimated on M5 and on the hand-off database with its SPEF (Runs, Clock tree). The same command at commit b535cee, which built the database, gave the same figures. The insertion delay limit was 350 ps and the skew limit 80 ps. They give the spread of the block's sinks, and the latest sink is an SRAM clock pin.
 
-The port budgets count from the mean clock arrival at the registers, which the hand-off SDC gives as the clock pin of the register nearest that mean. With no driving cell on the port, that register's clock arrives 254.9 ps after the ``clk`` pin at SS and 167.2 ps at FF, and ``apb_clk`` 77.0 ps and 50.0 ps after its pin (Runs, Hand-off views). That paragraph's arrivals are of the run of 61335d3; the run of b535cee takes the clock pin of ``u_checkpoint/g_record[53].fields[22]$_DFF_P_`` as its reference, and its arrivals were not read out. The timing models of the run of b535cee carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``, 189.9 and 267.7 ps at SS and 125.2 and 176.3 ps at FF for a rising edge (``apb_clk`` 63.4 and 78.4 ps, 43.4 and 50.8 ps), without the derates.
+The port budgets count from the mean clock arrival at the registers, which the hand-off SDC gives as a reference pin, the clock pin of the register nearest that mean at SS and FF together. The hand-off SDC has no driving cell on the clock ports, and a port path adds the reference pin's late arrival to a maximum external delay and its early arrival to a minimum one, both with the 5% derates. The timing models of release 1.0.1 carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``, 189.9 and 267.7 ps at SS and 125.2 and 176.3 ps at FF for a rising edge (``apb_clk`` 63.4 and 78.4 ps, 43.4 and 50.8 ps), without the derates. OpenSTA adds them only when the parent is timed with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - reference pin
+     - SS, late and early (ps)
+     - FF, late and early (ps)
+   * - ``clk``
+     - ``u_checkpoint/g_record[53].fields[22]$_DFF_P_/CLK``
+     - 258.0, 223.1
+     - 169.4, 147.6
+   * - ``apb_clk``
+     - ``u_apb_regs/cluster_width_copy[0]$_SDFF_PP0_/CLK``
+     - 77.7, 66.6
+     - 50.5, 43.8
+
+The arrivals are the read-out's, with the hand-off SDC and SPEF and an ideal edge at the pin. Sign-off reports another figure of the same tree, ``clock_arrival_clk_func_SS_ns`` and ``clock_arrival_clk_func_FF_ns`` (0.250 and 0.162 ns in the release run). It is the mean over the block's registers, SRAMs left out, of each register's clock arrival midway between its early and late arrival, timed with the flow's SDC, which drives the clock port with ``BUFx8_ASAP7_75t_L``. The reference pin is chosen as the register nearest this mean. The read-out with that driving cell on the hand-off database gives the same means (250.05 ps at SS, 162.13 ps at FF), with the reference pin midway at 250.04 ps and 162.11 ps. Without the driving cell the midway arrival is 9.5 ps lower at SS (240.6 ps) and 3.6 ps lower at FF (158.5 ps), and the late arrival lies 17.5 ps (SS) and 10.9 ps (FF) above the midway one. The two figures therefore differ by the driving cell and by half the derates' spread, and must not be mixed. For ``apb_clk`` sign-off gives 0.083 and 0.052 ns, which the read-out with the driving cell also gives (82.63 ps and 51.71 ps).
+
+The parent balances its tree to the reference pin's arrival, timed with the parent's own driver on the port. Midway between early and late, that arrival is 250.0 ps at SS and 162.1 ps at FF with a ``BUFx8_ASAP7_75t_L``. Balancing to the insertion delay instead would clock the block's registers about 23 ps before the parent's at SS (291.2 ps against the reference pin's late 268.0 ps with the same driver), which would take that much from every input budget and from the hold margin of every output.
 
 Port budgets and timing views
 -----------------------------
 
-Every budget is an external delay against the mean clock arrival at the block's registers, with the port driven by ``BUFx2_ASAP7_75t_L`` and loaded with 10 fF. The block meets every one at SS and FF in both modes.
+Every budget is an external delay against the mean clock arrival at the block's registers (the reference pin, section Clock), with the port driven by ``BUFx2_ASAP7_75t_L`` and loaded with 10 fF. The block meets every one at SS and FF in both modes, with a worst setup slack of +15.1 ps (function mode, SS) and a worst hold slack of +6.2 ps (FF) in the release run.
 
 .. list-table::
    :header-rows: 1
@@ -191,25 +233,25 @@ Every budget is an external delay against the mean clock arrival at the block's 
 
 The period of ``clk`` is 1,111 ps in the function mode and 10,000 ps in shift, and ``apb_clk`` is 10,000 ps and asynchronous to ``clk``. Uncertainty is 33 ps for setup and 8 ps for hold. In shift the functional ports keep their budgets against the 10 ns clock.
 
-The views go with the modes as follows. The Liberty models are of the function mode only, one for SS and one for FF, each written in a session with its own corner loaded. The SDC of each mode holds the budgets above with the derates, exceptions and case analysis of that mode, and times the block with ``renamer.v`` and ``renamer.spef``. The shift mode has no model, and the parent times scan shift flat or with the block's own SDC.
+The views go with the modes as follows. The Liberty models are of the function mode only, a late (max) and an early (min) view for SS and for FF, each corner written in a session with only its own corner loaded. The SDC of each mode holds the budgets above with the derates, exceptions and case analysis of that mode, and times the block with ``renamer.v`` and ``renamer.spef``. The shift mode has no model, and the parent times scan shift flat or with the block's own SDC.
 
-The models hold nominal delays, since ``write_timing_model`` leaves out the SDC's 5% derates. Clock-to-output arcs come out 4 to 5% under the routed paths, and a 5% cell derate on the block's instance brings them back. Setup and hold arcs at the inputs are up to 22.8 ps (setup) and 22.1 ps (hold) short of the routed block at SS, and 14.4 ps and 13.6 ps at FF (run of b535cee), which the parent must leave as margin at the block's inputs or take from flat timing. Each output also has only its late clock-to-output, which the parent's hold check takes for the early path, though the early paths are 18 to 214 ps shorter. The block meets its own output hold budget with at least 92.7 ps at SS and 43.2 ps at FF, and a parent that needs more hold at an output must read it from flat timing (Runs, Hand-off views, section Timing models).
+The two views of a corner are read together, one corner a session: at SS ``read_liberty -corner slow -max renamer_slow_max.lib`` and ``read_liberty -corner slow -min renamer_slow_min.lib``, and at FF the same with ``-corner fast`` and the fast views. OpenSTA takes setup checks and late paths from the max view and hold checks and early paths from the min view. The max view holds the late clock-to-output and input-to-output arcs, and the min view the early ones, which serve the parent's hold checks at the block's outputs. Both carry the same setup and hold arcs. Every arc equals the routed block under the hand-off SDC, with its 5% early and late derates, at the 10 fF budget load plus the pin's own capacitance, and lies at most 0.01 ps to the safe side: setup, hold and late arcs are never shorter than the routed paths, and early arcs never longer (Runs, Hand-off views, section Late and early timing views). The views hold the block's derates already, so a parent that derates every cell must set the factors of the renamer instances back to 1.0. They bound the block only when the parent is timed with propagated clocks, and only at the budget load, since a heavier load adds wire delay after the output driver that the tables do not hold. The block meets its own output hold budget with at least 95.7 ps at SS and 45.1 ps at FF (``alloc_uop[39]``, hand-off run), and its early clock-to-output paths are 33.0 to 208.8 ps shorter than the late ones at SS and 17.1 to 111.1 ps at FF.
 
-The APB port has combinational paths from ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr`` and some ``apb_pwdata`` bits to ``apb_pready``, ``apb_pslverr`` and ``apb_prdata``, 207.9 ps from ``apb_psel`` to ``apb_pready`` at SS in the model. The two 4,000 ps budgets leave them about 2 ns of the 10 ns period.
+The APB port has combinational paths from ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr`` and some ``apb_pwdata`` bits to ``apb_pready``, ``apb_pslverr`` and ``apb_prdata``, 195.7 ps from ``apb_psel`` to ``apb_pready`` at SS in the hand-off run's model. The two 4,000 ps budgets leave them about 2 ns of the 10 ns period.
 
 Resets
 ------
 
 ``rst_n`` and ``apb_rst_n`` are active low, asserted asynchronously and released through a two-stage synchronizer in their own domains, so the parent may assert them in any order. A low pulse of one core cycle or more on ``rst_n`` is a full core reset. The synchronized core reset is released by the second rising edge of ``clk`` after ``rst_n`` rises, so the first transfer at a port of the core domain can complete on the third edge, and ``apb_rst_n`` and ``apb_clk`` behave in the same way. The count assumes that ``rst_n`` rises at least the synchronizer's recovery time before the first edge, and otherwise every figure below moves one cycle later. In the SDC, ``rst_n`` is bounded by one core period and ``apb_rst_n`` by one APB period, neither with a hold check.
 
-After a core reset the renamer grants each decode cluster its full credit pools, 128 uop entries and 16 block descriptors, at most 7 credits of each kind a cycle. Counting edge 1 as the first rising edge of ``clk`` after ``rst_n`` rises, both credit outputs are zero up to cycle 15 and the first grant is shown in cycle 16. The uop grant then lasts 19 cycles and the block grant 3 cycles. Each cluster must be out of reset with both counters at zero and count the credit outputs from cycle 16 at the latest. It may start earlier, since nothing is shown before.
+After a core reset the renamer grants each decode cluster its full credit pools, 128 uop entries and 16 block descriptors, at most 7 credits of each kind a cycle (Renamer interface, section Decode ports). Counting edge 1 as the first rising edge of ``clk`` after ``rst_n`` rises, both credit outputs are zero up to cycle 15 and the first grant is shown in cycle 16. The uop grant then lasts 19 cycles and the block grant 3 cycles. Each cluster must be out of reset with both counters at zero and count the credit outputs from cycle 16 at the latest. It may start earlier, since nothing is shown before.
 
 The core takes no group after a core reset until the control values have come from the APB side, so ``apb_clk`` must run and ``apb_rst_n`` must be released for a copy to rename at all. A core reset shorter than two APB clock periods may not be seen on the APB side, and an access then completes after the reset as usual. While the APB domain is in reset ``apb_pready`` is low. An APB reset alone returns CONTROL to its reset values and sends them to the core, while traffic through the core goes on (Renamer interface, section Reset of one domain alone).
 
 Scan
 ----
 
-Each copy has 24 scan chains. Chains 0 to 22 shift on ``clk`` and chain 23 on ``apb_clk``. The scan flops are ``SDFHx1`` and its larger sizes, which have only a QN output, so every link inverts and a chain with an odd number of flops delivers its bits inverted at ``scan_out``. The lengths were traced on the hand-off netlist (Runs, Hand-off views, section Scan chains):
+Each copy has 24 scan chains. Chains 0 to 22 shift on ``clk`` and chain 23 on ``apb_clk``. The scan flops are ``SDFHx1`` and its larger sizes, which have only a QN output, so every link inverts and a chain with an odd number of flops delivers its bits inverted at ``scan_out``. The lengths were traced on the hand-off netlist by the record run's scan shift check:
 
 .. list-table::
    :header-rows: 1
@@ -231,32 +273,32 @@ Each copy has 24 scan chains. Chains 0 to 22 shift on ``clk`` and chain 23 on ``
      - 49
      - inverted
 
-That is 11,603 scan flops. The scan shift simulation flushes every chain on the final netlist of the run of 8a513e2. The flops left off the chains are the first stages of the synchronizers and the flops of the two ``reset_sync``, which have no scan form.
+That is 11,603 scan flops. The same check flushed every chain of the hand-off netlist in simulation with no wrong sample. The eight flops left off the chains are the four first stages of the synchronizers and the four flops of the two ``reset_sync``, which have no scan form.
 
-In test ``test_mode`` is held at 1, so ``reset_sync`` passes ``rst_n`` and ``apb_rst_n`` straight to the flops, and ``scan_en`` at 1 shifts. Both are 0 in function mode. Shift runs at 10 ns on both clocks. ``scan_en`` reaches 13,025 pins (the SE pins of every scan flop and the test enables of the 1,422 clock gates) through the block's own buffer tree, 197.3 to 377.3 ps after the pin at SS and 121.1 to 279.4 ps at FF with the 5% derates (Runs, Hand-off views, section Scan enable in shift). Its shift-mode budget is 5,000 ps against both clocks.
+In test ``test_mode`` is held at 1, so ``reset_sync`` passes ``rst_n`` and ``apb_rst_n`` straight to the flops, and ``scan_en`` at 1 shifts. Both are 0 in function mode. Shift runs at 10 ns on both clocks. ``scan_en`` reaches 12,997 pins (the SE pins of the 11,603 scan flops and the test enables of the 1,394 clock gates) through the block's own tree of 597 buffers. In the read-out with the shift-mode SDC it arrives 226.3 to 327.0 ps after the pin at SS and 130.3 to 209.0 ps at FF, with the 5% derates and the delay of the ``BUFx2_ASAP7_75t_L`` that drives the pin. Its shift-mode budget is 5,000 ps against both clocks.
 
 Power
 -----
 
-The supply pins are the block's own M9 straps, 31 of ``VDD`` and 30 of ``VSS``, each 1.98 µm wide at a pitch of 7.142 µm per net, a seventh of the bump pitch, so that each 16 µm pad lands on three straps of its net. M8 and M9 form the block's power mesh (Renamer specification, section Power grid and IR drop).
+The supply pins are the block's own M9 straps, 30 of ``VDD`` and 29 of ``VSS`` (read-out), each 1.98 µm wide at a pitch of 7.142 µm per net, a seventh of the bump pitch, so that each 16 µm pad lands on three straps of its net. M8 and M9 form the block's power mesh (Renamer specification, section Power grid and IR drop).
 
-The sign-off drop analysis fed each rail at the bump feed points of the sign-off configuration (``signoff/bumps.toml``), one grid per rail on a 50 µm pitch, the two interleaved:
+The drop analysis of the release run fed each rail at the bump feed points of the sign-off configuration (``signoff/bumps.toml``), one grid per rail on a 50 µm pitch, the two interleaved. The x of a pad is that of the strap at its centre:
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - pads near x (µm)
-     - pads near y (µm)
+     - pad centres, x (µm)
+     - pad centres, y (µm)
      - feed points
    * - ``VDD``
-     - 29.87, 79.87, 129.87, 179.87
+     - 29.868, 79.862, 129.856, 179.850
      - 20.72, 70.72, 120.72
-     - 396, 11 along each strap under a pad, 1.6 µm apart
+     - 396, 11 along each of the three straps under a pad, 1.6 µm apart
    * - ``VSS``
-     - 4.87, 54.87, 104.87, 154.87, 204.87
+     - 4.871, 54.865, 104.859, 154.853, 204.847
      - 45.72, 95.72
-     - 286, two straps under each pad at the west and east edges
+     - 286, on two straps under each pad at the west and east edges and three elsewhere
 
 The parent's bumps must land on these points, or the block's drop figures do not hold.
 
@@ -266,25 +308,25 @@ The parent's bumps must land on these points, or the block's drop figures do not
    * - figure
      - value
      - run
-   * - power at the workload
-     - 95.3 mW
-     - 8a513e2
+   * - power at the workload (TT, function mode)
+     - 95.06 mW
+     - release run
    * - static drop on ``VDD``, routed database
-     - 4.2 mV
-     - 8a513e2
+     - 3.84 mV (0.55%)
+     - release run
    * - static drop on ``VSS``, routed database
-     - 13.0 mV
-     - 8a513e2
+     - 12.91 mV (1.84%)
+     - release run
    * - limit, 3% of 0.7 V
      - 21 mV
      -
 
-In the parent the drops of the levels add, so the parent's own drop from its bumps to the block's M9 straps comes on top of the block's. Within the 21 mV, the block's share leaves 16.8 mV on ``VDD`` and 8.0 mV on ``VSS`` to the parent. The power includes each SRAM's typical Liberty power at the workload and the allowance that the specification's limits add on top, 2.0 mW per queue bank and 4.5 mW per checkpoint SRAM. Counted this way, the SRAMs drew 70.4 mW of the 92.8 mW on the run of 2562ab4 (Runs, Static drop on the floorplan, section Grid rework).
+In the parent the drops of the levels add, so the parent's own drop from its bumps to the block's M9 straps comes on top of the block's. Within the 21 mV, the block's share leaves 21 - 3.84 = 17.16 mV on ``VDD`` and 21 - 12.91 = 8.09 mV on ``VSS`` to the parent. The power includes each SRAM's typical Liberty power at the workload and the allowance that the specification's limits add on top, 2.0 mW per queue bank and 4.5 mW per checkpoint SRAM. Counted this way, the SRAMs draw 70.30 mW of the 95.06 mW in the release run, 45.30 mW from their Liberty and 25.0 mW of allowance.
 
 Keep-outs and routing layers
 ----------------------------
 
-The block routes its signals on M2 to M7. M1 and M2 carry the cell rails, M5 to M7 carry straps, the queue banks' own grids among them, and M8 and M9 form the power mesh with no signal. The abstract obstructs every layer from M1 to M9 over the whole outline, so the parent routes no wire over a copy. M8 and M9 over the block are its supply, which the parent reaches through the bumps on the M9 pins. The signal pins lie on the outline, so the parent's wires reach them from outside, and the abstract has no halo. The channel around each copy is the parent's to size, with room for the pin fan-out of the allocate run on the south edge.
+The block routes its signals on M2 to M7, and the release run finds no signal wire on M1, M8 or M9. M1 and M2 carry the cell rails, M5 to M7 carry straps, the queue banks' own grids among them, and M8 and M9 form the power mesh with no signal. The hand-off run's abstract obstructs every layer from M1 to M9 over the whole outline, so the parent routes no wire over a copy. M8 and M9 over the block are its supply, which the parent reaches through the bumps on the M9 pins. The signal pins lie on the outline, so the parent's wires reach them from outside, and the abstract has no halo. The channel around each copy is the parent's to size, with room for the pin fan-out of the allocate run on the south edge.
 
 Macros and their views
 ----------------------
@@ -305,11 +347,11 @@ Macros and their views
      - 33.25 x 46.80
      - (164.59, 56.16) and (164.59, 8.64), R0, pins facing west
 
-The placements are those of the final DEF of the run of 61335d3. The macros are the kit's fake memories. Their LEF is the platform's, their Liberty is typical only (0.7 V, 25 °C), and their behavioural models are the project's own, since the kit ships a stub and a file with a malformed port list (Renamer specification, section Memories). They have no layout. The block's GDS places them as empty cells, and the parent's layout needs the real memories' GDS under those names.
+The placements are the lower-left corners of the macros on the hand-off database (read-out). The macros are the kit's fake memories. Their LEF is the platform's, their Liberty is typical only (0.7 V, 25 °C), and their behavioural models are the project's own, since the kit ships a stub and a file with a malformed port list (Renamer specification, section Memories). They have no layout. The block's GDS places them as empty cells, and the parent's layout needs the real memories' GDS under those names.
 
 What rests on the typical-only SRAM views
 -----------------------------------------
 
 The SRAM timing comes from one typical view at every corner, derated by 10% early and late in the SDC where the logic has 5%. The block's internal paths into and out of the SRAMs are therefore estimates at SS and FF: the bank address and write paths, the bank read into slot alignment, the checkpoint write and the restore load. So are the 50 ps of hold that the SRAMs' Liberty asks at every input, which the hold buffers at the macro inputs cover. No port path of the block passes an SRAM, so none of the arcs of the timing models rests on these views (Runs, Hand-off views, section SRAM views).
 
-The power and drop figures rest on them too. The SRAMs' power at the workload is their typical Liberty power with the limits' allowance on top, and it is most of the block's power (section Power), so the 95.3 mW and the drop figures above are estimates in the same way.
+The power and drop figures rest on them too. The SRAMs' power at the workload is their typical Liberty power with the limits' allowance on top, and it is most of the block's power (section Power), so the 95.06 mW and the drop figures above are estimates in the same way.
