@@ -7,8 +7,8 @@ Late and early timing views
 The timing views of the renamer are four Liberty files, a late (max) and an
 early (min) view at SS and at FF, each of one cell ``renamer``. They were
 written by ``make handoff BUILD=build/run12 HANDOFF=build/run12/handoff_101
-NUM_CORES=4`` in the checkout of main with the model changes, from the
-release database of commit b535cee. The run took 22 min 5 s on 4 threads and
+NUM_CORES=4`` in the checkout of main with the model scripts of commit
+6576661 (release 1.0.1), from the release database of commit b535cee. The run took 22 min 5 s on 4 threads and
 every check passed. Its other views have the sizes of the release views
 below, the SDC checks gave the same worst slacks (+15.06 ps and +1,602.27 ps
 of setup, +6.22 ps of hold) and the LEF check the same 1,010 pins.

@@ -52,11 +52,10 @@ Known weaknesses:
 - The closing ECO found nothing to mend on the run of b535cee, so `make signoff` has not yet shown an ECO that edits; a run that needs one signs its database as `renamer_eco`. The first two passes of the ECO's detailed route sweep the whole die, so even a four-cell ECO costs about 50 min at eight to ten threads and 33 GB, and it can't run beside a full run's router. A second route in one session after DRT-1231 kept the first's violations, so `make eco` restarts the stage in a new session instead; that restart itself has not yet been exercised by a run.
 - One mutant survives: `dec_valid[2]` stuck at 0 in the payload clock-gate enable of `decode_port` changes nothing for the prefix-valid inputs that the interface allows.
 - The scan shift simulation uses its own models of the scan flop and clock gate, and is zero-delay.
-- The hand-off Liberty views leave out the SDC's 5% derates (clock-to-output arcs 4 to 5% low), their setup and hold arcs are up to 22.8 ps optimistic at SS on the release views, and each output has only its late clock-to-output, so the parent's hold check at outputs is optimistic (`runs/handoff.rst`).
+- The hand-off timing views of release 1.0.1 bound the routed block at the 10 fF budget load of each output. A heavier load in the parent adds wire delay after the output driver that the tables do not hold, and the setup and hold arcs are single values with no dependence on the slew at the pin (`runs/handoff.rst`, section Late and early timing views).
 - The floorplan drop script (`scripts/ir_floorplan.tcl`, the floorplan's planning estimate) spreads the logic power evenly over the rows and takes the SRAMs' Liberty power as figures of the run of 2562ab4, so it reads somewhat low against the sign-off check on the routed database.
 - The grid variants were chosen with scratch solves on the routed database of 2562ab4 (`runs/ir_floorplan.rst`); the scratch script is not kept in the repository.
 - The replay copy of the dependence logic in the rename stage synthesizes to 858 cells, of which 385 drive nothing and are removed at the floorplan (specification, section Measured size).
-- The integration notes give the clock tree and the models' arcs of the release run; their reference-pin arrivals and output hold margins are still those of the run of 61335d3 (`doc/integration.rst` says which figure is of which run).
 - The worst slew on the release database is 314.7 ps at SS against the 320 ps limit (1.7% margin), at `u_map_table/place7191/A`.
 - SRAM timing and power rest on the kit's typical-only views, so the figures that involve them are estimates.
 
@@ -81,6 +80,19 @@ To rebuild and hand off from a clean checkout of commit 88cfa43 (34 GB for the r
     make handoff BUILD=build/run NUM_CORES=2      # views in build/run/handoff
 
 The closure run above took 4 h 4 min to the end of `make signoff` on a machine that other runs shared. A rebuild of commit 0b1eb98 (the code of 1.0 with later records) from a clean checkout with no other files beside it, by the first command above on an otherwise idle 15-core machine, passed 19 of 19 steps in 1 h 47 min, 1 h 22 min of it the flow to GDS, with `SIGNOFF PASS renamer: 28 passed` (the lock check has nothing to compare without the specification's lock copy) and the figures of the targets table: setup +15.055 ps, hold +6.215 ps at FF, 95.06 mW, 12.914 mV of drop, insertion delay 291.2 ps and skew 75.0 ps on the final database (310.2 and 77.1 ps at the tree stage), SLVT 23.1%, no router violation, and a clean `git status` afterwards. Runs of the flow at 14 threads (builds run11, run12 and that rebuild) gave the same figures; another thread count gives another detailed route.
+
+## Release 1.0.1
+
+Release 1.0.1 changes the hand-off views and the integration notes only. Its layout, netlist and sign-off are those of release 1.0.
+
+- Timing views: a late (max) and an early (min) Liberty view at SS and at FF replace the nominal `renamer_slow.lib` and `renamer_fast.lib`. Each arc equals the routed block under the hand-off SDC, derates included, and lies at most 0.01 ps to the safe side; the early views add the early clock-to-output arcs that a parent's hold check at the outputs needs. `scripts/check_timing_model.py` fails on any arc on the unsafe side or more than 10% or 25 ps on the safe side, and `make check-timing-model-case` shows it failing on a copy with one arc 1 ps short. The causes and the before-and-after table are in `runs/handoff.rst`.
+- Integration notes: every figure read from the release database and its sign-off reports (`runs/integration.rst`), so that no figure of an earlier run remains.
+- CI: the function sign-off and the flow through global placement run side by side. A dry run of `.ci/run` on a fresh clone with an empty HOME passed 8 of 8 steps in 34.0 min on a machine that other runs loaded (load average 4 to 20), against 37.2 min one after another on an idle machine. The flow through global placement sets the time (global placement alone 947 s in that run, synthesis with its one-thread ABC 398 s), so the aim of about 20 min is not reached.
+
+`make handoff BUILD=build/run12 HANDOFF=build/run12/handoff_101 NUM_CORES=4` wrote the views of 1.0.1 from the release database in 22 min 5 s, with every check passing (SDC setup +15.06 ps and hold +6.22 ps, 1,010 LEF pins, all four timing views within 0.01 ps of the routed arcs). To write them from a build of 1.0:
+
+    make handoff BUILD=build/run NUM_CORES=4      # views in build/run/handoff
+    make check-timing-model-case BUILD=build/run
 
 ## RTL freeze and outline
 
