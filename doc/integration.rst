@@ -355,3 +355,28 @@ What rests on the typical-only SRAM views
 The SRAM timing comes from one typical view at every corner, derated by 10% early and late in the SDC where the logic has 5%. The block's internal paths into and out of the SRAMs are therefore estimates at SS and FF: the bank address and write paths, the bank read into slot alignment, the checkpoint write and the restore load. So are the 50 ps of hold that the SRAMs' Liberty asks at every input, which the hold buffers at the macro inputs cover. No port path of the block passes an SRAM, so none of the arcs of the timing models rests on these views (Runs, Hand-off views, section SRAM views).
 
 The power and drop figures rest on them too. The SRAMs' power at the workload is their typical Liberty power with the limits' allowance on top, and it is most of the block's power (section Power), so the 95.06 mW and the drop figures above are estimates in the same way.
+
+Taking release 1.1
+------------------
+
+Release 1.1 is a functional ECO on the layout of 1.0 (Renamer interface, section APB port, subsection Release 1.1). It changes the read data of ID and of CONTROL bit 8 and nothing at the ports, so an integrator of 1.0 replaces the views and keeps the rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view or figure
+     - change from 1.0
+   * - ``renamer.lef``, pins, outline, supply straps
+     - none
+   * - ``renamer.gds``, ``renamer.v``, ``renamer.spef``
+     - replaced: 16 cells added and 4 removed in the APB registers, 75 nets routed again
+   * - timing views and SDC
+     - replaced, with the same arcs and budgets; the worst setup slack inside the block is +14.18 ps and hold +5.10 ps
+   * - clock tree, scan chains
+     - none: the ECO adds no register and leaves the tree and the chains as they were
+   * - reference pins
+     - ``u_checkpoint/g_record[53].fields[42]$_DFF_P_/CLK`` for ``clk`` and ``u_apb_regs/cluster_width_copy[1]$_SDFF_PP0_/CLK`` for ``apb_clk``, the registers now nearest the mean arrival, whose late arrivals are 257.7 ps at SS and 168.8 ps at FF (``clk``) and 77.8 ps and 50.5 ps (``apb_clk``), within 0.6 ps of 1.0's; the parent balances to them as to 1.0's
+   * - software
+     - ID reads 0x52454E02, and CONTROL bit 8 reads ``control_wait``
+
+The views of 1.1 are written by ``make handoff-1.1`` from the ECO's database (Runs, Release 1.1 as a functional ECO). The arrivals are of ``scripts/integration_figures.tcl`` at SS and FF on that database with the 1.1 hand-off SDC, run as for 1.0 (Runs, Integration figures).

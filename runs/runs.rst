@@ -216,7 +216,7 @@ Every run that decided something, in order. Timing is setup at the SS corner wit
      - as above
      - ``signoff.csv``
    * - release run, ``signoff run signoff/renamer.toml --release -j 14`` on the same build
-     - 88cfa43, tagged ``v1.0``
+     - 88cfa43 (release 1.0)
      - ``SIGNOFF PASS renamer: 30 passed`` in 29 min, nothing open, the record check holding all 19 figures within 2% of ``signoff.csv``
      - +15.1 at sign-off
      - 0.0
@@ -226,3 +226,25 @@ Every run that decided something, in order. Timing is setup at the SS corner wit
      - as above
      - as above
      - ``signoff.csv``, Hand-off views (handoff)
+   * - hand-off views of release 1.0.1, ``make handoff BUILD=build/run12 HANDOFF=build/run12/handoff_101 NUM_CORES=4``
+     - the release database of b535cee, with the hand-off scripts of 6576661
+     - every view written and checked in 22 min; four timing views within 0.01 ps of the routed arcs on the safe side
+     - +15.06 (SDC check)
+     - 0.0
+     - +6.22 ps (SDC check)
+     - as above
+     - as above
+     - as above
+     - as above
+     - Hand-off views (handoff)
+   * - release 1.1 ECO, ``make eco-1.1 BUILD=build/run12 NUM_CORES=8``, then ``signoff run signoff/renamer_1_1.toml -j 10 --record``
+     - the release database of b535cee, with the 1.1 files of ``eco/1_1``
+     - 16 cells added and 4 removed in ``u_apb_regs``, 39 nets routed again (55 min, 33.4 GB); ``SIGNOFF PASS renamer_1_1: 30 passed``
+     - +14.2 at sign-off
+     - 0.0
+     - +5.1 ps at sign-off (FF)
+     - none
+     - 0 after the ECO's detailed route; sign-off DRC, LVS and routing pass
+     - 84,953 standard cells
+     - 11,624 of standard cells (sign-off) and 3,929 of macros
+     - ``signoff.csv``, Release 1.1 as a functional ECO (eco_1_1)

@@ -16,6 +16,23 @@ renamer,setup_slack_ns,0.015055
 renamer,synth_cells,75938
 renamer,timed_endpoints,65305
 renamer,wire_length_um,675948
+renamer_1_1,bench_cycles,2768
+renamer_1_1,bench_redirect_latency_cycles,8
+renamer_1_1,bench_rename_latency_cycles,7
+renamer_1_1,bench_uops_per_cycle,6
+renamer_1_1,cell_area_um2,11623.9
+renamer_1_1,core_area_um2,28583.2
+renamer_1_1,die_area_um2,29333.7
+renamer_1_1,excepted_endpoints,37020
+renamer_1_1,exceptions,11
+renamer_1_1,hold_slack_ns,0.005101
+renamer_1_1,max_delays_ns,11.111
+renamer_1_1,period_ns,1.111
+renamer_1_1,power_mw,95.0638
+renamer_1_1,setup_slack_ns,0.01418
+renamer_1_1,synth_cells,75993
+renamer_1_1,timed_endpoints,65305
+renamer_1_1,wire_length_um,676381
 renamer_eco,bench_cycles,2768
 renamer_eco,bench_redirect_latency_cycles,8
 renamer_eco,bench_rename_latency_cycles,7
