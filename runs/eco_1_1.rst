@@ -91,6 +91,12 @@ build/signoff/renamer_1_1`` on the same database gave::
 
    SIGNOFF PASS renamer_1_1: 30 passed; not applicable: antenna, rebuilt, levels, record
 
+The release run on the same database, ``signoff run
+signoff/renamer_1_1.toml -j 12 --release --out build/signoff/release_1_1``
+(38 min), held every figure of the record::
+
+   SIGNOFF PASS renamer_1_1: 31 passed; not applicable: antenna, rebuilt, levels
+
 ``equiv`` proved the ECO's netlist against the patched RTL's synthesis and
 ``rtl`` against the patched RTL. The record's figures are the
 ``renamer_1_1`` rows of ``runs/signoff.csv``.

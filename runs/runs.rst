@@ -248,3 +248,14 @@ Every run that decided something, in order. Timing is setup at the SS corner wit
      - 84,953 standard cells
      - 11,624 of standard cells (sign-off) and 3,929 of macros
      - ``signoff.csv``, Release 1.1 as a functional ECO (eco_1_1)
+   * - release run of 1.1, ``signoff run signoff/renamer_1_1.toml -j 12 --release`` on the ECO's database
+     - the 1.1 files of commit 7d88815
+     - ``SIGNOFF PASS renamer_1_1: 31 passed`` in 38 min, nothing open, the record holding all 19 figures
+     - +14.2 at sign-off
+     - 0.0
+     - +5.1 ps at sign-off (FF)
+     - as above
+     - as above
+     - as above
+     - as above
+     - ``signoff.csv``, Release 1.1 as a functional ECO (eco_1_1)

@@ -6,7 +6,7 @@
 
 Routed layout of the run of commit b535cee (build run12; `flow/picture.tcl` on the hand-off `6_final.odb`, signal layers M1 to M7 only): the four queue-bank pairs along the north edge, each pair's pins facing a shared channel, and the two checkpoint SRAMs on the east side with their pins facing west.
 
-**Status: signed off and released as 1.0 at commit 88cfa43 (`SIGNOFF PASS renamer: 30 passed` with `--release`, nothing open), on the flow's own routed database from a whole `make signoff` run. Release 1.0.1 (commit 5e60e47) changes the hand-off timing views and the integration notes only. Release 1.1, a functional ECO on 1.0's database, passes `SIGNOFF PASS renamer_1_1: 30 passed` (section Release 1.1).** The flow of commit f20dbc2, whose SDC repairs the chain inputs' hold with 25 ps of margin in the flow's own mode, was built from a clean clone of commit b535cee (same flow files, pending list empty) with `make signoff BUILD=build/run12 NUM_CORES=14 SIGNOFF_ARGS=--record`: synthesis to GDS in 2 h 41 min, a clean detailed route (0 violations, 1 h 32 min, 33.7 GB), no global-route overflow (29.96% used), and sign-off on that database passed every check with setup +15.1 ps, hold +6.2 ps and worst slew 314.7 ps against 320 ps. The closing ECO `eco/signoff_misses.tcl` found no miss in its own view and kept the database. Signing that unchanged copy as `renamer_eco` stopped with `frozen.start is the final layout itself` (the run's one failed step, 18 of 19 steps passed), so `make signoff` now shows the ECO's final database and netlist byte-equal to the flow's instead (commit 88cfa43). `make signoff BUILD=build/run12 NUM_CORES=14 SIGNOFF_ARGS=--record` on commit 88cfa43, on the same build with no flow stage redone, then passed all 19 steps in 36 min, with `SIGNOFF PASS renamer: 29 passed` and the same figures. Setup margin is less than on 8a513e2 (+25.9 ps) and on 62e7a21 (+22.0 ps). The run of 8a513e2 predates the scan-enable tree at the tree stage and the scan port buffers, so its placement differs. The run of 62e7a21 has this run's placement (75,606 placed instances) and the same setup slack in the flow's reports after placement, the tree and global route (+9.6, +12.4 and +10.6 ps); the two part at the tree stage's hold repair (7,106 hold buffers against 7,055, for the 25 ps margin at the chain inputs) and in the detailed route, which this run made at 14 threads against 12. The worst path is the redirect event of the checkpoint unit through the arbiter into `u_queue0/read_pointer[3]`; this record does not separate the two causes.
+**Status: signed off and released as 1.0 at commit 88cfa43 (`SIGNOFF PASS renamer: 30 passed` with `--release`, nothing open), on the flow's own routed database from a whole `make signoff` run. Release 1.0.1 (commit 5e60e47) changes the hand-off timing views and the integration notes only. Release 1.1, a functional ECO on 1.0's database, is signed off with `--release` (`SIGNOFF PASS renamer_1_1: 31 passed`, nothing open; section Release 1.1).** The flow of commit f20dbc2, whose SDC repairs the chain inputs' hold with 25 ps of margin in the flow's own mode, was built from a clean clone of commit b535cee (same flow files, pending list empty) with `make signoff BUILD=build/run12 NUM_CORES=14 SIGNOFF_ARGS=--record`: synthesis to GDS in 2 h 41 min, a clean detailed route (0 violations, 1 h 32 min, 33.7 GB), no global-route overflow (29.96% used), and sign-off on that database passed every check with setup +15.1 ps, hold +6.2 ps and worst slew 314.7 ps against 320 ps. The closing ECO `eco/signoff_misses.tcl` found no miss in its own view and kept the database. Signing that unchanged copy as `renamer_eco` stopped with `frozen.start is the final layout itself` (the run's one failed step, 18 of 19 steps passed), so `make signoff` now shows the ECO's final database and netlist byte-equal to the flow's instead (commit 88cfa43). `make signoff BUILD=build/run12 NUM_CORES=14 SIGNOFF_ARGS=--record` on commit 88cfa43, on the same build with no flow stage redone, then passed all 19 steps in 36 min, with `SIGNOFF PASS renamer: 29 passed` and the same figures. Setup margin is less than on 8a513e2 (+25.9 ps) and on 62e7a21 (+22.0 ps). The run of 8a513e2 predates the scan-enable tree at the tree stage and the scan port buffers, so its placement differs. The run of 62e7a21 has this run's placement (75,606 placed instances) and the same setup slack in the flow's reports after placement, the tree and global route (+9.6, +12.4 and +10.6 ps); the two part at the tree stage's hold repair (7,106 hold buffers against 7,055, for the 25 ps margin at the chain inputs) and in the detailed route, which this run made at 14 threads against 12. The worst path is the redirect event of the checkpoint unit through the arbiter into `u_queue0/read_pointer[3]`; this record does not separate the two causes.
 
 ## Targets and results
 
@@ -35,7 +35,7 @@ Routed layout of the run of commit b535cee (build run12; `flow/picture.tcl` on t
 | routing | no overflow, clean detailed route on M2 to M7 | global route 0 overflow (29.96% used); detailed route 0 violations; sign-off DRC, LVS and routing pass | run of b535cee | met | ECO route 0 violations; DRC, LVS and routing pass |
 | static IR drop | 3% per rail (21 mV) | 12.9 mV worst rail (VSS), 3.8 mV on VDD, at 95.1 mW | whole `signoff` run, run of b535cee | met | 12.9 mV (VSS), 3.8 mV (VDD) at 95.1 mW |
 | electrical limits | Liberty slew and capacitance, buffered ports | 0 pins over; worst slew 314.7 ps at SS (`u_map_table/place7191/A`) against 320 ps; capacitance at most 19.6 of 23.0 fF; every port buffered | whole `signoff` run, run of b535cee | met, slew within 1.7% of its limit | 0 pins over; worst slew 314.7 ps at the same pin |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS renamer: 29 passed, on the flow's own database; `make signoff` 19 of 19 steps | `make signoff BUILD=build/run12 NUM_CORES=14 SIGNOFF_ARGS=--record`, runs of b535cee and (same build) 88cfa43 | met | SIGNOFF PASS renamer_1_1: 30 passed |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS renamer: 29 passed, on the flow's own database; `make signoff` 19 of 19 steps | `make signoff BUILD=build/run12 NUM_CORES=14 SIGNOFF_ARGS=--record`, runs of b535cee and (same build) 88cfa43 | met | SIGNOFF PASS renamer_1_1: 30 passed, and 31 passed with `--release` |
 
 The 1.1 column is the run of the ECO `eco/1_1` on the database of 1.0 (build run12): `make eco-1.1 BUILD=build/run12 NUM_CORES=8`, then `signoff run signoff/renamer_1_1.toml -j 10 --record` and the own checks of `flow/signoff.sh` (`runs/eco_1_1.rst`). Release 1.1's figures that the table does not give are those of 1.0.
 
@@ -43,15 +43,16 @@ Layout figures come from the run of commit b535cee (`make signoff BUILD=build/ru
 
 ## Closed and open
 
-Closed: the interface and specification with every case of the second plan review settled (review rows R14 to R18, each earlier rule kept as a `[[fault]]` that the bench catches), the staging cycle of the queues reviewed by reading with its cases shown in the redirect and core-reset runs (review row R13), the reference model, the two Murphi models, the whole RTL at full size, frozen at commit 1ef9257, its size by unit (specification, section Measured size), the self-checking testbench with twelve runs, coverage and mutants in CI, the cell list with its removal report, constraints by mode with `scan_en` timed in shift, the flow from synthesis to GDS with content stamps per stage, the scan-enable tree built on the legal placement and sized from its loads (no SLVT swap needed, the final-stage swap found nothing to do), a clean detailed route and GDS of the full design, the hand-off views with their checks (`make handoff`, `runs/handoff.rst`) and the integration notes (`doc/integration.rst`), the clock-tree and scan-shift scripts with their failing cases, SIGNOFF PASS from a whole `make signoff` run on the flow's own database with the chain inputs' hold repaired at its cause in the flow's SDC and no ECO needed (run of b535cee), the floorplan and placement checks in CI, the outline fixed from the measured area, the static IR drop on the routed database (review row R10), the clock skew and insertion delay at the tree stage and on the final database (review rows R8 and R9), the clock slew at every register clock pin, and a routed ECO that routes clean in a new session and passes the frozen, routing, DRC, LVS, electrical and timing checks against its start (two buffers at `scan_in[9]` on the routed database of 6f9aa94, `runs/eco.rst`).
+Closed: the interface and specification with every case of the second plan review settled (review rows R14 to R18, each earlier rule kept as a `[[fault]]` that the bench catches), the staging cycle of the queues reviewed by reading with its cases shown in the redirect and core-reset runs (review row R13), the reference model, the two Murphi models, the whole RTL at full size, frozen at commit 1ef9257, its size by unit (specification, section Measured size), the self-checking testbench with twelve runs, coverage and mutants in CI, the cell list with its removal report, constraints by mode with `scan_en` timed in shift, the flow from synthesis to GDS with content stamps per stage, the scan-enable tree built on the legal placement and sized from its loads (no SLVT swap needed, the final-stage swap found nothing to do), a clean detailed route and GDS of the full design, the hand-off views with their checks (`make handoff`, `runs/handoff.rst`) and the integration notes (`doc/integration.rst`), the clock-tree and scan-shift scripts with their failing cases, SIGNOFF PASS from a whole `make signoff` run on the flow's own database with the chain inputs' hold repaired at its cause in the flow's SDC and no ECO needed (run of b535cee), the floorplan and placement checks in CI, the outline fixed from the measured area, the static IR drop on the routed database (review row R10), the clock skew and insertion delay at the tree stage and on the final database (review rows R8 and R9), the clock slew at every register clock pin, a routed ECO that routes clean in a new session and passes the frozen, routing, DRC, LVS, electrical and timing checks against its start (two buffers at `scan_in[9]` on the routed database of 6f9aa94, `runs/eco.rst`), hand-off timing views that bound the routed block at the budget load (release 1.0.1), and release 1.1 as a functional ECO on 1.0's routed database, proved against its new RTL and signed off with SIGNOFF PASS (`runs/eco_1_1.rst`).
 
 Open:
 
+- One `make signoff` from a clean checkout that rebuilds 1.0 and then runs release 1.1's ECO, sign-off and own checks in one go has not been run. Those steps ran one by one on the build of 1.0 with the commands of `flow/signoff.sh` (section Release 1.1).
 - Setup margin. The run of b535cee meets setup with +15.1 ps against +25.9 ps on 8a513e2 and +22.0 ps on 62e7a21, whose placement it shares; the cause (the tree stage's 51 more hold buffers or the detailed route at another thread count) is not separated.
 
 Known weaknesses:
 
-- Release 1.1's steps of `make signoff` (the ECO, its sign-off and its own checks) were run one by one on the build of 1.0 with the commands of `flow/signoff.sh`, not yet by one `make signoff` from a clean checkout. The first two passes of an ECO's detailed route sweep the whole die, so the 16-cell ECO of 1.1 took 55 min at eight threads and 33.4 GB, and it can't run beside a full run's router. A second route in one session after DRT-1231 kept the first's violations, so the ECO stage restarts in a new session instead; no run has needed that restart yet.
+- The first two passes of an ECO's detailed route sweep the whole die, so the 16-cell ECO of 1.1 took 55 min at eight threads and 33.4 GB, and it can't run beside a full run's router. A second route in one session after DRT-1231 kept the first's violations, so the ECO stage restarts in a new session instead; no run has needed that restart yet.
 - The 1.1 ECO's detailed route moved 36 nets beside the 39 it freed, and setup and hold inside the block fell by 0.9 and 1.1 ps (+14.2 and +5.1 ps), within the ECO's goal of 2 ps.
 - One mutant survives: `dec_valid[2]` stuck at 0 in the payload clock-gate enable of `decode_port` changes nothing for the prefix-valid inputs that the interface allows.
 - The scan shift simulation uses its own models of the scan flop and clock gate, and is zero-delay.
@@ -107,6 +108,7 @@ Release 1.1 adds the read-only `control_wait` bit to CONTROL and reads revision 
 | sign-off with the record | `signoff run signoff/renamer_1_1.toml -j 10 --record --out build/signoff/renamer_1_1` | `SIGNOFF PASS renamer_1_1: 30 passed` |
 | own checks | the 1.1 steps of `flow/signoff.sh`, one by one | all pass |
 | hand-off | `make handoff-1.1 BUILD=build/run12 NUM_CORES=4` | every view written and checked, 21 min |
+| release run | `signoff run signoff/renamer_1_1.toml -j 12 --release --out build/signoff/release_1_1` | `SIGNOFF PASS renamer_1_1: 31 passed`, nothing open, record holding 19 of 19 figures, 38 min |
 
 To build 1.1 from a checkout, after `make signoff` has built 1.0:
 
