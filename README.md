@@ -91,7 +91,7 @@ Release 1.0.1 changes the hand-off views and the integration notes only. Its lay
 
 - Timing views: a late (max) and an early (min) Liberty view at SS and at FF replace the nominal `renamer_slow.lib` and `renamer_fast.lib`. Each arc equals the routed block under the hand-off SDC, derates included, and lies at most 0.01 ps to the safe side; the early views add the early clock-to-output arcs that a parent's hold check at the outputs needs. `scripts/check_timing_model.py` fails on any arc on the unsafe side or more than 10% or 25 ps on the safe side, and `make check-timing-model-case` shows it failing on a copy with one arc 1 ps short. The causes and the before-and-after table are in `runs/handoff.rst`.
 - Integration notes: every figure read from the release database and its sign-off reports (`runs/integration.rst`), so that no figure of an earlier run remains.
-- CI: the function sign-off and the flow through global placement run side by side. A dry run of `.ci/run` on a fresh clone with an empty HOME passed 8 of 8 steps in 34.0 min on a machine that other runs loaded (load average 4 to 20), against 37.2 min one after another on an idle machine. The flow through global placement sets the time (global placement alone 947 s in that run, synthesis with its one-thread ABC 398 s), so the aim of about 20 min is not reached.
+- CI: the function sign-off and the flow through global placement run side by side. A dry run of `.ci/run` on a fresh clone with an empty HOME passed 8 of 8 steps in 34.0 min on a machine that other runs loaded (load average 4 to 20), against 37.2 min one after another on an idle machine. A dry run of commit 7d88815, which adds the 1.1 bench as a ninth step, passed 9 of 9 in 28.8 min while the release run of 1.1 shared the machine for 23 min of it. The flow through global placement sets the time (global placement alone 947 s in that run, synthesis with its one-thread ABC 398 s), so the aim of about 20 min is not reached.
 
 `make handoff BUILD=build/run12 HANDOFF=build/run12/handoff_101 NUM_CORES=4` wrote the views of 1.0.1 from the release database in 22 min 5 s, with every check passing (SDC setup +15.06 ps and hold +6.22 ps, 1,010 LEF pins, all four timing views within 0.01 ps of the routed arcs). To write them from a build of 1.0:
 
