@@ -100,7 +100,7 @@ Release 1.0.1 changes the hand-off views and the integration notes only. Its lay
 
 ## Release 1.1
 
-Release 1.1 adds the read-only `control_wait` bit to CONTROL and reads revision 2 in ID (Renamer interface, section APB port, subsection Release 1.1). It is a functional ECO on the routed database of release 1.0, as the plan gives for a change after freeze: `rtl/`, `tb/`, `model/` and the flow stay those of 1.0, `eco/1_1` holds the RTL and bench patches, the logic comparison and the layout edit, and `signoff/renamer_1_1.toml` signs the result with the same limits, a `[frozen]` table against 1.0's hand-off database and the ECO's own goals (16 cells added, 4 removed, none moved, at most 100 nets rerouted, setup and hold within 2 ps of 1.0). The comparison of 1.0's synthesis with the patched RTL's proved 515 of the APB registers' 518 outputs and register inputs unchanged and found the cones of `apb_prdata[0]`, `[1]` and `[8]`; the edit copied those 16 cells next to the old drivers and routed 39 nets again with no violation (`runs/eco_1_1.rst`).
+Release 1.1 is commit 7d88815. It adds the read-only `control_wait` bit to CONTROL and reads revision 2 in ID (Renamer interface, section APB port, subsection Release 1.1). It is a functional ECO on the routed database of release 1.0, as the plan gives for a change after freeze: `rtl/`, `tb/`, `model/` and the flow stay those of 1.0, `eco/1_1` holds the RTL and bench patches, the logic comparison and the layout edit, and `signoff/renamer_1_1.toml` signs the result with the same limits, a `[frozen]` table against 1.0's hand-off database and the ECO's own goals (16 cells added, 4 removed, none moved, at most 100 nets rerouted, setup and hold within 2 ps of 1.0). The comparison of 1.0's synthesis with the patched RTL's proved 515 of the APB registers' 518 outputs and register inputs unchanged and found the cones of `apb_prdata[0]`, `[1]` and `[8]`; the edit copied those 16 cells next to the old drivers and routed 39 nets again with no violation (`runs/eco_1_1.rst`).
 
 | step | command | result |
 |---|---|---|
@@ -110,7 +110,7 @@ Release 1.1 adds the read-only `control_wait` bit to CONTROL and reads revision 
 | hand-off | `make handoff-1.1 BUILD=build/run12 NUM_CORES=4` | every view written and checked, 21 min |
 | release run | `signoff run signoff/renamer_1_1.toml -j 12 --release --out build/signoff/release_1_1` | `SIGNOFF PASS renamer_1_1: 31 passed`, nothing open, record holding 19 of 19 figures, 38 min |
 
-To build 1.1 from a checkout, after `make signoff` has built 1.0:
+`make signoff` now runs these steps after those of 1.0. On a build of 1.0 alone they are:
 
     make eco-1.1 BUILD=build/run NUM_CORES=8       # patched copy, its synthesis, the logic comparison, the ECO and its final stage
     signoff run signoff/renamer_1_1.toml -j 14 --release --out build/signoff/release_1_1
