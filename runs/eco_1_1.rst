@@ -197,6 +197,19 @@ on the 1.1 database gives their late arrivals as 257.66 ps at SS and
 168.79 ps at FF for ``clk`` (1.0: 258.04 and 169.35 ps), and 77.78 and
 50.54 ps for ``apb_clk``.
 
+Rebuild of the ECO from a clean checkout
+----------------------------------------
+
+A clean clone of commit 9bfeba5 was given a copy of 1.0's build (run12)
+without any of the 1.1 files, and ``make build/renamer_1_1/final.gds
+BUILD=build/run12 NUM_CORES=8`` remade the patched copy, its synthesis, the
+logic comparison, the ECO and its final stage from nothing in 83 min
+(06:57 to 08:20), with no stage of 1.0 redone. The router's passes left the
+same 74, 20, 20, 2, 2 and 0 violations, and the final ``6_final.odb``,
+``6_final.def`` and ``6_final.v`` are byte-equal to those of the run above.
+The SPEF differs only in its date line and the GDS in its time stamps, and
+the synthesized netlist only in the source paths that it records.
+
 Not run
 -------
 

@@ -47,7 +47,7 @@ Closed: the interface and specification with every case of the second plan revie
 
 Open:
 
-- One `make signoff` from a clean checkout that rebuilds 1.0 and then runs release 1.1's ECO, sign-off and own checks in one go has not been run. Those steps ran one by one on the build of 1.0 with the commands of `flow/signoff.sh` (section Release 1.1).
+- One `make signoff` from a clean checkout that rebuilds 1.0 and then runs release 1.1's ECO, sign-off and own checks in one go has not been run. Those steps ran one by one on the build of 1.0 with the commands of `flow/signoff.sh` (section Release 1.1). A clean clone of commit 9bfeba5 on a copy of 1.0's build remade the ECO's database, DEF and netlist byte-equal to the signed ones (83 min, `runs/eco_1_1.rst`).
 - Setup margin. The run of b535cee meets setup with +15.1 ps against +25.9 ps on 8a513e2 and +22.0 ps on 62e7a21, whose placement it shares; the cause (the tree stage's 51 more hold buffers or the detailed route at another thread count) is not separated.
 
 Known weaknesses:
