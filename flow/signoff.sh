@@ -5,6 +5,9 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads=${NUM_CORES:-8}
+# the 1.1 ECO's detailed route gives its signed result at 8 threads; another
+# count gives another route, so its thread count is pinned on its own
+eco11_threads=${ECO11_NUM_CORES:-8}
 build=${BUILD:-build/flow}
 results=$build/results/asap7/renamer/base
 eco_results=$build/results/asap7/renamer/eco
@@ -83,7 +86,7 @@ step reset-xsim bash scripts/reset_xsim.sh
 # release 1.1: the functional ECO of eco/1_1 on the hand-off database of
 # 1.0, its sign-off against that database, and the own checks on its result
 eco11_results=$build/results/asap7/renamer/eco_1_1
-step "eco 1.1" make build/renamer_1_1/final.gds BUILD=$build NUM_CORES=$threads
+step "eco 1.1" make build/renamer_1_1/final.gds BUILD=$build NUM_CORES=$eco11_threads
 step "signoff renamer_1_1" signoff run signoff/renamer_1_1.toml -j $threads --out build/signoff/renamer_1_1 ${SIGNOFF_ARGS:-}
 for netlist in build/renamer_1_1/synth.v $eco11_results/6_final.odb $eco11_results/6_final.v; do
   step "count-excluded 1.1 ${netlist#$build/results/asap7/renamer/}" python3 scripts/count_excluded.py --list $list $netlist
