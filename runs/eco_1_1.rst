@@ -210,11 +210,57 @@ same 74, 20, 20, 2, 2 and 0 violations, and the final ``6_final.odb``,
 The SPEF differs only in its date line and the GDS in its time stamps, and
 the synthesized netlist only in the source paths that it records.
 
-Not run
--------
+Whole run from a clean checkout
+-------------------------------
 
-``make signoff`` from a clean checkout, which rebuilds 1.0 and then runs
-this ECO with its sign-off and own checks in one go, has not been run with
-the 1.1 steps; they were run one by one on the build of 1.0 as above. The
-stage's restart after DRT-1231 was not needed, so it is still not shown by
-a run.
+A clean clone of commit 5b13342, with ``build`` a link to an empty folder
+and no other run of the flow on the machine, ran ``make signoff
+BUILD=build/run NUM_CORES=14 SIGNOFF_ARGS=--record`` from 08:51 to 14:42
+UTC on 2026-12-23 (21,050 s): 29 of 29 steps passed, 0 failed. The 1.1 ECO
+ran at its own pinned count of 8 threads (``ECO11_NUM_CORES``, commit
+5b13342), the count of the signed run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - flow to GDS, 14 threads
+     - 10,661 s
+     - ``5_route.odb``, ``6_final.odb``, ``6_final.def`` and ``6_final.v`` byte-equal to release 1.0's (build run12); wire 675,947 µm
+   * - ``signoff run signoff/renamer.toml --record``
+     - 1,605 s
+     - ``SIGNOFF PASS renamer: 28 passed``; not applicable: lock, frozen, antenna, rebuilt, levels, record
+   * - closing ECO ``eco/signoff_misses.tcl``
+     - 906 s
+     - no edits; its database and netlist byte-equal to the flow's (the step ``eco unchanged``)
+   * - own checks of 1.0 (excluded cells on 9 netlists, drop estimate, SLVT share, floorplan, clock tree at the tree stage and final, scan shift, reset)
+     - 445 s
+     - all 16 pass
+   * - ECO of 1.1 (patched copy, its synthesis, the logic comparison, the routed edit, the final stage), 8 threads
+     - 5,198 s
+     - 16 cells added, 4 removed, 39 nets freed; router passes 74, 20, 20, 2, 2, 0 violations, 53 min 20 s, peak 33.6 GB; ``6_final.odb``, ``.def`` and ``.v`` byte-equal to the signed 1.1 database
+   * - ``signoff run signoff/renamer_1_1.toml --record``
+     - 1,953 s
+     - ``SIGNOFF PASS renamer_1_1: 29 passed``; not applicable: lock, antenna, rebuilt, levels, record
+   * - own checks of 1.1 (excluded cells on 3 netlists, SLVT share, floorplan, clock tree, scan shift, reset on the patched RTL)
+     - 282 s
+     - all 8 pass
+
+The lock check is not applicable in a clean clone, which holds no copy of
+the specification's lock; in the release runs it passed, hence 30 and 31
+checks there. ``git status`` of the clone was clean afterwards, so neither
+``--record`` changed a figure of ``runs/signoff.csv``. The flow to GDS took
+2 h 58 min, against 1 h 22 min for the idle rebuild of 0b1eb98 with the same
+result; the detailed route alone took 1 h 55 min. Nothing else of this
+project ran on the machine then, so the difference lies in the host, which
+this record does not measure.
+
+``make handoff-1.1 BUILD=build/run NUM_CORES=4`` then ran from 14:05 to
+14:29 beside the 1.1 sign-off and passed every check. Its LEF, netlist,
+both SDCs and the four timing views are byte-equal to those of release
+1.1.
+
+The ECO's restart after DRT-1231 was not needed in this run either, so it
+is still not shown by a run.

@@ -259,3 +259,14 @@ Every run that decided something, in order. Timing is setup at the SS corner wit
      - as above
      - as above
      - ``signoff.csv``, Release 1.1 as a functional ECO (eco_1_1)
+   * - whole ``make signoff BUILD=build/run NUM_CORES=14 SIGNOFF_ARGS=--record`` from a clean clone, 1.0 then 1.1 (ECO at 8 threads), 5 h 51 min
+     - commit 5b13342
+     - 29 of 29 steps; ``SIGNOFF PASS renamer: 28 passed`` and ``SIGNOFF PASS renamer_1_1: 29 passed`` (lock not applicable in a clone); final databases of 1.0 and 1.1 byte-equal to the releases'
+     - +15.1 (1.0), +14.2 (1.1) at sign-off
+     - 0.0
+     - +6.2 and +5.1 ps at sign-off (FF)
+     - none
+     - 0 after both detailed routes
+     - as the releases
+     - as the releases
+     - Whole run from a clean checkout (eco_1_1)

@@ -6,7 +6,7 @@
 
 Routed layout of the run of commit b535cee (build run12; `flow/picture.tcl` on the hand-off `6_final.odb`, signal layers M1 to M7 only): the four queue-bank pairs along the north edge, each pair's pins facing a shared channel, and the two checkpoint SRAMs on the east side with their pins facing west.
 
-**Status: signed off and released as 1.0 at commit 88cfa43 (`SIGNOFF PASS renamer: 30 passed` with `--release`, nothing open), on the flow's own routed database from a whole `make signoff` run. Release 1.0.1 (commit 5e60e47) changes the hand-off timing views and the integration notes only. Release 1.1, a functional ECO on 1.0's database, is signed off with `--release` (`SIGNOFF PASS renamer_1_1: 31 passed`, nothing open; section Release 1.1).** The flow of commit f20dbc2, whose SDC repairs the chain inputs' hold with 25 ps of margin in the flow's own mode, was built from a clean clone of commit b535cee (same flow files, pending list empty) with `make signoff BUILD=build/run12 NUM_CORES=14 SIGNOFF_ARGS=--record`: synthesis to GDS in 2 h 41 min, a clean detailed route (0 violations, 1 h 32 min, 33.7 GB), no global-route overflow (29.96% used), and sign-off on that database passed every check with setup +15.1 ps, hold +6.2 ps and worst slew 314.7 ps against 320 ps. The closing ECO `eco/signoff_misses.tcl` found no miss in its own view and kept the database. Signing that unchanged copy as `renamer_eco` stopped with `frozen.start is the final layout itself` (the run's one failed step, 18 of 19 steps passed), so `make signoff` now shows the ECO's final database and netlist byte-equal to the flow's instead (commit 88cfa43). `make signoff BUILD=build/run12 NUM_CORES=14 SIGNOFF_ARGS=--record` on commit 88cfa43, on the same build with no flow stage redone, then passed all 19 steps in 36 min, with `SIGNOFF PASS renamer: 29 passed` and the same figures. Setup margin is less than on 8a513e2 (+25.9 ps) and on 62e7a21 (+22.0 ps). The run of 8a513e2 predates the scan-enable tree at the tree stage and the scan port buffers, so its placement differs. The run of 62e7a21 has this run's placement (75,606 placed instances) and the same setup slack in the flow's reports after placement, the tree and global route (+9.6, +12.4 and +10.6 ps); the two part at the tree stage's hold repair (7,106 hold buffers against 7,055, for the 25 ps margin at the chain inputs) and in the detailed route, which this run made at 14 threads against 12. The worst path is the redirect event of the checkpoint unit through the arbiter into `u_queue0/read_pointer[3]`; this record does not separate the two causes.
+**Status: signed off and released as 1.0 at commit 88cfa43 (`SIGNOFF PASS renamer: 30 passed` with `--release`, nothing open), on the flow's own routed database from a whole `make signoff` run. Release 1.0.1 (commit 5e60e47) changes the hand-off timing views and the integration notes only. Release 1.1, a functional ECO on 1.0's database, is signed off with `--release` (`SIGNOFF PASS renamer_1_1: 31 passed`, nothing open; section Release 1.1). One whole `make signoff` from a clean clone of commit 5b13342 rebuilt 1.0 and then 1.1 in one go, 29 of 29 steps, with both final databases byte-equal to the released ones (`runs/eco_1_1.rst`, section Whole run from a clean checkout).** The flow of commit f20dbc2, whose SDC repairs the chain inputs' hold with 25 ps of margin in the flow's own mode, was built from a clean clone of commit b535cee (same flow files, pending list empty) with `make signoff BUILD=build/run12 NUM_CORES=14 SIGNOFF_ARGS=--record`: synthesis to GDS in 2 h 41 min, a clean detailed route (0 violations, 1 h 32 min, 33.7 GB), no global-route overflow (29.96% used), and sign-off on that database passed every check with setup +15.1 ps, hold +6.2 ps and worst slew 314.7 ps against 320 ps. The closing ECO `eco/signoff_misses.tcl` found no miss in its own view and kept the database. Signing that unchanged copy as `renamer_eco` stopped with `frozen.start is the final layout itself` (the run's one failed step, 18 of 19 steps passed), so `make signoff` now shows the ECO's final database and netlist byte-equal to the flow's instead (commit 88cfa43). `make signoff BUILD=build/run12 NUM_CORES=14 SIGNOFF_ARGS=--record` on commit 88cfa43, on the same build with no flow stage redone, then passed all 19 steps in 36 min, with `SIGNOFF PASS renamer: 29 passed` and the same figures. Setup margin is less than on 8a513e2 (+25.9 ps) and on 62e7a21 (+22.0 ps). The run of 8a513e2 predates the scan-enable tree at the tree stage and the scan port buffers, so its placement differs. The run of 62e7a21 has this run's placement (75,606 placed instances) and the same setup slack in the flow's reports after placement, the tree and global route (+9.6, +12.4 and +10.6 ps); the two part at the tree stage's hold repair (7,106 hold buffers against 7,055, for the 25 ps margin at the chain inputs) and in the detailed route, which this run made at 14 threads against 12. The worst path is the redirect event of the checkpoint unit through the arbiter into `u_queue0/read_pointer[3]`; this record does not separate the two causes.
 
 ## Targets and results
 
@@ -47,7 +47,6 @@ Closed: the interface and specification with every case of the second plan revie
 
 Open:
 
-- One `make signoff` from a clean checkout that rebuilds 1.0 and then runs release 1.1's ECO, sign-off and own checks in one go has not been run. Those steps ran one by one on the build of 1.0 with the commands of `flow/signoff.sh` (section Release 1.1). A clean clone of commit 9bfeba5 on a copy of 1.0's build remade the ECO's database, DEF and netlist byte-equal to the signed ones (83 min, `runs/eco_1_1.rst`).
 - Setup margin. The run of b535cee meets setup with +15.1 ps against +25.9 ps on 8a513e2 and +22.0 ps on 62e7a21, whose placement it shares; the cause (the tree stage's 51 more hold buffers or the detailed route at another thread count) is not separated.
 
 Known weaknesses:
@@ -108,6 +107,7 @@ Release 1.1 is commit 7d88815. It adds the read-only `control_wait` bit to CONTR
 | sign-off with the record | `signoff run signoff/renamer_1_1.toml -j 10 --record --out build/signoff/renamer_1_1` | `SIGNOFF PASS renamer_1_1: 30 passed` |
 | own checks | the 1.1 steps of `flow/signoff.sh`, one by one | all pass |
 | hand-off | `make handoff-1.1 BUILD=build/run12 NUM_CORES=4` | every view written and checked, 21 min |
+| whole run from a clean clone of 5b13342 | `make signoff BUILD=build/run NUM_CORES=14 SIGNOFF_ARGS=--record`, then `make handoff-1.1 BUILD=build/run NUM_CORES=4` | 29 of 29 steps in 5 h 51 min: 1.0 rebuilt and signed (`SIGNOFF PASS renamer: 28 passed`), the 1.1 ECO at 8 threads, `SIGNOFF PASS renamer_1_1: 29 passed` (lock not applicable in a clone), all own checks; both final databases and every 1.1 view byte-equal to the releases', `runs/signoff.csv` unchanged |
 | release run | `signoff run signoff/renamer_1_1.toml -j 12 --release --out build/signoff/release_1_1` | `SIGNOFF PASS renamer_1_1: 31 passed`, nothing open, record holding 19 of 19 figures, 38 min |
 
 `make signoff` now runs these steps after those of 1.0. On a build of 1.0 alone they are:
