@@ -110,7 +110,7 @@ Release 1.1 is commit 7d88815. It adds the read-only `control_wait` bit to CONTR
 | whole run from a clean clone of 5b13342 | `make signoff BUILD=build/run NUM_CORES=14 SIGNOFF_ARGS=--record`, then `make handoff-1.1 BUILD=build/run NUM_CORES=4` | 29 of 29 steps in 5 h 51 min: 1.0 rebuilt and signed (`SIGNOFF PASS renamer: 28 passed`), the 1.1 ECO at 8 threads, `SIGNOFF PASS renamer_1_1: 29 passed` (lock not applicable in a clone), all own checks; both final databases and every 1.1 view byte-equal to the releases', `runs/signoff.csv` unchanged |
 | release run | `signoff run signoff/renamer_1_1.toml -j 12 --release --out build/signoff/release_1_1` | `SIGNOFF PASS renamer_1_1: 31 passed`, nothing open, record holding 19 of 19 figures, 38 min |
 
-`make signoff` now runs these steps after those of 1.0. On a build of 1.0 alone they are:
+`make signoff` now runs these steps after those of 1.0, the ECO at its own pinned count of 8 threads (`ECO11_NUM_CORES`), the count of the signed database, whatever `NUM_CORES` is. On a build of 1.0 alone they are:
 
     make eco-1.1 BUILD=build/run NUM_CORES=8       # patched copy, its synthesis, the logic comparison, the ECO and its final stage
     signoff run signoff/renamer_1_1.toml -j 14 --release --out build/signoff/release_1_1
