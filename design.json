@@ -62,10 +62,10 @@
       "+test=scarce +seed=3",
       "+test=redirect +seed=4",
       "+test=core_reset +seed=5",
-      "+test=apb_reset +seed=6",
       "+test=registers",
       "+test=mixed +seed=7",
-      "+test=reset_order +seed=8"
+      "+test=reset_order +seed=8",
+      "+test=control_wait +seed=9"
     ]
   },
   "spec": "doc/spec.rst",

@@ -214,4 +214,153 @@ package renamer_model_pkg;
 
   endclass
 
+  // level crossing between the clocks
+  class crossing_level;
+
+    bit value;
+    bit previous;
+    realtime changed;
+
+    function new(bit start);
+      value = start;
+      previous = start;
+      changed = -1.0;
+    endfunction
+
+    function void set(bit next, realtime now);
+      if (next == value) return;
+      previous = value;
+      value = next;
+      changed = now;
+    endfunction
+
+    // an edge of the other clock at the instant of a change sees the old value, as it
+    // does in simulation of the RTL
+    function bit sampled(realtime now);
+      return changed == now ? previous : value;
+    endfunction
+
+  endclass
+
+  // the core's control-valid flag and the request and acknowledge handshake that
+  // sets it, edge by edge in both domains, with control_wait (CONTROL bit 8) the
+  // inverse of the flag after the APB side's two-flop synchronizer
+  class control_handshake;
+
+    // core domain
+    bit            core_pin;
+    int            core_release_edges;
+    crossing_level core_reset;
+    crossing_level flag;
+    crossing_level acknowledge;
+    bit            request_seen [2];
+
+    // apb domain
+    int            apb_release_edges;
+    crossing_level request;
+    bit            reset_seen [2];
+    bit            flag_seen [2];
+    bit            acknowledge_seen [2];
+    bit            access_taken;
+    bit            access_finished;
+    bit            resend;
+
+    function new();
+      core_pin = 1'b0;
+      core_release_edges = 0;
+      core_reset = new(1'b1);
+      flag = new(1'b0);
+      acknowledge = new(1'b0);
+      request_seen = '{1'b0, 1'b0};
+      apb_release_edges = 0;
+      request = new(1'b0);
+      reset_seen = '{1'b1, 1'b1};
+      flag_seen = '{1'b0, 1'b0};
+      acknowledge_seen = '{1'b0, 1'b0};
+      access_taken = 1'b0;
+      access_finished = 1'b0;
+      resend = 1'b1;
+    endfunction
+
+    // reads of core registers and valid CONTROL writes cross to the core
+    function bit crosses(bit write, logic [11:0] address, logic [31:0] data);
+      bit widths_legal = data[2:0] inside {[1:6]} && data[6:4] inside {[1:4]};
+      if (address[1:0] != 2'd0) return 1'b0;
+      if (write) return address == 12'h004 && widths_legal;
+      return address == 12'h008 || address[11:4] == 8'h01;
+    endfunction
+
+    // rst_n asserts the synchronized core reset at once
+    function void core_level(bit level, realtime now);
+      core_pin = level;
+      if (!level) begin
+        core_release_edges = 0;
+        core_reset.set(1'b1, now);
+      end
+    endfunction
+
+    // the core takes the control values on the third clk edge of a request
+    function void core_edge(realtime now);
+      bit in_reset = core_reset.value;
+      bit take = request_seen[1] && !acknowledge.value;
+      bit next_acknowledge = !in_reset && request_seen[1];
+
+      request_seen[1] = request_seen[0];
+      request_seen[0] = request.sampled(now);
+      acknowledge.set(next_acknowledge, now);
+      if (in_reset) begin
+        flag.set(1'b0, now);
+      end else if (take) begin
+        flag.set(1'b1, now);
+      end
+
+      // released by the second clk edge after rst_n rises
+      if (core_pin && core_release_edges < 2) begin
+        core_release_edges++;
+        if (core_release_edges == 2) core_reset.set(1'b0, now);
+      end
+    endfunction
+
+    // a transfer starts for a crossing access, after an APB reset or while the flag
+    // is seen low, but never while another runs or the core reset is seen
+    function void apb_edge(bit apb_pin, bit core_access, realtime now);
+      bit in_reset = !apb_pin || apb_release_edges < 2;
+      bit idle = !request.value && !acknowledge_seen[1];
+      bit free = !access_taken && !access_finished;
+      bit start_access = core_access && free && idle && !reset_seen[1];
+      bit start = start_access || ((resend || !flag_seen[1]) && idle && !reset_seen[1]);
+      bit done = acknowledge_seen[1] || reset_seen[1];
+
+      if (in_reset) begin
+        request.set(1'b0, now);
+        access_taken = 1'b0;
+        access_finished = 1'b0;
+        resend = 1'b1;
+      end else begin
+        request.set((request.value && !done) || start, now);
+        access_finished = access_taken && done;
+        access_taken = (access_taken && !done) || start_access;
+        resend = resend && !start;
+      end
+
+      reset_seen[1] = reset_seen[0];
+      reset_seen[0] = core_reset.sampled(now);
+      flag_seen[1] = flag_seen[0];
+      flag_seen[0] = flag.sampled(now);
+      acknowledge_seen[1] = acknowledge_seen[0];
+      acknowledge_seen[0] = acknowledge.sampled(now);
+
+      if (!apb_pin) begin
+        apb_release_edges = 0;
+      end else if (apb_release_edges < 2) begin
+        apb_release_edges++;
+      end
+    endfunction
+
+    function bit waiting();
+      return !flag_seen[1];
+    endfunction
+
+  endclass
+
 endpackage
