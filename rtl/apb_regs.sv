@@ -217,13 +217,11 @@ module apb_regs (
   assign control_wait = !control_valid_sync;
   assign apb_prdata = ({32{read_id}} & IDENTITY) | ({32{read_control}} & {23'd0, control_wait, 1'b0, cluster_width_copy, 1'b0, group_width_copy}) | ({32{finished}} & read_data);
 
-  // core side of the handshake
+  // core side of the handshake: acknowledge follows the synchronized request
+  // and no reset clears it, so the core captures once per request, in the
+  // cycle in which the synchronized request rises, even across a core reset
   always_ff @(posedge clk) begin
-    if (reset) begin
-      acknowledge <= 1'b0;
-    end else begin
-      acknowledge <= request_sync;
-    end
+    acknowledge <= request_sync;
   end
 
   assign capture = request_sync && !acknowledge;
@@ -243,16 +241,29 @@ module apb_regs (
 
   always_ff @(posedge capture_clk) begin
     if (reset) begin
-      held_data <= 32'd0;
       group_width <= 3'd6;
       cluster_width <= 3'd4;
       control_valid <= 1'b0;
     end else begin
-      held_data <= core_word;
       group_width <= group_width_copy;
       cluster_width <= cluster_width_copy;
       control_valid <= 1'b1;
     end
+  end
+
+  // the read data has no reset: only a capture loads it, so it holds from the
+  // capture until the request falls, whatever reset comes in between
+  logic held_clk;
+
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_data <= core_word;
   end
 
   // event inputs, registered ahead of the counter adders

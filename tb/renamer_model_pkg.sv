@@ -303,7 +303,7 @@ package renamer_model_pkg;
     function void core_edge(realtime now);
       bit in_reset = core_reset.value;
       bit take = request_seen[1] && !acknowledge.value;
-      bit next_acknowledge = !in_reset && request_seen[1];
+      bit next_acknowledge = request_seen[1];
 
       request_seen[1] = request_seen[0];
       request_seen[0] = request.sampled(now);
