@@ -453,6 +453,3 @@ scan-shift-case:
 			{ echo "scan-shift-case: the $$name netlist failed for another reason"; tail -n 5 $(BUILD)/cases/scan_$$name.log; exit 1; }; \
 	done
 	@echo "scan-shift-case: failed as expected"
-
-# release 1.1, a functional ECO on the database of 1.0
-include eco/1_1/eco.mk

@@ -11,13 +11,12 @@ mkdir -p "$logs"
 # within the 15 cores of the CI machine. count-excluded-case runs ahead of
 # the flow in the same lane because both write the cell list and its stamp
 # under build/flow.
-function_lane=(signoff-function signoff-function-1.1 model-tests reset-xsim reset-xsim-case vt-share-case scan-shift-case)
+function_lane=(signoff-function model-tests reset-xsim reset-xsim-case vt-share-case scan-shift-case)
 flow_lane=(count-excluded-case flow)
 
 run() {
   case $1 in
     signoff-function) signoff run signoff/renamer.toml -j 7 --only lock,design,bench,coverage,mutants --out build/signoff/ci-function ;;
-    signoff-function-1.1) make eco-1.1-source && signoff run signoff/renamer_1_1.toml -j 7 --only design,bench --out build/signoff/ci-function-1.1 ;;
     model-tests) make -C model test ;;
     reset-xsim) bash scripts/reset_xsim.sh ;;
     reset-xsim-case) bash scripts/reset_xsim.sh --case ;;

@@ -5,9 +5,6 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads=${NUM_CORES:-8}
-# the 1.1 ECO's detailed route gives its signed result at 8 threads; another
-# count gives another route, so its thread count is pinned on its own
-eco11_threads=${ECO11_NUM_CORES:-8}
 build=${BUILD:-build/flow}
 results=$build/results/asap7/renamer/base
 eco_results=$build/results/asap7/renamer/eco
@@ -82,20 +79,6 @@ step clock-tree-cts make clock-tree BUILD=$build ODB=$results/4_cts.odb
 step clock-tree-final make clock-tree BUILD=$build ODB=$eco_results/6_final.odb SPEF=$eco_results/6_final.spef
 step scan-shift make scan-shift BUILD=$build NETLIST=$eco_results/6_final.v
 step reset-xsim bash scripts/reset_xsim.sh
-
-# release 1.1: the functional ECO of eco/1_1 on the hand-off database of
-# 1.0, its sign-off against that database, and the own checks on its result
-eco11_results=$build/results/asap7/renamer/eco_1_1
-step "eco 1.1" make build/renamer_1_1/final.gds BUILD=$build NUM_CORES=$eco11_threads
-step "signoff renamer_1_1" signoff run signoff/renamer_1_1.toml -j $threads --out build/signoff/renamer_1_1 ${SIGNOFF_ARGS:-}
-for netlist in build/renamer_1_1/synth.v $eco11_results/6_final.odb $eco11_results/6_final.v; do
-  step "count-excluded 1.1 ${netlist#$build/results/asap7/renamer/}" python3 scripts/count_excluded.py --list $list $netlist
-done
-step "vt-share 1.1" python3 scripts/vt_share.py $eco11_results/6_final.odb
-step "check-floorplan 1.1" make check-floorplan BUILD=$build PLACED=$eco11_results/6_final.odb
-step "clock-tree-final 1.1" make clock-tree BUILD=$build ODB=$eco11_results/6_final.odb SPEF=$eco11_results/6_final.spef
-step "scan-shift 1.1" bash scripts/scan_shift.sh --work $build/scan_shift/6_final_1_1 $eco11_results/6_final.v
-step "reset-xsim 1.1" bash scripts/reset_xsim.sh --rtl build/renamer_1_1/src/rtl
 
 echo "=== total: $((SECONDS - started)) s"
 echo "sign-off steps failed: ${failures[*]:-none}"

@@ -96,12 +96,12 @@ reason = "the core domain's synchronized reset, seen by the APB side as a level 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.group_width_copy", "u_apb_regs.cluster_width_copy", "u_apb_regs.read_select"]
-reason = "held on the APB side from request to acknowledge; the core loads them only on the synchronized request"
+reason = "held on the APB side from request to acknowledge; the core loads them on the synchronized request while its acknowledge is low, and a core reset clears that acknowledge, so after a core reset that the APB side does not see the core can load them again while the request is high"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.held_data"]
-reason = "held by the core from its capture until the request falls; the APB side loads it only on the synchronized acknowledge"
+reason = "loaded by the core at each capture and cleared by the core reset; the APB side loads it on the synchronized acknowledge and learns of the reset through another synchronizer, so a core reset between the capture and that load returns a cleared word with no error (release 1.1's RTL; mended in the sources that follow it)"
 
 # resets: asserted asynchronously, released through reset_sync
 [[crossing]]

@@ -57,12 +57,12 @@ reason = "the core domain's synchronized reset, seen by the APB side as a level 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.group_width_copy", "u_apb_regs.cluster_width_copy", "u_apb_regs.read_select"]
-reason = "held on the APB side from request to acknowledge; the core loads them only on the synchronized request"
+reason = "the core loads them once per request, on the clk edge after the synchronized request rises (its acknowledge follows that request and no reset clears it); the APB side changes them only while no request or acknowledge is high, or at an apb_clk edge of an APB reset, which also drops the request and comes at least one 10 ns APB period after it rose, by when the core has loaded them (third clk edge, 3.3 ns)"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.held_data"]
-reason = "held by the core from its capture until the request falls; the APB side loads it only on the synchronized acknowledge"
+reason = "loaded only by the core's one capture per request (no reset clears it, and the acknowledge that ends the captures has no reset either), so it holds from the capture until the request falls; the APB side loads it only on the synchronized acknowledge"
 
 # resets: asserted asynchronously, released through reset_sync
 [[crossing]]
@@ -150,4 +150,14 @@ fails = "bench:run/test=scarce,seed=3"
 
 [[fault]]
 patch = "tests/faults/resend_on_seen_reset.patch"
+fails = "bench:run/test=core_reset,seed=5"
+
+# deliberate RTL bug: CONTROL bit 8 (control_wait) tied low
+[[fault]]
+patch = "tests/faults/control_wait_tied_low.patch"
+fails = "bench:run/test=control_wait,seed=9"
+
+# deliberate RTL bug: the core reset clears the held read data, as in release 1.1
+[[fault]]
+patch = "tests/faults/held_data_reset.patch"
 fails = "bench:run/test=core_reset,seed=5"
