@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD_PYTHON = openroad -python -exit -no_splash
 
 .PHONY: ci bumps handoff cells synth floorplan global-place place cts global-route route eco eco-signoff final early check-floorplan check-floorplan-case \
-	count-excluded count-excluded-case vt-share vt-share-case check-place ir-floorplan ir-floorplan-case picture model signoff clean
+	count-excluded count-excluded-case eco-dont-use-case vt-share vt-share-case check-place ir-floorplan ir-floorplan-case picture model signoff clean
 
 ci:
 	bash .ci/checks.sh
@@ -54,7 +54,7 @@ $(eval $(call stamp,floorplan,flow/stages/floorplan.mk flow/floorplan.py flow/pi
 $(eval $(call stamp,place,flow/stages/place.mk flow/clusters.tcl flow/scan_enable.tcl flow/scan_stitch.tcl flow/global_connect.tcl))
 $(eval $(call stamp,cts,flow/stages/cts.mk flow/clusters.tcl flow/scan_enable.tcl flow/cts_pre.tcl flow/cts_post.tcl))
 $(eval $(call stamp,route,flow/stages/route.mk))
-$(eval $(call stamp,eco,flow/eco.tcl))
+$(eval $(call stamp,eco,flow/eco.tcl flow/eco_open.tcl))
 $(eval $(call stamp,final,flow/final_pre.tcl))
 
 .PHONY: FORCE
@@ -149,9 +149,6 @@ $(ECO_LEVEL)/final.gds: $(ECO_RESULTS)/6_final.gds
 	cp $(ECO_RESULTS)/6_final.odb $(ECO_LEVEL)/final.odb
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_LEVEL)/final.gds
 
-eco-signoff: $(ECO_LEVEL)/final.gds $(LEVEL)/final.gds
-	signoff run signoff/renamer_eco.toml -j $(NUM_CORES) --only routing,antenna,drc,lvs,frozen,timing --out build/signoff/renamer_eco
-
 final: $(RESULTS)/6_final.gds
 
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sum
@@ -165,6 +162,12 @@ $(LEVEL)/final.gds: $(RESULTS)/6_final.gds
 	cp $(RESULTS)/1_2_yosys.v $(LEVEL)/synth.v
 	cp $(RESULTS)/6_final.odb $(LEVEL)/final.odb
 	cp $(RESULTS)/6_final.gds $(LEVEL)/final.gds
+
+# kept below LEVEL, since a prerequisite is expanded where its rule is read
+eco-signoff: $(ECO_LEVEL)/final.gds $(LEVEL)/final.gds
+	python3 scripts/count_excluded.py --list $(DONT_USE) $(ECO_RESULTS)/6_final.odb
+	python3 scripts/count_excluded.py --list $(DONT_USE) $(ECO_RESULTS)/6_final.v
+	signoff run signoff/renamer_eco.toml -j $(NUM_CORES) --only routing,antenna,drc,lvs,frozen,timing --out build/signoff/renamer_eco
 
 # hand-off views of a finished build: GDS, netlist, SPEF, SDC for each mode,
 # LEF abstract, Liberty at SS and FF and the cell list. The final stage's
@@ -369,6 +372,25 @@ count-excluded-case: $(DONT_USE)
 	@if python3 scripts/count_excluded.py --list $(DONT_USE) tests/cases/excluded_cells.v; then \
 		echo "count-excluded-case: excluded cells were not found"; exit 1; fi
 	@echo "count-excluded-case: failed as expected"
+
+# One NAND2x1 driving sixteen INVx3 under a 320 ps slew limit, repaired by
+# the closing ECO's command in a session opened as flow/eco.tcl opens its own.
+# The driver must be resized and the netlist must hold no excluded cell.
+eco-dont-use-case: $(DONT_USE)
+	mkdir -p $(BUILD)/cases
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/eco_dont_use_db.tcl RUN_LOG_NAME_STEM=eco_dont_use_db \
+		CASE_VERILOG=$(CURDIR)/tests/cases/eco_dont_use.v CASE_ODB=$(CURDIR)/$(BUILD)/cases/eco_dont_use.odb > $(BUILD)/cases/eco_dont_use_db.log 2>&1 || \
+		{ tail -n 5 $(BUILD)/cases/eco_dont_use_db.log; exit 1; }
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/eco_dont_use.tcl RUN_LOG_NAME_STEM=eco_dont_use \
+		ECO_IN=$(CURDIR)/$(BUILD)/cases/eco_dont_use.odb ECO_SDC=$(CURDIR)/tests/cases/eco_dont_use.sdc CASE_NETLIST=$(CURDIR)/$(BUILD)/cases/eco_dont_use.v \
+		> $(BUILD)/cases/eco_dont_use.log 2>&1 || { tail -n 5 $(BUILD)/cases/eco_dont_use.log; exit 1; }
+	@grep "^eco-dont-use-case: driver" $(BUILD)/cases/eco_dont_use.log
+	python3 scripts/count_excluded.py --list $(DONT_USE) $(BUILD)/cases/eco_dont_use.v
+	@grep -qE "^ *NAND2x[0-9a-z]+_ASAP7_75t_[A-Z]+ +driver " $(BUILD)/cases/eco_dont_use.v || \
+		{ echo "eco-dont-use-case: the driver is not in $(BUILD)/cases/eco_dont_use.v"; exit 1; }
+	@if grep -qE "^ *NAND2x1_ASAP7_75t_L +driver " $(BUILD)/cases/eco_dont_use.v; then \
+		echo "eco-dont-use-case: the driver was not resized"; exit 1; fi
+	@echo "eco-dont-use-case: passed"
 
 vt-share: $(PLACED)
 	python3 scripts/vt_share.py $(PLACED)

@@ -8,11 +8,11 @@ rm -rf "$logs"
 mkdir -p "$logs"
 
 # The function sign-off runs with -j 7 beside the flow's 8 threads to stay
-# within the 15 cores of the CI machine. count-excluded-case runs ahead of
-# the flow in the same lane because both write the cell list and its stamp
-# under build/flow.
+# within the 15 cores of the CI machine. count-excluded-case and
+# eco-dont-use-case run ahead of the flow in the same lane because they and
+# the flow write the cell list and its stamp under build/flow.
 function_lane=(signoff-function model-tests reset-xsim reset-xsim-case vt-share-case scan-shift-case)
-flow_lane=(count-excluded-case flow)
+flow_lane=(count-excluded-case eco-dont-use-case flow)
 
 run() {
   case $1 in
@@ -23,6 +23,7 @@ run() {
     vt-share-case) make vt-share-case ;;
     scan-shift-case) make scan-shift-case ;;
     count-excluded-case) make count-excluded-case ;;
+    eco-dont-use-case) make eco-dont-use-case ;;
     flow) bash .ci/flow.sh ;;
     *) echo "checks: no step named $1"; return 1 ;;
   esac

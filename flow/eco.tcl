@@ -1,8 +1,4 @@
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(PLATFORM_TCL)
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_IN)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/eco_open.tcl
 set block [ord::get_db_block]
 
 # timing with the routed database's own extraction, written by the final

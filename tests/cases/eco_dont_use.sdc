@@ -1,0 +1,1 @@
+set_max_transition 320 [current_design]
