@@ -242,7 +242,7 @@ The APB port has combinational paths from ``apb_psel``, ``apb_penable``, ``apb_p
 Resets
 ------
 
-``rst_n`` and ``apb_rst_n`` are active low, asserted asynchronously and released through a two-stage synchronizer in their own domains, so the parent may assert them in any order. A low pulse of one core cycle or more on ``rst_n`` is a full core reset. The synchronized core reset is released by the second rising edge of ``clk`` after ``rst_n`` rises, so the first transfer at a port of the core domain can complete on the third edge, and ``apb_rst_n`` and ``apb_clk`` behave in the same way. The count assumes that ``rst_n`` rises at least the synchronizer's recovery time before the first edge, and otherwise every figure below moves one cycle later. In the SDC, ``rst_n`` is bounded by one core period and ``apb_rst_n`` by one APB period, neither with a hold check.
+``rst_n`` and ``apb_rst_n`` are active low, asserted asynchronously and released through a two-stage synchronizer in their own domains, so the parent may assert them in any order. At power-up, ``apb_clk`` must give at least one rising edge while ``apb_rst_n`` is low, before ``rst_n`` rises. Until then the APB flops hold their power-up state, which can reach the core as control values. A low pulse of one core cycle or more on ``rst_n`` is a full core reset. The synchronized core reset is released by the second rising edge of ``clk`` after ``rst_n`` rises, so the first transfer at a port of the core domain can complete on the third edge, and ``apb_rst_n`` and ``apb_clk`` behave in the same way. The count assumes that ``rst_n`` rises at least the synchronizer's recovery time before the first edge, and otherwise every figure below moves one cycle later. In the SDC, ``rst_n`` is bounded by one core period and ``apb_rst_n`` by one APB period, neither with a hold check.
 
 After a core reset the renamer grants each decode cluster its full credit pools, 128 uop entries and 16 block descriptors, at most 7 credits of each kind a cycle (Renamer interface, section Decode ports). Counting edge 1 as the first rising edge of ``clk`` after ``rst_n`` rises, both credit outputs are zero up to cycle 15 and the first grant is shown in cycle 16. The uop grant then lasts 19 cycles and the block grant 3 cycles. Each cluster must be out of reset with both counters at zero and count the credit outputs from cycle 16 at the latest. It may start earlier, since nothing is shown before.
 

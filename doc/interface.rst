@@ -37,7 +37,7 @@ Clocks and resets
      - out
      - scan chain outputs
 
-Every flop of a domain is reset synchronously by the synchronized reset of that domain. The synchronized core reset is asserted with ``rst_n`` and is released by the second rising edge of ``clk`` after ``rst_n`` rises, so the flops are held in reset through that edge and the first transfer at a port of the domain can complete on the third edge. The APB domain behaves in the same way with ``apb_rst_n`` and ``apb_clk``.
+Every flop of a domain is reset synchronously by the synchronized reset of that domain. The synchronized core reset is asserted with ``rst_n`` and is released by the second rising edge of ``clk`` after ``rst_n`` rises, so the flops are held in reset through that edge and the first transfer at a port of the domain can complete on the third edge. The APB domain behaves in the same way with ``apb_rst_n`` and ``apb_clk``. At power-up, ``apb_clk`` must give at least one rising edge while ``apb_rst_n`` is low, before ``rst_n`` rises. Until then the APB flops hold their power-up state, which can reach the core as control values.
 
 Uop payload
 -----------
@@ -104,13 +104,13 @@ Ports of cluster ``C`` (C = 0, 1) use the prefix ``decC_``.
      - out
      - number of block descriptors returned in this cycle, 0 to 7
 
-A transfer is a cycle with ``decC_valid`` not zero. It carries one to three uops of one block. A block is one or more transfers on one cluster with the same sequence number, the last of them with ``decC_last`` set, and it holds 1 to 32 uops. A cluster sends the transfers of a block back to back in the sense that it starts no other block before the block's last transfer, though idle cycles may lie between them. Blocks in program order carry consecutive sequence numbers, modulo 256, whichever cluster decodes them. Each cluster sends its own blocks in increasing sequence order, and fewer than 128 sequence numbers lie between the oldest block that is not yet read out completely and the youngest block sent. The first block after a core reset has sequence number 0, and the first block after a redirect has the sequence number that the redirect names.
+A transfer is a cycle with ``decC_valid`` not zero. It carries one to three uops of one block. A block is one or more transfers on one cluster with the same sequence number, the last of them with ``decC_last`` set, and it holds 1 to 32 uops. A cluster sends the transfers of a block back to back in the sense that it starts no other block before the block's last transfer, though idle cycles may lie between them. Blocks in program order carry consecutive sequence numbers, modulo 256, whichever cluster decodes them. Each cluster sends its own blocks in increasing sequence order, and the youngest block sent is at most 127 sequence numbers after the oldest block whose uops are not all taken into groups. The first block after a core reset has sequence number 0, and the first block after a redirect has the sequence number that the redirect names.
 
 Each cluster has two credit pools at the sender: 128 uop entries and 16 block descriptors. A transfer of ``n`` uops needs ``n`` uop credits, and a transfer that starts a block needs one block credit as well.
 
 After a core reset the renamer grants the full pools, at most 7 credits of each kind a cycle. Clock edges are counted from the first rising edge of ``clk`` after ``rst_n`` rises (edge 1), and cycle ``n`` is the cycle that edge ``n`` starts. Both credit outputs are zero up to cycle 15, and the first grant is shown in cycle 16. The uop grant then lasts 19 cycles and the block grant 3 cycles. The count assumes that ``rst_n`` rises at least the synchronizer's recovery time before edge 1, and otherwise every figure moves one cycle later. Each cluster must be out of reset, with both counters at zero, and count the credit outputs from cycle 16 at the latest. It may start counting earlier, because nothing is shown before cycle 16.
 
-Afterwards the renamer returns a uop credit when its entry is read out of the queue and a block credit when the last uop of a complete block is read out. A credit is shown two cycles after the cycle in which its entry is read out. While the post-reset grant lasts, the read-out credits of a cycle are shown first and the grant fills the rest of the 7.
+Afterwards the renamer returns a uop credit when its entry is read out of the queue and a block credit when the last uop of a complete block is read out. An entry is read out in the cycle in which its uop is taken into a group, and its credit is shown two cycles later. A uop taken in cycle ``T`` therefore returns its credit in ``T+2``, and a block credit comes with the credit of the block's last uop. While the post-reset grant lasts, the read-out credits of a cycle are shown first and the grant fills the rest of the 7.
 
 Redirect
 --------
@@ -290,7 +290,7 @@ APB port
      - out
      - the access failed
 
-The port follows the APB protocol with wait states. ``apb_pready`` is low while the APB domain is in reset, so an access started then completes after the reset ends. An access to an address that is not in the table, or with ``apb_paddr[1:0]`` not zero, completes with ``apb_pslverr`` and changes nothing. So does a write to a read-only register.
+The port follows the APB protocol with wait states. ``apb_pready`` is low while the APB domain is in reset, so an access started then completes after the reset ends. An access that the master holds across the assertion of the reset is completed after the reset as a new access, and a write then takes effect. An access to an address that is not in the table, or with ``apb_paddr[1:0]`` not zero, completes with ``apb_pslverr`` and changes nothing. So does a write to a read-only register.
 
 .. list-table::
    :header-rows: 1
@@ -332,6 +332,8 @@ A write to CONTROL with ``group_width`` outside 1 to 6 or ``cluster_width`` outs
 
 A uop or group is counted as renamed when it enters the output buffer, so the counters include groups that are later dropped in the void cycles of a redirect.
 
+STATUS is sampled in one core cycle while the read crosses. A returned tag or freed checkpoint is counted from the second cycle after its retire transfer, and a tag or checkpoint stops being counted when its group enters the output buffer. During a restore the counts can show any of its steps.
+
 Release 1.1
 ~~~~~~~~~~~
 
@@ -365,7 +367,7 @@ Each figure assumes that the edge which samples a ``clk``-domain change is at le
 Reset of one domain alone
 -------------------------
 
-A core reset empties the queues, the pipeline and the output buffer, and returns the map, the free lists, the checkpoints and the counters to their reset state. ``rst_n`` is asserted asynchronously, so a low pulse of one core cycle or more is a full core reset. While it lasts, ``alloc_valid`` and both credit outputs are zero and the retire and redirect inputs are ignored. An APB access to a core register that starts while the APB side sees the core reset completes with ``apb_pslverr``, and a CONTROL write then updates the APB copy and completes at once without an error. A reset shorter than two APB clock periods may not be seen on the APB side, and an access then completes after the reset as usual.
+A core reset empties the queues, the pipeline and the output buffer, and returns the map, the free lists, the checkpoints and the counters to their reset state. ``rst_n`` is asserted asynchronously, so a low pulse of one core cycle or more is a full core reset. From the first rising edge of ``clk`` at which ``rst_n`` is low and while the reset lasts, ``alloc_valid`` and both credit outputs are zero and the retire and redirect inputs are ignored. An APB access to a core register that starts while the APB side sees the core reset completes with ``apb_pslverr``, and a CONTROL write then updates the APB copy and completes without an error. Such a write takes no wait state when no transfer to the core is running, and at most two when a transfer was running as the reset began. A read of a core register that is crossing when a core reset begins completes with ``apb_pslverr``, or with a value that the register held. A reset shorter than two APB clock periods may not be seen on the APB side, and an access then completes after the reset as usual.
 
 Every core reset sets a flag in the core domain that the control values are needed. The flag stays set until a control transfer from the APB side has completed, and the core takes no group while it is set. The flag is synchronized into the APB domain, and the APB side sends every control value whenever it sees the flag set. This also covers a reset that falls between two ``apb_clk`` edges. After an APB reset the APB side sends its values in the same way.
 

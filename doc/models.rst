@@ -228,10 +228,8 @@ The spare row must hold at least as many positions as a group has slots. Every s
 Consequences for the specification
 ----------------------------------
 
-The models need three rules that the Renamer interface does not yet state.
+The models rest on three rules, which the Renamer interface states in sections Decode ports and Redirect.
 
-* Fewer than 256 blocks lie between the oldest block that the renamer has not read out completely and the youngest block sent on either cluster. Section Decode ports requires consecutive sequence numbers but bounds neither cluster's lead.
-* The checkpoint named by a redirect can be freed by ``retire_checkpoint_free`` during the restore, and the free takes effect normally. Section Redirect requires only that a redirect in *t* + 1 to *t* + 4 names a checkpoint that is still allocated.
+* Fewer than 256 blocks lie between the oldest block that the renamer has not read out completely and the youngest block sent on either cluster. This is the models' own bound, and the interface requires a stricter one.
+* The checkpoint named by a redirect can be freed by ``retire_checkpoint_free`` during the restore, and the free takes effect normally.
 * The named uop and the older uops of its group may retire during the restore, and their old tags return normally.
-
-The sentence on six uops per cycle in section Group formation holds only while tags and checkpoints are available. At ``FREE_TAGS`` of 128 that needs every uop with a destination to retire within 15 cycles of its allocate transfer.
