@@ -1130,6 +1130,15 @@ module renamer_tb;
     redirect_seq = 8'($urandom);
   endfunction
 
+  // rst_n falls at a falling clk edge, or at a set time from a test
+  function automatic void assert_core_reset();
+    alloc_ready = 1'b0;
+    rst_n = 1'b0;
+    reset_fall_time = $realtime;
+    reset_fall_cycle = cycle;
+    reset_bench_state();
+  endfunction
+
   // outputs are read and inputs driven at the falling edge
 
   function automatic void core_cycle();
@@ -1150,13 +1159,7 @@ module renamer_tb;
 
     if (in_reset || asserting) begin
       quiet_inputs(!rst_n && garbage_in_reset && !releasing);
-      if (asserting) begin
-        alloc_ready = 1'b0;
-        rst_n = 1'b0;
-        reset_fall_time = $realtime;
-        reset_fall_cycle = cycle;
-        reset_bench_state();
-      end
+      if (asserting) assert_core_reset();
       // the core takes no group before the APB side has sent its control values again
       if (releasing) begin
         rst_n = 1'b1;
@@ -1665,6 +1668,113 @@ module renamer_tb;
       fail($sformatf("bench: rst_n fell in cycle %0d, not two cycles after the transfer of cycle %0d", reset_fall_cycle,
                      sent));
     end
+  endtask
+
+  // STATUS from the model, no restore running
+  function automatic logic [31:0] status_word();
+    return {9'd0, 7'(model.checkpoints_free()), 8'(model.tags_free(1)), 8'(model.tags_free(0))};
+  endfunction
+
+  // rst_n falls delay_ns after the apb_clk edge that starts the read's setup phase and rises at the
+  // first falling clk edge at least length cycles later; taken_at is when the handshake model has the
+  // core take the read, or -1
+  task automatic read_across_reset(input logic [11:0] address, input realtime delay_ns, input int length,
+                                   output logic [31:0] data, output bit error, output realtime taken_at);
+    realtime setup_time = -1.0;
+    int waits;
+    taken_at = -1.0;
+    fork
+      apb_transfer(1'b0, address, 32'h0, data, error, waits);
+      begin
+        wait (apb_psel && !apb_penable);
+        setup_time = apb_rise_time;
+        #(setup_time + delay_ns - $realtime);
+        garbage_in_reset = 1'b1;
+        reset_request = 1'b1;
+        assert_core_reset();
+        while ($realtime + period_ns / 2 < reset_fall_time + length * period_ns) @(posedge clk);
+        reset_request = 1'b0;
+        @(posedge clk);
+        garbage_in_reset = 1'b0;
+      end
+      begin
+        wait (setup_time >= 0.0);
+        for (int n = 0; n < 200 && taken_at < 0.0; n++) begin
+          @(posedge clk);
+          if (handshake.acknowledge.value && handshake.acknowledge.changed > setup_time) begin
+            taken_at = handshake.acknowledge.changed;
+          end
+        end
+      end
+    join
+  endtask
+
+  // core register reads across a core reset, with renamed uops held unretired so that STATUS and
+  // GROUP_COUNT are off their reset values and still while the read crosses. A read ends with
+  // apb_pslverr and data 0, or with the value from before the reset if the core took it before rst_n
+  // fell, or the reset value if it took it after
+  task automatic reads_across_reset();
+    logic [11:0] addresses [2] = '{ADDRESS_STATUS, ADDRESS_GROUP_COUNT};
+    string names [2] = '{"STATUS", "GROUP_COUNT"};
+    int reads = 0;
+    int errors = 0;
+    realtime shortest = 1.0e9;
+    realtime longest = 0.0;
+    retire_on = 1'b0;
+    for (int eighths = 20; eighths <= 32; eighths++) begin
+      foreach (addresses[r]) begin
+        for (int k = 0; k < 3; k++) begin
+          int length = k == 0 ? 5 : k == 1 ? 29 : $urandom_range(28, 6);
+          logic [31:0] held;
+          logic [31:0] reset_value;
+          logic [31:0] expected;
+          logic [31:0] data;
+          bit error;
+          int waits;
+          realtime taken_at;
+          bit taken_before;
+          bit taken_after;
+          set_exact();
+          send($urandom_range(6, 2));
+          drain(2000, 1'b0);
+          expected = r == 0 ? status_word() : 32'(count_groups);
+          apb_transfer(1'b0, addresses[r], 32'h0, held, error, waits);
+          if (error || held != expected) begin
+            fail($sformatf("%s %h ahead of a core reset, pslverr %b, expected %h", names[r], held, error, expected));
+          end
+          read_across_reset(addresses[r], 1.25 * eighths, length, data, error, taken_at);
+          reset_value = r == 0 ? status_word() : 32'd0;
+          // a take on the first clk edge after rst_n falls still loads the value from before the reset
+          taken_before = taken_at >= 0.0 && taken_at <= reset_fall_time + period_ns;
+          taken_after = taken_at > reset_fall_time;
+          reads++;
+          errors += int'(error);
+          if (reset_rise_time - reset_fall_time < shortest) shortest = reset_rise_time - reset_fall_time;
+          if (reset_rise_time - reset_fall_time > longest) longest = reset_rise_time - reset_fall_time;
+          if (!error && !(taken_before && data == held) && !(taken_after && data == reset_value)) begin
+            string allowed = "";
+            if (taken_before) allowed = $sformatf("%h (taken before the reset) or ", held);
+            if (taken_after) allowed = {allowed, $sformatf("%h (taken after the reset) or ", reset_value)};
+            if (taken_at < 0.0) allowed = "never taken by the core, so only ";
+            fail($sformatf("%s read, rst_n low %0.3f APB periods after its setup edge for %0.2f core cycles: %h %s",
+                           names[r], eighths / 8.0, (reset_rise_time - reset_fall_time) / period_ns, data,
+                           {"without pslverr, expected ", allowed, "pslverr"}));
+            return;
+          end
+          apb_cycles(6);
+          for (int n = 0; handshake.waiting(); n++) begin
+            if (n > 20) begin
+              fail("bench: control values not sent again 26 APB cycles after a core reset");
+              return;
+            end
+            @(posedge apb_clk);
+          end
+        end
+      end
+    end
+    retire_on = 1'b1;
+    $display("renamer_tb: reads across a core reset passed, %0d of %0d with pslverr, rst_n low %0.2f to %0.2f cycles",
+             errors, reads, shortest / period_ns, longest / period_ns);
   endtask
 
   function automatic void finish_run();
@@ -2380,6 +2490,17 @@ module renamer_tb;
       check_quiescent();
     end
     $display("renamer_tb: core resets behind a staged transfer passed");
+
+    // core register reads crossing when rst_n falls, then checked traffic
+    reads_across_reset();
+    traffic_defaults();
+    length_min = 1;
+    length_max = 8;
+    branch_percent = 15;
+    set_exact();
+    send(150);
+    drain(2000);
+    check_quiescent();
   endtask
 
   function automatic int grant_share(int pool, int step);
@@ -2874,7 +2995,7 @@ module renamer_tb;
         test_redirect();
       end
       "core_reset": begin
-        watchdog_cycles = 15000;
+        watchdog_cycles = 40000;
         test_core_reset();
       end
       "apb_reset": begin
