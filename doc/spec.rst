@@ -609,7 +609,7 @@ Flops, synchronizers and clock gates are LVT. Combinational cells and clock buff
 Floorplan
 ---------
 
-The core is a 1.5:1 rectangle, wider along the north and south edges, at 52% starting utilization. Utilization is the area of standard cells (scan flops included) and macros in the floorplan database over the core area. The floorplan script sizes the outline from the synthesized netlist, and the outline was fixed at RTL freeze from these measured areas:
+The core is a 1.5:1 rectangle, wider along the north and south edges, at 52% starting utilization. Utilization is the area of standard cells (scan flops included) and macros in the floorplan database over the core area. The outline was fixed at RTL freeze from these measured areas, and the floorplan script sizes it from their total, so that a later RTL change keeps it. The script stops when a netlist fills less than 50% or more than 53% of that core.
 
 .. list-table::
    :header-rows: 1

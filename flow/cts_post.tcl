@@ -1,4 +1,5 @@
 set block [ord::get_db_block]
+source $::env(FLOW_DIR)/clock_pins.tcl
 
 # port budgets follow the built tree
 set ::clock_tree_built 1

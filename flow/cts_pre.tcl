@@ -18,6 +18,23 @@ source $::env(FLOW_DIR)/clusters.tcl
 set cluster_size 12
 set clones 0
 set block [ord::get_db_block]
+
+# the tree builder drops one of two sinks that stand on the same point, and
+# the clones and leaf buffers stand on the centres of their clusters, so each
+# gets a point of its own
+set ::sink_points [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst findITerm CLK] ne "NULL"} {
+    dict set ::sink_points [$inst getLocation] 1
+  }
+}
+proc place_sink {inst x y} {
+  while {[dict exists $::sink_points [list $x $y]]} {
+    incr x
+  }
+  dict set ::sink_points [list $x $y] 1
+  $inst setLocation $x $y
+}
 # a cluster spans at most 40 um, half perimeter, in database units
 set span [expr {40 * [$block getDbUnitsPerMicron]}]
 
@@ -74,14 +91,14 @@ foreach inst [$block getInsts] {
     }
     set x [expr {round([tcl::mathop::+ {*}[lmap entry $group { lindex $entry 1 }]] / double([llength $group]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap entry $group { lindex $entry 2 }]] / double([llength $group]))}]
-    $clone setLocation $x $y
+    place_sink $clone $x $y
     $clone setPlacementStatus PLACED
     incr clones
   }
   set kept [lindex $clusters 0]
   set x [expr {round([tcl::mathop::+ {*}[lmap entry $kept { lindex $entry 1 }]] / double([llength $kept]))}]
   set y [expr {round([tcl::mathop::+ {*}[lmap entry $kept { lindex $entry 2 }]] / double([llength $kept]))}]
-  $inst setLocation $x $y
+  place_sink $inst $x $y
 }
 puts "clock tree: $clones clock gate clones for clusters of at most $cluster_size flops"
 
@@ -125,7 +142,7 @@ foreach group [bisect_clusters $free $cluster_size $span] {
   }
   set x [expr {round([tcl::mathop::+ {*}[lmap entry $group { lindex $entry 1 }]] / double([llength $group]))}]
   set y [expr {round([tcl::mathop::+ {*}[lmap entry $group { lindex $entry 2 }]] / double([llength $group]))}]
-  $leaf setLocation $x $y
+  place_sink $leaf $x $y
   $leaf setPlacementStatus PLACED
   incr leaves
 }
@@ -160,7 +177,7 @@ foreach inst [$block getInsts] {
     $iterm connect $net
   }
   lassign [[lindex $pins 0] getAvgXY] found x y
-  $leaf setLocation $x $y
+  place_sink $leaf $x $y
   $leaf setPlacementStatus PLACED
   incr srams
 }

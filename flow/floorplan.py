@@ -17,6 +17,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import pins  # noqa: E402
 
 UTILIZATION = 0.52
+# standard cells, scan growth and macros of the RTL at freeze; the outline
+# is sized from this figure so that later RTL changes keep it
+FROZEN_PLACED_AREA = 14781.0
 ASPECT = 1.5
 CORE_MARGIN = 1.08
 
@@ -162,8 +165,7 @@ def main():
         sys.exit(f"floorplan: expected 8 queue banks and 2 checkpoint SRAMs, found {len(banks)} and {len(checkpoints)}")
 
     # outline, 1.5:1 die
-    placed_area = cell_area + scan_growth + macro_area
-    core_target = placed_area / UTILIZATION
+    core_target = FROZEN_PLACED_AREA / UTILIZATION
     die_height = math.sqrt(core_target / ASPECT) + 2 * CORE_MARGIN
     for _ in range(50):
         core_height = snap_up(die_height - 2 * CORE_MARGIN, row_height)
@@ -173,6 +175,9 @@ def main():
         die_height += row_height
     die_width = core_width + 2 * CORE_MARGIN
     die_height = core_height + 2 * CORE_MARGIN
+    start = (cell_area + scan_growth + macro_area) / (core_width * core_height)
+    if not 0.50 <= start <= 0.53:
+        sys.exit(f"floorplan: the netlist fills {start:.1%} of the frozen core, outside 50 to 53%")
     core_x0, core_y0 = CORE_MARGIN, CORE_MARGIN
     core_x1, core_y1 = core_x0 + core_width, core_y0 + core_height
 
