@@ -3,7 +3,7 @@ Renamer integration
 
 The renamer is handed to the application processor as a hardened block, which the processor places eight times. It is closed flat on ASAP7 at 900 MHz on ``clk``, with its own clock tree, scan chains, power mesh up to M9 and ten SRAM macros inside. This document gives what the parent needs to place, connect, clock, power and time the copies. The ports' behaviour is specified in Renamer interface, and the design in Renamer specification.
 
-The figures are of release 1.0, whose database was built from commit b535cee (build ``run12``) and signed off at commit 88cfa43. Each names one of the runs on that database below. The hand-off views are those of release 1.0.1, written from the same database by the hand-off run of 1.0.1, which differs from the earlier hand-off run only in the timing models (Runs, Hand-off views).
+The figures are of release 1.2. Its layout was built by the flow at commit 1cfa39a (build ``run``), and the closing ECO added one buffer to it, which gives the hand-off database. Each figure names one of the runs below, and every run after the flow run is on the hand-off database.
 
 .. list-table::
    :header-rows: 1
@@ -11,20 +11,17 @@ The figures are of release 1.0, whose database was built from commit b535cee (bu
    * - run
      - commit
      - command
-   * - release run
-     - 88cfa43
-     - ``signoff run signoff/renamer.toml --release -j 14 --out build/signoff/release``
+   * - flow run
+     - 1cfa39a
+     - ``make build/renamer/final.gds BUILD=build/run NUM_CORES=12`` from synthesis to GDS, then the closing ECO ``make build/renamer_eco/final.gds BUILD=build/run NUM_CORES=12 ECO_EDITS=eco/signoff_misses.tcl``
    * - record run
-     - 88cfa43
-     - ``make signoff BUILD=build/run12 NUM_CORES=14 SIGNOFF_ARGS=--record``, whose own checks include the clock tree and the scan shift
+     - RECORD_COMMIT
+     - ``make signoff BUILD=build/run NUM_CORES=12 SIGNOFF_ARGS=--record``, which signs the hand-off database as ``renamer_eco`` and whose own checks include the clock tree and the scan shift
    * - hand-off run
-     - b535cee, whose hand-off scripts are those of 88cfa43
-     - ``make handoff BUILD=build/run12 NUM_CORES=2``
-   * - hand-off run of 1.0.1
-     - the checkout of main with the bounded timing models, committed as release 1.0.1
-     - ``make handoff BUILD=build/run12 HANDOFF=build/run12/handoff_101 NUM_CORES=4``
+     - 1cfa39a
+     - ``make handoff BUILD=build/run NUM_CORES=4``
    * - read-out
-     - 0b1eb98 with the read-out scripts
+     - 1cfa39a
      - ``scripts/integration_figures.tcl`` at SS and FF and ``scripts/integration_layout.tcl`` on the hand-off database (Runs, Integration figures)
 
 Views
@@ -95,7 +92,7 @@ Signal pins are 0.024 µm wide and 0.084 µm deep, on M5 on the north and south 
      - north
      - M5
      - 5.00 to 104.87
-     - 41.29 to 95.05
+     - 15.66 to 92.65
    * - decode cluster 1
      - ``dec1_*``
      - 156
@@ -109,14 +106,14 @@ Signal pins are 0.024 µm wide and 0.084 µm deep, on M5 on the north and south 
      - south
      - M5
      - 5.00 to 69.91
-     - 37.64 to 69.90
+     - 29.48 to 69.90
    * - allocate
      - ``alloc_*``
      - 482
      - south
      - M5
      - 69.91 to 204.74
-     - 70.00 to 158.41
+     - 70.00 to 159.08
    * - redirect
      - ``redirect_*``
      - 18
@@ -130,7 +127,7 @@ Signal pins are 0.024 µm wide and 0.084 µm deep, on M5 on the north and south 
      - east
      - M4
      - 69.93 to 134.86
-     - 70.00 to 93.90
+     - 70.00 to 97.55
    * - test
      - ``scan_en``, ``test_mode``, ``scan_in[23:0]``, ``scan_out[23:0]``
      - 50
@@ -146,7 +143,7 @@ Signal pins are 0.024 µm wide and 0.084 µm deep, on M5 on the north and south 
      - 30 and 29 straps
      -
 
-``apb_clk`` lies at 89.87 µm and ``apb_rst_n`` at 90.35 µm on the east edge, ``scan_en`` at 70.09 µm and ``test_mode`` at 98.51 µm on the west edge. The densest run is the allocate port, 482 pins placed over 88.4 µm, one pin every 0.18 µm, which is about one in four M5 tracks at the 48 nm pitch. The pin plan is checked against the abstract and the final DEF by ``scripts/check_lef_pins.py`` on every hand-off.
+``apb_clk`` lies at 97.55 µm and ``apb_rst_n`` at 93.42 µm on the east edge, ``scan_en`` at 70.09 µm and ``test_mode`` at 93.90 µm on the west edge. The densest run is the allocate port, 482 pins placed over 89.1 µm, one pin every 0.185 µm, which is about one in four M5 tracks at the 48 nm pitch. The pin plan is checked against the abstract and the final DEF by ``scripts/check_lef_pins.py`` on every hand-off.
 
 Clock
 -----
@@ -160,15 +157,15 @@ Clock
      - tree stage
      - final database
    * - insertion delay of ``clk`` (latest register or SRAM clock pin, SS)
-     - 310.2 ps
-     - 291.2 ps
+     - 308.2 ps
+     - 292.5 ps
    * - skew of ``clk``
-     - 77.1 ps
-     - 75.0 ps
+     - 64.7 ps
+     - 63.7 ps
 
-These are the record run's, measured by ``scripts/clock_tree.tcl`` at SS with the flow's ``BUFx8_ASAP7_75t_L`` driving the port, on the tree stage's database with its clock wires estimated on M5 and on the hand-off database with its SPEF (Runs, Clock tree). The same command at commit b535cee, which built the database, gave the same figures. The insertion delay limit was 350 ps and the skew limit 80 ps. They give the spread of the block's sinks, and the latest sink is an SRAM clock pin.
+These are the record run's, measured by ``scripts/clock_tree.tcl`` at SS with the flow's ``BUFx8_ASAP7_75t_L`` driving the port, on the tree stage's database with its clock wires estimated on M5 and on the hand-off database with its SPEF (Runs, Clock tree). The insertion delay limit is 350 ps and the skew limit 80 ps. The figures give the spread of the block's sinks. The latest sink is an SRAM clock pin at the tree stage and a register's clock pin on the final database.
 
-The port budgets count from the mean clock arrival at the registers, which the hand-off SDC gives as a reference pin, the clock pin of the register nearest that mean at SS and FF together. The hand-off SDC has no driving cell on the clock ports, and a port path adds the reference pin's late arrival to a maximum external delay and its early arrival to a minimum one, both with the 5% derates. The timing models of release 1.0.1 carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``, 189.9 and 267.7 ps at SS and 125.2 and 176.3 ps at FF for a rising edge (``apb_clk`` 63.4 and 78.4 ps, 43.4 and 50.8 ps), without the derates. OpenSTA adds them only when the parent is timed with ideal clocks.
+The port budgets count from the mean clock arrival at the registers, which the hand-off SDC gives as a reference pin, the clock pin of the register nearest that mean at SS and FF together. The hand-off SDC has no driving cell on the clock ports, and a port path adds the reference pin's late arrival to a maximum external delay and its early arrival to a minimum one, both with the 5% derates. The timing models carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``, 201.4 and 270.0 ps at SS and 134.1 and 178.6 ps at FF for a rising edge (``apb_clk`` 73.1 and 90.2 ps, 51.8 and 60.6 ps), without the derates. OpenSTA adds them only when the parent is timed with ideal clocks.
 
 .. list-table::
    :header-rows: 1
@@ -178,22 +175,22 @@ The port budgets count from the mean clock arrival at the registers, which the h
      - SS, late and early (ps)
      - FF, late and early (ps)
    * - ``clk``
-     - ``u_checkpoint/g_record[53].fields[22]$_DFF_P_/CLK``
-     - 258.0, 223.1
-     - 169.4, 147.6
+     - ``u_decode0/block_grant_left[3]$_SDFF_PP0_/CLK``
+     - 258.8, 223.3
+     - 169.8, 147.9
    * - ``apb_clk``
      - ``u_apb_regs/cluster_width_copy[0]$_SDFF_PP0_/CLK``
-     - 77.7, 66.6
-     - 50.5, 43.8
+     - 88.7, 76.0
+     - 60.2, 52.2
 
-The arrivals are the read-out's, with the hand-off SDC and SPEF and an ideal edge at the pin. Sign-off reports another figure of the same tree, ``clock_arrival_clk_func_SS_ns`` and ``clock_arrival_clk_func_FF_ns`` (0.250 and 0.162 ns in the release run). It is the mean over the block's registers, SRAMs left out, of each register's clock arrival midway between its early and late arrival, timed with the flow's SDC, which drives the clock port with ``BUFx8_ASAP7_75t_L``. The reference pin is chosen as the register nearest this mean. The read-out with that driving cell on the hand-off database gives the same means (250.05 ps at SS, 162.13 ps at FF), with the reference pin midway at 250.04 ps and 162.11 ps. Without the driving cell the midway arrival is 9.5 ps lower at SS (240.6 ps) and 3.6 ps lower at FF (158.5 ps), and the late arrival lies 17.5 ps (SS) and 10.9 ps (FF) above the midway one. The two figures therefore differ by the driving cell and by half the derates' spread, and must not be mixed. For ``apb_clk`` sign-off gives 0.083 and 0.052 ns, which the read-out with the driving cell also gives (82.63 ps and 51.71 ps).
+The arrivals are the read-out's, with the hand-off SDC and SPEF and an ideal edge at the pin. Sign-off reports another figure of the same tree, ``clock_arrival_clk_func_SS_ns`` and ``clock_arrival_clk_func_FF_ns`` (0.250 and 0.162 ns in the record run). It is the mean over the block's registers, SRAMs left out, of each register's clock arrival midway between its early and late arrival, timed with the flow's SDC, which drives the clock port with ``BUFx8_ASAP7_75t_L``. The reference pin is chosen as the register nearest this mean. The read-out with that driving cell on the hand-off database gives the same means (249.58 ps at SS, 162.19 ps at FF), with the reference pin midway at 249.62 ps and 162.17 ps. Without the driving cell the midway arrival is 8.6 ps lower at SS (241.0 ps) and 3.3 ps lower at FF (158.9 ps), and the late arrival lies 17.8 ps (SS) and 11.0 ps (FF) above the midway one. The two figures therefore differ by the driving cell and by half the derates' spread, and must not be mixed. For ``apb_clk`` sign-off gives 0.094 and 0.061 ns, which the read-out with the driving cell also gives (93.74 ps and 60.56 ps).
 
-The parent balances its tree to the reference pin's arrival, timed with the parent's own driver on the port. Midway between early and late, that arrival is 250.0 ps at SS and 162.1 ps at FF with a ``BUFx8_ASAP7_75t_L``. Balancing to the insertion delay instead would clock the block's registers about 23 ps before the parent's at SS (291.2 ps against the reference pin's late 268.0 ps with the same driver), which would take that much from every input budget and from the hold margin of every output.
+The parent balances its tree to the reference pin's arrival, timed with the parent's own driver on the port. Midway between early and late, that arrival is 249.6 ps at SS and 162.2 ps at FF with a ``BUFx8_ASAP7_75t_L``. Balancing to the insertion delay instead would clock the block's registers about 25 ps before the parent's at SS (292.5 ps against the reference pin's late 267.9 ps with the same driver), which would take that much from every input budget and from the hold margin of every output.
 
 Port budgets and timing views
 -----------------------------
 
-Every budget is an external delay against the mean clock arrival at the block's registers (the reference pin, section Clock), with the port driven by ``BUFx2_ASAP7_75t_L`` and loaded with 10 fF. The block meets every one at SS and FF in both modes, with a worst setup slack of +15.1 ps (function mode, SS) and a worst hold slack of +6.2 ps (FF) in the release run.
+Every budget is an external delay against the mean clock arrival at the block's registers (the reference pin, section Clock), with the port driven by ``BUFx2_ASAP7_75t_L`` and loaded with 10 fF. The block meets every one at SS and FF in both modes, with a worst setup slack of +14.6 ps (function mode, SS) and a worst hold slack of +1.3 ps (FF) in the record run.
 
 .. list-table::
    :header-rows: 1
@@ -235,9 +232,9 @@ The period of ``clk`` is 1,111 ps in the function mode and 10,000 ps in shift, a
 
 The views go with the modes as follows. The Liberty models are of the function mode only, a late (max) and an early (min) view for SS and for FF, each corner written in a session with only its own corner loaded. The SDC of each mode holds the budgets above with the derates, exceptions and case analysis of that mode, and times the block with ``renamer.v`` and ``renamer.spef``. The shift mode has no model, and the parent times scan shift flat or with the block's own SDC.
 
-The two views of a corner are read together, one corner a session: at SS ``read_liberty -corner slow -max renamer_slow_max.lib`` and ``read_liberty -corner slow -min renamer_slow_min.lib``, and at FF the same with ``-corner fast`` and the fast views. OpenSTA takes setup checks and late paths from the max view and hold checks and early paths from the min view. The max view holds the late clock-to-output and input-to-output arcs, and the min view the early ones, which serve the parent's hold checks at the block's outputs. Both carry the same setup and hold arcs. Every arc equals the routed block under the hand-off SDC, with its 5% early and late derates, at the 10 fF budget load plus the pin's own capacitance, and lies at most 0.01 ps to the safe side: setup, hold and late arcs are never shorter than the routed paths, and early arcs never longer (Runs, Hand-off views, section Late and early timing views). The views hold the block's derates already, so a parent that derates every cell must set the factors of the renamer instances back to 1.0. They bound the block only when the parent is timed with propagated clocks, and only at the budget load, since a heavier load adds wire delay after the output driver that the tables do not hold. The block meets its own output hold budget with at least 95.7 ps at SS and 45.1 ps at FF (``alloc_uop[39]``, hand-off run), and its early clock-to-output paths are 33.0 to 208.8 ps shorter than the late ones at SS and 17.1 to 111.1 ps at FF.
+The two views of a corner are read together, one corner a session: at SS ``read_liberty -corner slow -max renamer_slow_max.lib`` and ``read_liberty -corner slow -min renamer_slow_min.lib``, and at FF the same with ``-corner fast`` and the fast views. OpenSTA takes setup checks and late paths from the max view and hold checks and early paths from the min view. The max view holds the late clock-to-output and input-to-output arcs, and the min view the early ones, which serve the parent's hold checks at the block's outputs. Both carry the same setup and hold arcs. Every arc equals the routed block under the hand-off SDC, with its 5% early and late derates, at the 10 fF budget load plus the pin's own capacitance, and lies at most 0.01 ps to the safe side: setup, hold and late arcs are never shorter than the routed paths, and early arcs never longer (Runs, Hand-off views, section Late and early timing views). The views hold the block's derates already, so a parent that derates every cell must set the factors of the renamer instances back to 1.0. They bound the block only when the parent is timed with propagated clocks, and only at the budget load, since a heavier load adds wire delay after the output driver that the tables do not hold. The block meets its own output hold budget with at least 100.0 ps at SS and 48.7 ps at FF (``alloc_uop[165]``, hand-off run), and its early clock-to-output paths are 49.9 to 275.0 ps shorter than the late ones at SS and 29.2 to 145.6 ps at FF.
 
-The APB port has combinational paths from ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr`` and some ``apb_pwdata`` bits to ``apb_pready``, ``apb_pslverr`` and ``apb_prdata``, 195.7 ps from ``apb_psel`` to ``apb_pready`` at SS in the hand-off run's model. The two 4,000 ps budgets leave them about 2 ns of the 10 ns period.
+The APB port has combinational paths from ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr`` and some ``apb_pwdata`` bits to ``apb_pready``, ``apb_pslverr`` and ``apb_prdata``, at most 249.6 ps from ``apb_psel`` to ``apb_pready`` in the late view at SS. The two 4,000 ps budgets leave them about 2 ns of the 10 ns period.
 
 Resets
 ------
@@ -275,14 +272,14 @@ Each copy has 24 scan chains. Chains 0 to 22 shift on ``clk`` and chain 23 on ``
 
 That is 11,603 scan flops. The same check flushed every chain of the hand-off netlist in simulation with no wrong sample. The eight flops left off the chains are the four first stages of the synchronizers and the four flops of the two ``reset_sync``, which have no scan form.
 
-In test ``test_mode`` is held at 1, so ``reset_sync`` passes ``rst_n`` and ``apb_rst_n`` straight to the flops, and ``scan_en`` at 1 shifts. Both are 0 in function mode. Shift runs at 10 ns on both clocks. ``scan_en`` reaches 12,997 pins (the SE pins of the 11,603 scan flops and the test enables of the 1,394 clock gates) through the block's own tree of 597 buffers. In the read-out with the shift-mode SDC it arrives 226.3 to 327.0 ps after the pin at SS and 130.3 to 209.0 ps at FF, with the 5% derates and the delay of the ``BUFx2_ASAP7_75t_L`` that drives the pin. Its shift-mode budget is 5,000 ps against both clocks.
+In test ``test_mode`` is held at 1, so ``reset_sync`` passes ``rst_n`` and ``apb_rst_n`` straight to the flops, and ``scan_en`` at 1 shifts. Both are 0 in function mode. Shift runs at 10 ns on both clocks. ``scan_en`` reaches 13,017 pins (the SE pins of the 11,603 scan flops and the test enables of the 1,414 clock gates) through the block's own tree of 586 buffers. In the read-out with the shift-mode SDC it arrives 232.3 to 346.6 ps after the pin at SS and 139.6 to 225.6 ps at FF, with the 5% derates and the delay of the ``BUFx2_ASAP7_75t_L`` that drives the pin. Its shift-mode budget is 5,000 ps against both clocks.
 
 Power
 -----
 
 The supply pins are the block's own M9 straps, 30 of ``VDD`` and 29 of ``VSS`` (read-out), each 1.98 µm wide at a pitch of 7.142 µm per net, a seventh of the bump pitch, so that each 16 µm pad lands on three straps of its net. M8 and M9 form the block's power mesh (Renamer specification, section Power grid and IR drop).
 
-The drop analysis of the release run fed each rail at the bump feed points of the sign-off configuration (``signoff/bumps.toml``), one grid per rail on a 50 µm pitch, the two interleaved. The x of a pad is that of the strap at its centre:
+The drop analysis of the record run fed each rail at the bump feed points of the sign-off configuration (``signoff/bumps.toml``), one grid per rail on a 50 µm pitch, the two interleaved. The x of a pad is that of the strap at its centre:
 
 .. list-table::
    :header-rows: 1
@@ -309,24 +306,24 @@ The parent's bumps must land on these points, or the block's drop figures do not
      - value
      - run
    * - power at the workload (TT, function mode)
-     - 95.06 mW
-     - release run
-   * - static drop on ``VDD``, routed database
-     - 3.84 mV (0.55%)
-     - release run
-   * - static drop on ``VSS``, routed database
-     - 12.91 mV (1.84%)
-     - release run
+     - 95.15 mW
+     - record run
+   * - static drop on ``VDD``, hand-off database
+     - 3.32 mV (0.47%)
+     - record run
+   * - static drop on ``VSS``, hand-off database
+     - 12.92 mV (1.85%)
+     - record run
    * - limit, 3% of 0.7 V
      - 21 mV
      -
 
-In the parent the drops of the levels add, so the parent's own drop from its bumps to the block's M9 straps comes on top of the block's. Within the 21 mV, the block's share leaves 21 - 3.84 = 17.16 mV on ``VDD`` and 21 - 12.91 = 8.09 mV on ``VSS`` to the parent. The power includes each SRAM's typical Liberty power at the workload and the allowance that the specification's limits add on top, 2.0 mW per queue bank and 4.5 mW per checkpoint SRAM. Counted this way, the SRAMs draw 70.30 mW of the 95.06 mW in the release run, 45.30 mW from their Liberty and 25.0 mW of allowance.
+In the parent the drops of the levels add, so the parent's own drop from its bumps to the block's M9 straps comes on top of the block's. Within the 21 mV, the block's share leaves 21 - 3.32 = 17.68 mV on ``VDD`` and 21 - 12.92 = 8.08 mV on ``VSS`` to the parent. The power includes each SRAM's typical Liberty power at the workload and the allowance that the specification's limits add on top, 2.0 mW per queue bank and 4.5 mW per checkpoint SRAM. Counted this way, the SRAMs draw 70.30 mW of the 95.15 mW in the record run, 45.30 mW from their Liberty and 25.0 mW of allowance.
 
 Keep-outs and routing layers
 ----------------------------
 
-The block routes its signals on M2 to M7, and the release run finds no signal wire on M1, M8 or M9. M1 and M2 carry the cell rails, M5 to M7 carry straps, the queue banks' own grids among them, and M8 and M9 form the power mesh with no signal. The hand-off run's abstract obstructs every layer from M1 to M9 over the whole outline, so the parent routes no wire over a copy. M8 and M9 over the block are its supply, which the parent reaches through the bumps on the M9 pins. The signal pins lie on the outline, so the parent's wires reach them from outside, and the abstract has no halo. The channel around each copy is the parent's to size, with room for the pin fan-out of the allocate run on the south edge.
+The block routes its signals on M2 to M7, and the record run finds no signal wire on M1, M8 or M9. M1 and M2 carry the cell rails, M5 to M7 carry straps, the queue banks' own grids among them, and M8 and M9 form the power mesh with no signal. The hand-off run's abstract obstructs every layer from M1 to M9 over the whole outline, so the parent routes no wire over a copy. M8 and M9 over the block are its supply, which the parent reaches through the bumps on the M9 pins. The signal pins lie on the outline, so the parent's wires reach them from outside, and the abstract has no halo. The channel around each copy is the parent's to size, with room for the pin fan-out of the allocate run on the south edge.
 
 Macros and their views
 ----------------------
@@ -354,29 +351,29 @@ What rests on the typical-only SRAM views
 
 The SRAM timing comes from one typical view at every corner, derated by 10% early and late in the SDC where the logic has 5%. The block's internal paths into and out of the SRAMs are therefore estimates at SS and FF: the bank address and write paths, the bank read into slot alignment, the checkpoint write and the restore load. So are the 50 ps of hold that the SRAMs' Liberty asks at every input, which the hold buffers at the macro inputs cover. No port path of the block passes an SRAM, so none of the arcs of the timing models rests on these views (Runs, Hand-off views, section SRAM views).
 
-The power and drop figures rest on them too. The SRAMs' power at the workload is their typical Liberty power with the limits' allowance on top, and it is most of the block's power (section Power), so the 95.06 mW and the drop figures above are estimates in the same way.
+The power and drop figures rest on them too. The SRAMs' power at the workload is their typical Liberty power with the limits' allowance on top, and it is most of the block's power (section Power), so the 95.15 mW and the drop figures above are estimates in the same way.
 
-Taking release 1.1
+Taking release 1.2
 ------------------
 
-Release 1.1 is a functional ECO on the layout of 1.0 (Renamer interface, section APB port, subsection Release 1.1). It changes the read data of ID and of CONTROL bit 8 and nothing at the ports, so an integrator of 1.0 replaces the views and keeps the rest:
+Release 1.2 is a new layout of the block, built from the RTL of 1.1 with one mend in the APB registers. Its ports, addresses and registers are those of 1.1. An integrator of 1.1 therefore replaces every view and balances the clocks to the new reference pins:
 
 .. list-table::
    :header-rows: 1
 
    * - view or figure
-     - change from 1.0
-   * - ``renamer.lef``, pins, outline, supply straps
-     - none
+     - change from 1.1
    * - ``renamer.gds``, ``renamer.v``, ``renamer.spef``
-     - replaced: 16 cells added and 4 removed in the APB registers, 75 nets routed again
+     - replaced by those of the new layout, with the same outline, macro placements and supply straps
+   * - ``renamer.lef``
+     - replaced. The outline, the pin plan and the supply pins are unchanged, and every signal pin lies in its region of the plan. The pin placer has placed the pins anew, so the spans of decode cluster 0, retire, allocate and APB and the positions of ``apb_clk``, ``apb_rst_n`` and ``test_mode`` differ (section Pins), and the parent's routes to the pins must be redone.
    * - timing views and SDC
-     - replaced, with the same arcs and budgets; the worst setup slack inside the block is +14.18 ps and hold +5.10 ps
-   * - clock tree, scan chains
-     - none: the ECO adds no register and leaves the tree and the chains as they were
+     - replaced, with the same budgets, periods, uncertainties and derates. The worst setup slack inside the block is +14.6 ps and the worst hold slack +1.3 ps, against +14.18 ps and +5.10 ps in 1.1.
+   * - clock tree
+     - built anew, with an insertion delay of 292.5 ps and a skew of 63.7 ps on the final database
+   * - scan chains
+     - the same 24 chains with the same lengths. ``scan_en`` reaches 1,414 clock gates through 586 buffers.
    * - reference pins
-     - ``u_checkpoint/g_record[53].fields[42]$_DFF_P_/CLK`` for ``clk`` and ``u_apb_regs/cluster_width_copy[1]$_SDFF_PP0_/CLK`` for ``apb_clk``, the registers now nearest the mean arrival, whose late arrivals are 257.7 ps at SS and 168.8 ps at FF (``clk``) and 77.8 ps and 50.5 ps (``apb_clk``), within 0.6 ps of 1.0's; the parent balances to them as to 1.0's
+     - ``u_decode0/block_grant_left[3]$_SDFF_PP0_/CLK`` for ``clk``, with late arrivals of 258.8 ps at SS and 169.8 ps at FF against 257.7 ps and 168.8 ps in 1.1. ``u_apb_regs/cluster_width_copy[0]$_SDFF_PP0_/CLK`` for ``apb_clk``, with 88.7 ps and 60.2 ps against 77.8 ps and 50.5 ps, so the parent's ``apb_clk`` tree must reach the pin about 10 ps earlier than for 1.1.
    * - software
-     - ID reads 0x52454E02, and CONTROL bit 8 reads ``control_wait``
-
-The views of 1.1 are written by ``make handoff-1.1`` from the ECO's database (Runs, Release 1.1 as a functional ECO). The arrivals are of ``scripts/integration_figures.tcl`` at SS and FF on that database with the 1.1 hand-off SDC, run as for 1.0 (Runs, Integration figures).
+     - no register change, and ID still reads 0x52454E02. A read of a core register that is crossing when a core reset begins completes with ``apb_pslverr`` or with a value that the register held (Renamer interface, section Reset of one domain alone). In 1.1 such a read could return zero without an error.

@@ -270,3 +270,25 @@ Every run that decided something, in order. Timing is setup at the SS corner wit
      - as the releases
      - as the releases
      - Whole run from a clean checkout (eco_1_1)
+   * - first run of the 1.2 sources, flow at 12 threads, then ``make signoff`` of 4063bb8 on the same build (stopped)
+     - commit 4b2e4c7 (flow), 4063bb8 (sign-off)
+     - GDS in 83 min, 0 router violations; ``equiv`` failed (a clock-gate clone left without a clock), setup -4.8 ps at SS, die 209.84 x 140.13 µm; stopped for the two flow faults
+     - -4.8 at sign-off
+     - 0.0
+     - not judged
+     - none
+     - 0
+     - 75,921 placed
+     - not judged
+     - First run: the outline and a clock gate without a clock (release_1_2)
+   * - release 1.2, ``make signoff BUILD=build/run NUM_CORES=12 SIGNOFF_ARGS=--record`` from the floorplan on the same build, 2 h 30 min
+     - commit 1cfa39a
+     - 18 of 19 steps; flow's database ``SIGNOFF FAIL renamer`` (electrical, 21 pins over the slew limit); closing ECO one buffer, route restarted once after DRT-1231; ``SIGNOFF PASS renamer_eco: 29 passed``
+     - +11.6 after the tree, +10.4 after global route, +14.6 at sign-off
+     - 0.0
+     - +1.3 ps at sign-off (FF)
+     - none (29.93% used)
+     - 0 after the detailed route and after the ECO's
+     - 75,912 placed, 82,446 at sign-off
+     - 11,671 of standard cells (sign-off) and 3,929 of macros
+     - ``signoff.csv``, Release run (release_1_2)

@@ -4,63 +4,86 @@
 
 ![routed layout](doc/figures/layout.png)
 
-Routed layout of the run of commit b535cee (build run12; `flow/picture.tcl` on the hand-off `6_final.odb`, signal layers M1 to M7 only): the four queue-bank pairs along the north edge, each pair's pins facing a shared channel, and the two checkpoint SRAMs on the east side with their pins facing west.
+Routed layout of release 1.2, the hand-off database of the run of commit 1cfa39a (`flow/picture.tcl` on the closing ECO's `6_final.odb`, signal layers M1 to M7 only): the four queue-bank pairs along the north edge, each pair's pins facing a shared channel, and the two checkpoint SRAMs on the east side with their pins facing west.
 
-**Status: signed off and released as 1.0 at commit 88cfa43 (`SIGNOFF PASS renamer: 30 passed` with `--release`, nothing open), on the flow's own routed database from a whole `make signoff` run. Release 1.0.1 (commit 5e60e47) changes the hand-off timing views and the integration notes only. Release 1.1, a functional ECO on 1.0's database, is signed off with `--release` (`SIGNOFF PASS renamer_1_1: 31 passed`, nothing open; section Release 1.1). One whole `make signoff` from a clean clone of commit 5b13342 rebuilt 1.0 and then 1.1 in one go, 29 of 29 steps, with both final databases byte-equal to the released ones (`runs/eco_1_1.rst`, section Whole run from a clean checkout).** The flow of commit f20dbc2, whose SDC repairs the chain inputs' hold with 25 ps of margin in the flow's own mode, was built from a clean clone of commit b535cee (same flow files, pending list empty) with `make signoff BUILD=build/run12 NUM_CORES=14 SIGNOFF_ARGS=--record`: synthesis to GDS in 2 h 41 min, a clean detailed route (0 violations, 1 h 32 min, 33.7 GB), no global-route overflow (29.96% used), and sign-off on that database passed every check with setup +15.1 ps, hold +6.2 ps and worst slew 314.7 ps against 320 ps. The closing ECO `eco/signoff_misses.tcl` found no miss in its own view and kept the database. Signing that unchanged copy as `renamer_eco` stopped with `frozen.start is the final layout itself` (the run's one failed step, 18 of 19 steps passed), so `make signoff` now shows the ECO's final database and netlist byte-equal to the flow's instead (commit 88cfa43). `make signoff BUILD=build/run12 NUM_CORES=14 SIGNOFF_ARGS=--record` on commit 88cfa43, on the same build with no flow stage redone, then passed all 19 steps in 36 min, with `SIGNOFF PASS renamer: 29 passed` and the same figures. Setup margin is less than on 8a513e2 (+25.9 ps) and on 62e7a21 (+22.0 ps). The run of 8a513e2 predates the scan-enable tree at the tree stage and the scan port buffers, so its placement differs. The run of 62e7a21 has this run's placement (75,606 placed instances) and the same setup slack in the flow's reports after placement, the tree and global route (+9.6, +12.4 and +10.6 ps); the two part at the tree stage's hold repair (7,106 hold buffers against 7,055, for the 25 ps margin at the chain inputs) and in the detailed route, which this run made at 14 threads against 12. The worst path is the redirect event of the checkpoint unit through the arbiter into `u_queue0/read_pointer[3]`; this record does not separate the two causes.
+**Status: release 1.2 is signed off (`SIGNOFF PASS renamer_eco: 29 passed` on the hand-off database, section Release 1.2).** It mends two faults of release 1.1: a core register read that was crossing when a core reset began returned a cleared word with no error, and the routed-ECO session did not bind the cell list. It is laid out anew from the sources, which now hold 1.1's RTL and bench, by one `make signoff BUILD=build/run NUM_CORES=12 SIGNOFF_ARGS=--record` of commit 1cfa39a in a clean clone (2 h 30 min, flow to GDS 80 min). The flow's own database missed the slew limit at 21 pins (333.8 ps against 320 ps), so that step of `make signoff` failed, and the closing ECO `eco/signoff_misses.tcl` mended it with one buffer. Its database, the hand-off database, passed every check, with setup +14.6 ps and hold +1.3 ps. The figures below are of that run and of the hand-off run on the same build, recorded at commit RECORD_COMMIT. Releases 1.0, 1.0.1 and 1.1 are described at the end.
 
 ## Targets and results
 
-| target | limit | measured, release 1.0 | run (1.0) | state | measured, release 1.1 (ECO) |
-|---|---|---|---|---|---|
-| throughput on the workload | at least 6.0 uops per cycle | 6.0 | `signoff` bench on RTL and the final netlist, run of b535cee | met | 6.0 |
-| rename latency into an empty queue | at most 8 cycles | 7 (8 for a uop sent right after a redirect) | bench `+test=latency`, `+test=scarce`, run of b535cee | met | 7 (8 after a redirect) |
-| testbench runs | all pass | 16 of 16 items | `signoff` bench, run of b535cee | met | 16 of 16 items; `+test=control_wait` takes the place of `+test=apb_reset` and runs its cases, since sign-off takes twelve runs |
-| RTL coverage, lines and branches | 90% each | 99.7% and 99.1% | whole `signoff` run, run of b535cee | met | 99.7% and 99.1% |
-| mutants caught, all and control logic | 85% and 70% | 29 of 30 and 20 of 20 | whole `signoff` run, run of b535cee | met, 1 survivor that no legal input shows | 29 of 30 and 20 of 20 |
-| faults of the earlier rules (review rows R14, R16 to R18) | each caught by the bench | 4 of 4 | `signoff` faults, run of b535cee | met | 5 of 5: the four on the patched copy and `control_wait` tied low |
-| gate-level simulation, equivalence, RTL match, structure | pass | pass (gate-level 24 of 24 items) | whole `signoff` run, run of b535cee | met | pass, equivalence against the patched RTL's synthesis |
-| crossings | every crossing listed | 11 of 11 | whole `signoff` run, run of b535cee | met | 11 of 11 |
-| four-state reset simulation | no unknown control output | passes (1,538 checks), and fails on a removed reset | `scripts/reset_xsim.sh` in `make signoff`, run of b535cee | met | passes on the patched RTL |
-| scan shift through every chain | every chain flushes | 24 chains, 11,603 scan flops, pass on the final netlist | `make scan-shift` in `make signoff`, run of b535cee | met | 24 chains pass on the 1.1 netlist |
-| planned size | about 50,000 placed instances | 75,606 placed, 84,951 at global route; by unit in the specification | run of b535cee | corrected to about 80,000 before the tree in the specification | 16 cells added and 4 removed by the ECO |
-| setup at SS, both modes | no negative slack | WNS +15.1 ps (func), redirect event to `u_queue0/read_pointer[3]` | whole `signoff` run, run of b535cee | met; less margin than 8a513e2 (+25.9 ps), see Status | +14.2 ps |
-| hold at SS and FF, both modes | no negative slack | +6.2 ps at FF, `u_map_table/old_map_tag[27]` to a scan input of `u_rename_stage` | whole `signoff` run, run of b535cee | met | +5.1 ps at FF |
-| scan enable in shift | timed | setup +4,368.9 ps at SS and +4,596.8 ps at FF from `scan_en`, no hold miss in shift at either corner; worst tree slew 123.6 ps at SS (target 288 ps) on the run of 62e7a21 | whole `signoff` run of b535cee; tree slew from a scratch session on the run of 62e7a21 (`runs/scan_enable.rst`) | met | setup +4,368.9 ps at SS from `scan_en` |
-| SLVT share | at most 35% of instances | 23.1% of 84,941 | `scripts/vt_share.py` on the hand-off database, run of b535cee | met | 23.1% of 84,953 |
-| excluded cells | zero in every netlist | zero in every netlist from synthesis to the final netlist | `scripts/count_excluded.py`, run of b535cee | met | zero in the 1.1 synthesis, final database and netlist |
-| outline | 1.5:1 at 52% starting utilization, die 29,333.0 to 29,334.5 µm² | die 209.74 x 139.86 µm (29,333.7 µm²), 51.9% in the floorplan | `make check-floorplan`, sign-off goals, run of b535cee | met, fixed at RTL freeze | unchanged (frozen check) |
-| clock insertion delay | at most 350 ps | 310.2 ps at the tree stage, 291.2 ps on the final database with its extracted wires | `scripts/clock_tree.tcl` in `make signoff`, run of b535cee | met | 290.5 ps on the final database |
-| clock skew | at most 80 ps | 77.1 ps at the tree stage, 75.0 ps on the final database | `scripts/clock_tree.tcl` in `make signoff`, run of b535cee | met | 74.1 ps on the final database |
-| clock slew at the registers | 60 ps at TT (sign-off's bar for the kit) | 43.4 ps | whole `signoff` run, run of b535cee | met | 43.4 ps |
-| routing | no overflow, clean detailed route on M2 to M7 | global route 0 overflow (29.96% used); detailed route 0 violations; sign-off DRC, LVS and routing pass | run of b535cee | met | ECO route 0 violations; DRC, LVS and routing pass |
-| static IR drop | 3% per rail (21 mV) | 12.9 mV worst rail (VSS), 3.8 mV on VDD, at 95.1 mW | whole `signoff` run, run of b535cee | met | 12.9 mV (VSS), 3.8 mV (VDD) at 95.1 mW |
-| electrical limits | Liberty slew and capacitance, buffered ports | 0 pins over; worst slew 314.7 ps at SS (`u_map_table/place7191/A`) against 320 ps; capacitance at most 19.6 of 23.0 fF; every port buffered | whole `signoff` run, run of b535cee | met, slew within 1.7% of its limit | 0 pins over; worst slew 314.7 ps at the same pin |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS renamer: 29 passed, on the flow's own database; `make signoff` 19 of 19 steps | `make signoff BUILD=build/run12 NUM_CORES=14 SIGNOFF_ARGS=--record`, runs of b535cee and (same build) 88cfa43 | met | SIGNOFF PASS renamer_1_1: 30 passed, and 31 passed with `--release` |
+| target | limit | measured, release 1.2 | state |
+|---|---|---|---|
+| throughput on the workload | at least 6.0 uops per cycle | 6.0 on RTL and on the final netlist | met |
+| rename latency into an empty queue | at most 8 cycles | 7 (8 for a uop sent right after a redirect) | met |
+| testbench runs | all pass | 16 of 16 items, twelve runs (the core-reset run includes 78 core register reads across a core reset) | met |
+| RTL coverage, lines and branches | 90% each | 99.65% and 99.05% | met |
+| mutants caught, all and control logic | 85% and 70% | 29 of 30 and 20 of 20 | met, 1 survivor that no legal input shows |
+| faults of earlier rules | each caught by the bench | 6 of 6 (review rows R14, R16 to R18, `control_wait` tied low, `held_data` cleared by the core reset) | met |
+| gate-level simulation, equivalence, RTL match, structure | pass | pass (gate-level 24 of 24 items) | met |
+| crossings | every crossing listed | 11 of 11 | met |
+| four-state reset simulation | no unknown control output | passes (1,538 checks), and fails on a removed reset | met |
+| scan shift through every chain | every chain flushes | 24 chains, 11,603 scan flops, pass on the final netlist | met |
+| planned size | about 50,000 placed instances | 75,912 placed, 82,446 at sign-off with the tree, repair and hold buffers; by unit in the specification | corrected to about 80,000 before the tree in the specification |
+| setup at SS, both modes | no negative slack | WNS +14.6 ps (func), the redirect event of the checkpoint unit to a clock-gate enable of `g_record[12]` | met |
+| hold at SS and FF, both modes | no negative slack | +1.3 ps at FF, `u_rename_stage/n_payload[11]` to the scan input of `u_alloc_port/head[135]` | met, with little margin (section Closed and open) |
+| scan enable in shift | timed | setup +4,363.1 ps at SS from `scan_en`, no hold miss in shift | met |
+| SLVT share | at most 35% of instances | 22.4% of 85,594 | met |
+| excluded cells | zero in every netlist | zero from synthesis to the ECO's database and netlist | met |
+| outline | 1.5:1 at 52% starting utilization, die 29,333.0 to 29,334.5 µm² | die 209.74 x 139.86 µm (29,333.7 µm²), 52.0% in the floorplan | met, fixed at RTL freeze |
+| clock insertion delay | at most 350 ps | 308.2 ps at the tree stage, 292.5 ps on the final database with its extracted wires | met |
+| clock skew | at most 80 ps | 64.7 ps at the tree stage, 63.7 ps on the final database | met |
+| clock slew at the registers | 60 ps at TT (sign-off's bar for the kit) | 40.3 ps | met |
+| routing | no overflow, clean detailed route on M2 to M7 | global route 0 overflow (29.93% used); detailed route and the ECO's route 0 violations; sign-off DRC, LVS and routing pass | met |
+| static IR drop | 3% per rail (21 mV) | 12.9 mV worst rail (VSS), 3.3 mV on VDD, at 95.15 mW | met |
+| electrical limits | Liberty slew and capacitance, buffered ports | 0 pins over after the closing ECO; worst slew 276.9 ps at SS; capacitance at most 18.9 of 23.0 fF; every port buffered | met |
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS renamer_eco: 29 passed` on the hand-off database | met |
 
-The 1.1 column is the run of the ECO `eco/1_1` on the database of 1.0 (build run12): `make eco-1.1 BUILD=build/run12 NUM_CORES=8`, then `signoff run signoff/renamer_1_1.toml -j 10 --record` and the own checks of `flow/signoff.sh` (`runs/eco_1_1.rst`). Release 1.1's figures that the table does not give are those of 1.0.
-
-Layout figures come from the run of commit b535cee (`make signoff BUILD=build/run12 NUM_CORES=14 SIGNOFF_ARGS=--record` in a clean clone, 14 threads; the flow files are those of f20dbc2): synthesis to GDS in 2 h 41 min, 1 h 32 min and 33.7 GB of it in the router, which ended clean; sign-off of the flow's database in 23.3 min (`runs/signoff.csv`); the closing ECO and its final stage in 12.5 min; the project's own checks, 16 steps, all passed. Its one failed step was the sign-off of the ECO's unchanged copy as `renamer_eco` (Status); `make signoff` of commit 88cfa43 on the same build then passed all 19 steps in 36 min. Earlier runs are in `runs/runs.rst`.
+Every figure is from the run of commit 1cfa39a in build `run` (`make signoff BUILD=build/run NUM_CORES=12 SIGNOFF_ARGS=--record`): the sign-off of the hand-off database as `renamer_eco`, the own checks of `flow/signoff.sh` (clock tree, scan shift, reset simulation, SLVT share, floorplan, excluded cells) and the flow's logs (placed instances, global route). The bench, coverage, mutants and faults ran inside that sign-off on the sources of that commit.
 
 ## Closed and open
 
-Closed: the interface and specification with every case of the second plan review settled (review rows R14 to R18, each earlier rule kept as a `[[fault]]` that the bench catches), the staging cycle of the queues reviewed by reading with its cases shown in the redirect and core-reset runs (review row R13), the reference model, the two Murphi models, the whole RTL at full size, frozen at commit 1ef9257, its size by unit (specification, section Measured size), the self-checking testbench with twelve runs, coverage and mutants in CI, the cell list with its removal report, constraints by mode with `scan_en` timed in shift, the flow from synthesis to GDS with content stamps per stage, the scan-enable tree built on the legal placement and sized from its loads (no SLVT swap needed, the final-stage swap found nothing to do), a clean detailed route and GDS of the full design, the hand-off views with their checks (`make handoff`, `runs/handoff.rst`) and the integration notes (`doc/integration.rst`), the clock-tree and scan-shift scripts with their failing cases, SIGNOFF PASS from a whole `make signoff` run on the flow's own database with the chain inputs' hold repaired at its cause in the flow's SDC and no ECO needed (run of b535cee), the floorplan and placement checks in CI, the outline fixed from the measured area, the static IR drop on the routed database (review row R10), the clock skew and insertion delay at the tree stage and on the final database (review rows R8 and R9), the clock slew at every register clock pin, a routed ECO that routes clean in a new session and passes the frozen, routing, DRC, LVS, electrical and timing checks against its start (two buffers at `scan_in[9]` on the routed database of 6f9aa94, `runs/eco.rst`), hand-off timing views that bound the routed block at the budget load (release 1.0.1), and release 1.1 as a functional ECO on 1.0's routed database, proved against its new RTL and signed off with SIGNOFF PASS (`runs/eco_1_1.rst`).
+Closed: the interface and specification with every case of the second plan review settled (review rows R14 to R18, each earlier rule kept as a `[[fault]]` that the bench catches), the staging cycle of the queues reviewed by reading with its cases shown in the redirect and core-reset runs (review row R13), the reference model, the two Murphi models, the whole RTL at full size with its size by unit (specification, section Measured size), the self-checking testbench with twelve runs, coverage and mutants in CI, the cell list with its removal report, bound in every stage and in the routed-ECO session, constraints by mode with `scan_en` timed in shift, the flow from synthesis to GDS with content stamps per stage, the outline held at the size fixed at RTL freeze, the scan-enable tree built on the legal placement and sized from its loads, a clock tree with every register and gate on it (the tree stage stops otherwise), a clean detailed route and GDS of the full design, the closing ECO that mends the last misses on the routed database and restarts its route in a new session after DRT-1231 (exercised in the release run), the hand-off views with their checks and the integration notes, the clock-tree and scan-shift scripts with their failing cases, the floorplan and placement checks in CI, the static IR drop on the routed database (review row R10), the clock skew and insertion delay at the tree stage and on the final database (review rows R8 and R9), the clock slew at every register clock pin, and releases 1.0, 1.0.1, 1.1 and 1.2 each signed off with SIGNOFF PASS.
 
 Open:
 
-- Setup margin. The run of b535cee meets setup with +15.1 ps against +25.9 ps on 8a513e2 and +22.0 ps on 62e7a21, whose placement it shares; the cause (the tree stage's 51 more hold buffers or the detailed route at another thread count) is not separated.
+- Hold margin. Hold at FF is +1.3 ps on the hand-off database of 1.2 (a scan input in the output buffer, `u_rename_stage/n_payload[11]` to `u_alloc_port/head[135]`), against +6.2 ps in 1.0. The flow repairs hold with 12 ps of margin in its own multi-corner view, and the closing ECO mends only hold at the chain inputs. Flat timing in a parent can read hold inside a block a few picoseconds worse than the block alone, so the parent's flat hold check must cover this path. No run has yet added hold margin inside the block.
+- Setup margin. Setup is +14.6 ps at SS on 1.2, against +25.9 ps on the run of 8a513e2; the worst path is again the redirect event of the checkpoint unit into a clock-gate enable. The cause of the earlier difference between runs (the tree stage's hold buffers or the router's thread count) was not separated.
 
 Known weaknesses:
 
-- The first two passes of an ECO's detailed route sweep the whole die, so the 16-cell ECO of 1.1 took 55 min at eight threads and 33.4 GB, and it can't run beside a full run's router. A second route in one session after DRT-1231 kept the first's violations, so the ECO stage restarts in a new session instead; no run has needed that restart yet.
-- The 1.1 ECO's detailed route moved 36 nets beside the 39 it freed, and setup and hold inside the block fell by 0.9 and 1.1 ps (+14.2 and +5.1 ps), within the ECO's goal of 2 ps.
+- The first two passes of an ECO's detailed route sweep the whole die, so the one-buffer ECO of 1.2 took 35 min at 12 threads and 35.1 GB, and it can't run beside a full run's router.
+- The second capture that a core reset too short to be seen on the APB side caused before release 1.2 shows in no zero-delay simulation, so no test fails on it. The bench accepts the word of either capture, and the bits can only mix where the capture falls inside the setup window of the APB side's load (`runs/release_1_2.rst`).
 - One mutant survives: `dec_valid[2]` stuck at 0 in the payload clock-gate enable of `decode_port` changes nothing for the prefix-valid inputs that the interface allows.
 - The scan shift simulation uses its own models of the scan flop and clock gate, and is zero-delay.
-- The hand-off timing views of release 1.0.1 bound the routed block at the 10 fF budget load of each output. A heavier load in the parent adds wire delay after the output driver that the tables do not hold, and the setup and hold arcs are single values with no dependence on the slew at the pin (`runs/handoff.rst`, section Late and early timing views).
+- The hand-off timing views bound the routed block at the 10 fF budget load of each output. A heavier load in the parent adds wire delay after the output driver that the tables do not hold, and the setup and hold arcs are single values with no dependence on the slew at the pin (`runs/handoff.rst`, section Late and early timing views).
 - The floorplan drop script (`scripts/ir_floorplan.tcl`, the floorplan's planning estimate) spreads the logic power evenly over the rows and takes the SRAMs' Liberty power as figures of the run of 2562ab4, so it reads somewhat low against the sign-off check on the routed database.
 - The grid variants were chosen with scratch solves on the routed database of 2562ab4 (`runs/ir_floorplan.rst`); the scratch script is not kept in the repository.
 - The replay copy of the dependence logic in the rename stage synthesizes to 858 cells, of which 385 drive nothing and are removed at the floorplan (specification, section Measured size).
-- The worst slew on the release database is 314.7 ps at SS against the 320 ps limit (1.7% margin), at `u_map_table/place7191/A`.
 - SRAM timing and power rest on the kit's typical-only views, so the figures that involve them are estimates.
+
+## Release 1.2
+
+Release 1.2 is commit RELEASE_COMMIT. It mends two faults of 1.1 and adds no feature. Ports, addresses, registers and ID (0x52454E02) are those of 1.1.
+
+- A read of STATUS or a counter that was crossing when a core reset began could complete with data 0 and no `apb_pslverr`, because the core reset cleared the held read data. The held data and the core's acknowledge now have no reset, so the core captures once per request and the word holds until the request falls. Such a read completes with `apb_pslverr` or with a value that the register held (Renamer interface, section Reset of one domain alone). The bench's core-reset run reads STATUS and GROUP_COUNT with `rst_n` asserted 2.5 to 4.0 APB periods after the setup edge, held 5 to 30 core cycles. On 1.1's RTL 72 of its 78 reads fail, and the fault `tests/faults/held_data_reset.patch` keeps that failure in sign-off.
+- The routed-ECO session now binds the build's cell list, and `make eco-signoff` counts excluded cells. `make eco-dont-use-case` shows the resizer keeping to the list in such a session (`NAND2x2_ASAP7_75t_R`, where the unbound session took the excluded `NAND2x1p5_ASAP7_75t_R`).
+
+The sources hold 1.1's RTL and bench (commit c9c6b94) and these mends, and the release is a new layout of them. The first run of the new sources showed two faults of the flow: the outline was sized from the new netlist, one row taller than the outline fixed at RTL freeze, and the tree builder had left one clock-gate clone without a clock where two sinks shared a point. Both are mended in the flow (commit 1cfa39a), and the run was made again from the floorplan (`runs/release_1_2.rst`).
+
+| step | command | commit | time (UTC, 2026-12-23 to 24) | result |
+|---|---|---|---|---|
+| release build | `make signoff BUILD=build/run NUM_CORES=12 SIGNOFF_ARGS=--record` in a clean clone, synthesis kept from the first run | 1cfa39a | 23:48 to 02:18 | flow from the floorplan to GDS 80 min, detailed route 0 violations; flow's database `SIGNOFF FAIL renamer` (electrical only: 21 pins over the slew limit); closing ECO 1 buffer, route restarted once after DRT-1231, 0 violations; `SIGNOFF PASS renamer_eco: 29 passed`; own checks all pass; 18 of 19 steps |
+| hand-off | `make handoff BUILD=build/run NUM_CORES=4` | 1cfa39a | 02:06 to 02:17 | every view written and checked: 1,010 LEF pins, SDC setup and hold as sign-off, four timing views within 0.01 ps of the routed arcs |
+| release run | `signoff run signoff/renamer_eco.toml --release -j 12 --out build/signoff/release` | RECORD_COMMIT | RELEASE_TIME | RELEASE_RESULT |
+| CI dry run | `.ci/run` on a fresh clone with an empty HOME | 1cfa39a | 23:49 to 00:00 | 9 of 9 steps in 10 min 41 s |
+
+The hand-off database is the closing ECO's (`results/asap7/renamer/eco/6_final.odb`), signed as `renamer_eco` against the flow's database under a `[frozen]` table: 1 cell added, none removed, resized or moved, 42 nets routed again, ports, logic, tree, placement, pins and outline unchanged. `runs/signoff.csv` holds both sign-offs' figures. To rebuild and hand off from a clean checkout (35 GB for the router):
+
+    ln -s /var/cache/renamer-build build        # any empty folder with room for 30 GB
+    make signoff BUILD=build/run NUM_CORES=12     # flow to GDS, sign-off, closing ECO and its sign-off, own checks
+    signoff run signoff/renamer_eco.toml --release -j 12 --out build/signoff/release
+    make handoff BUILD=build/run NUM_CORES=4      # views in build/run/handoff
+
+The flow's own database fails the electrical check in that run, as above, so `make signoff` ends with 18 of 19 steps; the ECO's database is the one signed and handed off. Integration notes for taking 1.2 in place of 1.1 are in Renamer integration, section Taking release 1.2.
 
 ## Release 1.0
 
@@ -110,7 +133,7 @@ Release 1.1 is commit 7d88815. It adds the read-only `control_wait` bit to CONTR
 | whole run from a clean clone of 5b13342 | `make signoff BUILD=build/run NUM_CORES=14 SIGNOFF_ARGS=--record`, then `make handoff-1.1 BUILD=build/run NUM_CORES=4` | 29 of 29 steps in 5 h 51 min: 1.0 rebuilt and signed (`SIGNOFF PASS renamer: 28 passed`), the 1.1 ECO at 8 threads, `SIGNOFF PASS renamer_1_1: 29 passed` (lock not applicable in a clone), all own checks; both final databases and every 1.1 view byte-equal to the releases', `runs/signoff.csv` unchanged |
 | release run | `signoff run signoff/renamer_1_1.toml -j 12 --release --out build/signoff/release_1_1` | `SIGNOFF PASS renamer_1_1: 31 passed`, nothing open, record holding 19 of 19 figures, 38 min |
 
-`make signoff` now runs these steps after those of 1.0, the ECO at its own pinned count of 8 threads (`ECO11_NUM_CORES`), the count of the signed database, whatever `NUM_CORES` is. On a build of 1.0 alone they are:
+The ECO's files stay in the tree (`eco/1_1` with its make rules, `signoff/renamer_1_1.toml`, and the faults `tests/faults/*_1_1.patch` and `control_wait_low.patch`), outside the build and CI. They apply to the sources of 1.0 and run at commit 6ce034b, where `make signoff` builds 1.0 and then 1.1, the ECO at its own pinned count of 8 threads (`ECO11_NUM_CORES`). On a build of 1.0 at that commit they are:
 
     make eco-1.1 BUILD=build/run NUM_CORES=8       # patched copy, its synthesis, the logic comparison, the ECO and its final stage
     signoff run signoff/renamer_1_1.toml -j 14 --release --out build/signoff/release_1_1
@@ -118,7 +141,7 @@ Release 1.1 is commit 7d88815. It adds the read-only `control_wait` bit to CONTR
 
 ## RTL freeze and outline
 
-The RTL is frozen. Its last change is commit 1ef9257 (the output-buffer stall, post-reset credit grant and restore cancellation rules); every later commit leaves `rtl/` as it is, and coverage runs in CI. The outline is fixed from the measured area of the frozen RTL (specification, section Floorplan): 14,781 µm² of standard cells, scan growth and macros at 52% give a 1.5:1 die of 209.74 by 139.86 µm (29,334 µm²) with a core of 207.58 by 137.70 µm. A later RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen. It was frozen at commit 1ef9257 (the output-buffer stall, post-reset credit grant and restore cancellation rules). Since then it has changed twice, each time for a failing test: release 1.1's patch, folded into `rtl/` at commit c9c6b94, and the read across a core reset at commit 4b2e4c7 (release 1.2). Coverage runs in CI. The outline is fixed from the measured area of the RTL at freeze (specification, section Floorplan): 14,781 µm² of standard cells, scan growth and macros at 52% give a 1.5:1 die of 209.74 by 139.86 µm (29,334 µm²) with a core of 207.58 by 137.70 µm. `flow/floorplan.py` sizes the die from that figure, so that a later RTL change keeps it, and stops when a netlist fills less than 50% or more than 53% of the core. Release 1.2's netlist fills 51.8%. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Layout of the repository
 
@@ -134,8 +157,8 @@ The RTL is frozen. Its last change is commit 1ef9257 (the output-buffer stall, p
 | `signoff/` | sign-off configuration, the specification's limits, the bump feed points and the pending list |
 | `runs/` | the run table, `signoff.csv` and a record of each run that decided something |
 | `tests/cases/` | test inputs written for this project, including the demonstration edits of the routed ECO |
-| `tests/faults/` | deliberate RTL bugs that sign-off's `faults` check plants, one for each earlier rule of review rows R14 and R16 to R18, the same four against the patched copy of 1.1, and `control_wait` tied low |
-| `eco/` | edits of routed ECOs on the signed-off database; `eco/1_1` holds release 1.1's RTL and bench patches, its logic comparison, its layout edit and its make rules |
+| `tests/faults/` | deliberate RTL bugs that sign-off's `faults` check plants: one for each earlier rule of review rows R14 and R16 to R18, `control_wait` tied low, and `held_data` cleared by the core reset as in 1.1; the `*_1_1.patch` and `control_wait_low.patch` copies belong to the 1.1 ECO (commit 6ce034b) |
+| `eco/` | edits of routed ECOs on the signed-off database; `eco/1_1` holds release 1.1's RTL and bench patches, its logic comparison, its layout edit and its make rules, which run at commit 6ce034b |
 
 ## Tools and commands
 
@@ -144,9 +167,9 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-
 | command | what it does |
 |---|---|
 | `make final` | synthesis to the routed database and GDS |
-| `make signoff BUILD=build/NAME NUM_CORES=12 SIGNOFF_ARGS=--record` | rebuilds the level from a clean checkout to GDS, signs it, runs the closing ECO `eco/signoff_misses.tcl` with its final stage, signs that as `renamer_eco`, runs the project's own checks on the ECO's database, then builds release 1.1 by its ECO and signs and checks it |
-| `make eco-1.1 BUILD=build/NAME`, `make handoff-1.1 BUILD=build/NAME` | release 1.1 on a build of 1.0: the patched copy, its synthesis, the logic comparison, the ECO with its final stage, and its hand-off views |
-| `make check-timing-model-case`, `make eco-1.1-diff-case` | the timing-model check on a view with one arc 1 ps short, and the logic comparison of 1.0 with itself, each expected to fail |
+| `make signoff BUILD=build/NAME NUM_CORES=12 SIGNOFF_ARGS=--record` | rebuilds the level from a clean checkout to GDS, signs it, runs the closing ECO `eco/signoff_misses.tcl` with its final stage, signs that as `renamer_eco` when it edited anything, and runs the project's own checks on the ECO's database |
+| `make check-timing-model-case` | the timing-model check on a view with one arc 1 ps short, expected to fail |
+| `make eco-dont-use-case` | one `NAND2x1` driving sixteen `INVx3` repaired by `repair_design` in an ECO session, which must resize it to a cell of the list (in CI) |
 | `make handoff BUILD=build/NAME` | writes and checks the hand-off views of a finished build (GDS, LEF, late and early Liberty at SS and FF, netlist, SPEF, SDC for each mode, cell list) |
-| `make eco ECO_EDITS=FILE`, then `make eco-signoff` | routed ECO on the final database, its final stage as a flow variant, and sign-off against the start database |
+| `make eco ECO_EDITS=FILE`, then `make eco-signoff` | routed ECO on the final database in a session bound to the cell list, its final stage as a flow variant, the excluded-cell count of its database and netlist, and sign-off against the start database |
 | `make model` | the Murphi models, outside CI |
