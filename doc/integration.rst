@@ -15,7 +15,7 @@ The figures are of release 1.2. Its layout was built by the flow at commit 1cfa3
      - 1cfa39a
      - ``make build/renamer/final.gds BUILD=build/run NUM_CORES=12`` from synthesis to GDS, then the closing ECO ``make build/renamer_eco/final.gds BUILD=build/run NUM_CORES=12 ECO_EDITS=eco/signoff_misses.tcl``
    * - record run
-     - RECORD_COMMIT
+     - 1cfa39a, its figures committed in 42e604d
      - ``make signoff BUILD=build/run NUM_CORES=12 SIGNOFF_ARGS=--record``, which signs the hand-off database as ``renamer_eco`` and whose own checks include the clock tree and the scan shift
    * - hand-off run
      - 1cfa39a

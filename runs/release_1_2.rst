@@ -219,3 +219,13 @@ it came out of the detailed route. It is listed as open in the README.
 ``make handoff BUILD=build/run NUM_CORES=4`` wrote and checked the views
 from the ECO's database in 11 min 21 s (``check_lef_pins: PASS``, 1,010
 pins, and each timing view within 0.01 ps of 3,326 routed arcs).
+
+At commit 42e604d, which holds this run's ``runs/signoff.csv``, the same
+clone ran ``signoff run signoff/renamer_eco.toml --release -j 12 --out
+build/signoff/release`` from 02:42 to 03:00 UTC::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS renamer_eco: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
+The lock check has nothing to compare in a clone. In the main checkout,
+``signoff run signoff/renamer_eco.toml --only lock`` passed 1 of 1.

@@ -6,7 +6,7 @@
 
 Routed layout of release 1.2, the hand-off database of the run of commit 1cfa39a (`flow/picture.tcl` on the closing ECO's `6_final.odb`, signal layers M1 to M7 only): the four queue-bank pairs along the north edge, each pair's pins facing a shared channel, and the two checkpoint SRAMs on the east side with their pins facing west.
 
-**Status: release 1.2 is signed off (`SIGNOFF PASS renamer_eco: 29 passed` on the hand-off database, section Release 1.2).** It mends two faults of release 1.1: a core register read that was crossing when a core reset began returned a cleared word with no error, and the routed-ECO session did not bind the cell list. It is laid out anew from the sources, which now hold 1.1's RTL and bench, by one `make signoff BUILD=build/run NUM_CORES=12 SIGNOFF_ARGS=--record` of commit 1cfa39a in a clean clone (2 h 30 min, flow to GDS 80 min). The flow's own database missed the slew limit at 21 pins (333.8 ps against 320 ps), so that step of `make signoff` failed, and the closing ECO `eco/signoff_misses.tcl` mended it with one buffer. Its database, the hand-off database, passed every check, with setup +14.6 ps and hold +1.3 ps. The figures below are of that run and of the hand-off run on the same build, recorded at commit RECORD_COMMIT. Releases 1.0, 1.0.1 and 1.1 are described at the end.
+**Status: release 1.2 is signed off and released (`SIGNOFF PASS renamer_eco: 30 passed` with `--release` on the hand-off database, nothing open, section Release 1.2).** It mends two faults of release 1.1: a core register read that was crossing when a core reset began returned a cleared word with no error, and the routed-ECO session did not bind the cell list. It is laid out anew from the sources, which now hold 1.1's RTL and bench, by one `make signoff BUILD=build/run NUM_CORES=12 SIGNOFF_ARGS=--record` of commit 1cfa39a in a clean clone (2 h 30 min, flow to GDS 80 min). The flow's own database missed the slew limit at 21 pins (333.8 ps against 320 ps), so that step of `make signoff` failed, and the closing ECO `eco/signoff_misses.tcl` mended it with one buffer. Its database, the hand-off database, passed every check, with setup +14.6 ps and hold +1.3 ps. The figures below are of that run and of the hand-off run on the same build, committed in 42e604d. Releases 1.0, 1.0.1 and 1.1 are described at the end.
 
 ## Targets and results
 
@@ -62,7 +62,7 @@ Known weaknesses:
 
 ## Release 1.2
 
-Release 1.2 is commit RELEASE_COMMIT. It mends two faults of 1.1 and adds no feature. Ports, addresses, registers and ID (0x52454E02) are those of 1.1.
+Release 1.2 is commit 42e604d. It mends two faults of 1.1 and adds no feature. Ports, addresses, registers and ID (0x52454E02) are those of 1.1.
 
 - A read of STATUS or a counter that was crossing when a core reset began could complete with data 0 and no `apb_pslverr`, because the core reset cleared the held read data. The held data and the core's acknowledge now have no reset, so the core captures once per request and the word holds until the request falls. Such a read completes with `apb_pslverr` or with a value that the register held (Renamer interface, section Reset of one domain alone). The bench's core-reset run reads STATUS and GROUP_COUNT with `rst_n` asserted 2.5 to 4.0 APB periods after the setup edge, held 5 to 30 core cycles. On 1.1's RTL 72 of its 78 reads fail, and the fault `tests/faults/held_data_reset.patch` keeps that failure in sign-off.
 - The routed-ECO session now binds the build's cell list, and `make eco-signoff` counts excluded cells. `make eco-dont-use-case` shows the resizer keeping to the list in such a session (`NAND2x2_ASAP7_75t_R`, where the unbound session took the excluded `NAND2x1p5_ASAP7_75t_R`).
@@ -73,7 +73,7 @@ The sources hold 1.1's RTL and bench (commit c9c6b94) and these mends, and the r
 |---|---|---|---|---|
 | release build | `make signoff BUILD=build/run NUM_CORES=12 SIGNOFF_ARGS=--record` in a clean clone, synthesis kept from the first run | 1cfa39a | 23:48 to 02:18 | flow from the floorplan to GDS 80 min, detailed route 0 violations; flow's database `SIGNOFF FAIL renamer` (electrical only: 21 pins over the slew limit); closing ECO 1 buffer, route restarted once after DRT-1231, 0 violations; `SIGNOFF PASS renamer_eco: 29 passed`; own checks all pass; 18 of 19 steps |
 | hand-off | `make handoff BUILD=build/run NUM_CORES=4` | 1cfa39a | 02:06 to 02:17 | every view written and checked: 1,010 LEF pins, SDC setup and hold as sign-off, four timing views within 0.01 ps of the routed arcs |
-| release run | `signoff run signoff/renamer_eco.toml --release -j 12 --out build/signoff/release` | RECORD_COMMIT | RELEASE_TIME | RELEASE_RESULT |
+| release run | `signoff run signoff/renamer_eco.toml --release -j 12 --out build/signoff/release` in the clone | 42e604d | 02:42 to 03:00 | `SIGNOFF PASS renamer_eco: 30 passed`, nothing open, record holding 19 of 19 figures; the lock check, not applicable in a clone, passes in the main checkout (`--only lock`) |
 | CI dry run | `.ci/run` on a fresh clone with an empty HOME | 1cfa39a | 23:49 to 00:00 | 9 of 9 steps in 10 min 41 s |
 
 The hand-off database is the closing ECO's (`results/asap7/renamer/eco/6_final.odb`), signed as `renamer_eco` against the flow's database under a `[frozen]` table: 1 cell added, none removed, resized or moved, 42 nets routed again, ports, logic, tree, placement, pins and outline unchanged. `runs/signoff.csv` holds both sign-offs' figures. To rebuild and hand off from a clean checkout (35 GB for the router):
