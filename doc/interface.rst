@@ -302,11 +302,11 @@ The port follows the APB protocol with wait states. ``apb_pready`` is low while 
    * - 0x000
      - ID
      - read
-     - 31:0 constant 0x52454E01
+     - 31:0 constant 0x52454E02 (bits 7:0 hold the revision, 2)
    * - 0x004
      - CONTROL
      - read, write
-     - 2:0 ``group_width`` (1 to 6, reset 6), 6:4 ``cluster_width`` (1 to 4, reset 4), other bits read 0
+     - 2:0 ``group_width`` (1 to 6, reset 6), 6:4 ``cluster_width`` (1 to 4, reset 4), 8 ``control_wait`` (read only), other bits read 0
    * - 0x008
      - STATUS
      - read, core
@@ -334,32 +334,17 @@ A uop or group is counted as renamed when it enters the output buffer, so the co
 
 STATUS is sampled in one core cycle while the read crosses. A returned tag or freed checkpoint is counted from the second cycle after its retire transfer, and a tag or checkpoint stops being counted when its group enters the output buffer. During a restore the counts can show any of its steps.
 
-Release 1.1
-~~~~~~~~~~~
+Control wait
+~~~~~~~~~~~~
 
-Release 1.1 changes two read values and nothing else. Ports, addresses, access types and timing are those of release 1.0.
-
-.. list-table::
-   :header-rows: 1
-
-   * - register
-     - release 1.0
-     - release 1.1
-   * - ID
-     - 0x52454E01
-     - 0x52454E02 (bits 7:0 hold the revision, 2 for release 1.1)
-   * - CONTROL bit 8
-     - reads 0
-     - ``control_wait``, read only
-
-``control_wait`` is 1 while the APB side sees the core's control-valid flag low (section Reset of one domain alone), that is from a core reset until the control transfer that follows it has completed. It is read through the flag's two-flop synchronizer on ``apb_clk``, so it shows the flag two ``apb_clk`` edges late. A write to CONTROL ignores bit 8, as it ignores the other reserved bits. Software can read it to tell why a copy renames nothing after a core reset: the APB side is still in reset, or ``apb_clk`` is stopped.
+``control_wait`` is 1 while the APB side sees the core's control-valid flag low (section Reset of one domain alone), that is from a core reset until the control transfer that follows it has completed. It is read through the flag's two-flop synchronizer on ``apb_clk``, so it shows the flag two ``apb_clk`` edges late. A write to CONTROL ignores bit 8, as it ignores the reserved bits. Software can read it to tell why a copy renames nothing after a core reset: the APB side is still in reset, or ``apb_clk`` is stopped.
 
 In the cycles below, edges are rising edges of ``apb_clk`` unless ``clk`` is named, and a value set by an edge is read by an access whose access cycle (``apb_penable`` high) follows that edge.
 
 * ``control_wait`` rises on the second edge after the first ``clk`` edge at which ``rst_n`` is low.
-* After a core reset with the APB domain out of reset and no access crossing to the core, ``control_wait`` falls on the fifth edge after the ``clk`` edge that releases the synchronized core reset (the second ``clk`` edge after ``rst_n`` rises). The first two edges carry the end of the reset into the APB domain, the third starts the control transfer, and the core takes the values within three ``clk`` edges, which the fourth and fifth edges carry back.
+* After a core reset with the APB domain out of reset and no transfer to the core running as the reset begins, ``control_wait`` falls on the fifth edge after the ``clk`` edge that releases the synchronized core reset (the second ``clk`` edge after ``rst_n`` rises). The first two edges carry the end of the reset into the APB domain, the third starts the control transfer, and the core takes the values within three ``clk`` edges, which the fourth and fifth edges carry back.
 * When ``apb_rst_n`` is held low across the end of the core reset, ``control_wait`` stays 1 and falls on the fifth edge after ``apb_rst_n`` rises. The APB domain leaves reset on the second edge and starts the transfer on the third.
-* An access to a core register that starts on the third edge is carried by the same transfer, so it does not move the fall. No access is crossing before that edge, because accesses to core registers complete at once with ``apb_pslverr`` while the APB side sees the core reset.
+* An access to a core register that starts on the third edge is carried by the same transfer, so it does not move the fall. When a transfer to the core is running as the core reset begins (an access to a core register, a CONTROL write, or the control values sent after an earlier reset of either domain), the control transfer follows it, and ``control_wait`` falls at the latest on the eighth edge after the release.
 * An APB reset alone leaves ``control_wait`` at 0, since the core keeps its control-valid flag through it. The control values that the APB side sends after its reset do not set it.
 
 Each figure assumes that the edge which samples a ``clk``-domain change is at least the synchronizer's setup time after it, and otherwise moves one edge later.
@@ -387,8 +372,10 @@ Requests that meet
      - both take effect: the oldest checkpoint is freed and the younger ones than the named checkpoint are freed; the redirect never names the checkpoint that is freed
    * - two slots of one group writing one map entry
      - the younger slot's tag is kept, and the older slot's tag is its old tag
-   * - an APB access to a core register during a core reset
+   * - an APB access to a core register that starts while the APB side sees a core reset
      - completes with ``apb_pslverr`` and read data zero
+   * - a read of a core register that is crossing when a core reset begins
+     - completes with ``apb_pslverr``, or with a value that the register held
    * - a redirect during a restore
      - the running restore is cancelled and the restore starts again with the new checkpoint and slot (section Redirect)
    * - a CONTROL write while another is still crossing

@@ -51,7 +51,6 @@ Open:
 Known weaknesses:
 
 - The first two passes of an ECO's detailed route sweep the whole die, so the one-buffer ECO of 1.2 took 35 min at 12 threads and 35.1 GB, and it can't run beside a full run's router.
-- The second capture that a core reset too short to be seen on the APB side caused before release 1.2 shows in no zero-delay simulation, so no test fails on it. The bench accepts the word of either capture, and the bits can only mix where the capture falls inside the setup window of the APB side's load (`runs/release_1_2.rst`).
 - One mutant survives: `dec_valid[2]` stuck at 0 in the payload clock-gate enable of `decode_port` changes nothing for the prefix-valid inputs that the interface allows.
 - The scan shift simulation uses its own models of the scan flop and clock gate, and is zero-delay.
 - The hand-off timing views bound the routed block at the 10 fF budget load of each output. A heavier load in the parent adds wire delay after the output driver that the tables do not hold, and the setup and hold arcs are single values with no dependence on the slew at the pin (`runs/handoff.rst`, section Late and early timing views).
@@ -122,7 +121,7 @@ Release 1.0.1 changes the hand-off views and the integration notes only. Its lay
 
 ## Release 1.1
 
-Release 1.1 is commit 7d88815. It adds the read-only `control_wait` bit to CONTROL and reads revision 2 in ID (Renamer interface, section APB port, subsection Release 1.1). It is a functional ECO on the routed database of release 1.0, as the plan gives for a change after freeze: `rtl/`, `tb/`, `model/` and the flow stay those of 1.0, `eco/1_1` holds the RTL and bench patches, the logic comparison and the layout edit, and `signoff/renamer_1_1.toml` signs the result with the same limits, a `[frozen]` table against 1.0's hand-off database and the ECO's own goals (16 cells added, 4 removed, none moved, at most 100 nets rerouted, setup and hold within 2 ps of 1.0). The comparison of 1.0's synthesis with the patched RTL's proved 515 of the APB registers' 518 outputs and register inputs unchanged and found the cones of `apb_prdata[0]`, `[1]` and `[8]`; the edit copied those 16 cells next to the old drivers and routed 39 nets again with no violation (`runs/eco_1_1.rst`).
+Release 1.1 is commit 7d88815. It adds the read-only `control_wait` bit to CONTROL and reads revision 2 in ID (Renamer interface, section APB port, subsection Control wait). It is a functional ECO on the routed database of release 1.0, as the plan gives for a change after freeze: `rtl/`, `tb/`, `model/` and the flow stay those of 1.0, `eco/1_1` holds the RTL and bench patches, the logic comparison and the layout edit, and `signoff/renamer_1_1.toml` signs the result with the same limits, a `[frozen]` table against 1.0's hand-off database and the ECO's own goals (16 cells added, 4 removed, none moved, at most 100 nets rerouted, setup and hold within 2 ps of 1.0). The comparison of 1.0's synthesis with the patched RTL's proved 515 of the APB registers' 518 outputs and register inputs unchanged and found the cones of `apb_prdata[0]`, `[1]` and `[8]`; the edit copied those 16 cells next to the old drivers and routed 39 nets again with no violation (`runs/eco_1_1.rst`).
 
 | step | command | result |
 |---|---|---|
