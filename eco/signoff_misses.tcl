@@ -36,3 +36,9 @@ foreach port [get_ports scan_in*] {
 # resizer. Taking the driver of u_alloc_port/net7187 from BUFx10 to BUFx12
 # instead left its far loads at 324.9 ps at FF, worse than before.
 repair_design -slew_margin 5 -cap_margin 0
+
+# Hold is repaired to 10 ps on the routed extraction. The tree stage's
+# 12 ps of margin came out at +1.2 ps at FF after routing, and a parent's
+# flat timing reads hold inside a block a few picoseconds worse than the
+# block alone.
+repair_timing -hold -hold_margin 10
