@@ -3,7 +3,7 @@ Renamer integration
 
 The renamer is handed to the application processor as a hardened block, which the processor places eight times. It is closed flat on ASAP7 at 900 MHz on ``clk``, with its own clock tree, scan chains, power mesh up to M9 and ten SRAM macros inside. This document gives what the parent needs to place, connect, clock, power and time the copies. The ports' behaviour is specified in Renamer interface, and the design in Renamer specification.
 
-The figures are of release 1.2. Its layout was built by the flow at commit 1cfa39a (build ``run``), and the closing ECO added one buffer to it, which gives the hand-off database. Each figure names one of the runs below, and every run after the flow run is on the hand-off database.
+The figures are of release 1.3. Its layout was built by the flow at commit 1cfa39a (build ``run``), and the closing ECO of commit d6b3edf added one slew buffer and 67 hold buffers to it, which gives the hand-off database. Each figure names one of the runs below, and every run after the flow run is on the hand-off database.
 
 .. list-table::
    :header-rows: 1
@@ -13,15 +13,15 @@ The figures are of release 1.2. Its layout was built by the flow at commit 1cfa3
      - command
    * - flow run
      - 1cfa39a
-     - ``make build/renamer/final.gds BUILD=build/run NUM_CORES=12`` from synthesis to GDS, then the closing ECO ``make build/renamer_eco/final.gds BUILD=build/run NUM_CORES=12 ECO_EDITS=eco/signoff_misses.tcl``
+     - ``make build/renamer/final.gds BUILD=build/run NUM_CORES=12`` from synthesis to GDS
    * - record run
-     - 1cfa39a, its figures committed in 42e604d
-     - ``make signoff BUILD=build/run NUM_CORES=12 SIGNOFF_ARGS=--record``, which signs the hand-off database as ``renamer_eco`` and whose own checks include the clock tree and the scan shift
+     - d6b3edf, on the flow run's build, its figures committed in RECORDS
+     - ``make signoff BUILD=build/run NUM_CORES=12 SIGNOFF_ARGS=--record``, which runs the closing ECO ``eco/signoff_misses.tcl``, signs the hand-off database as ``renamer_eco`` and whose own checks include the clock tree and the scan shift
    * - hand-off run
-     - 1cfa39a
+     - d6b3edf
      - ``make handoff BUILD=build/run NUM_CORES=4``
    * - read-out
-     - 1cfa39a
+     - d6b3edf
      - ``scripts/integration_figures.tcl`` at SS and FF and ``scripts/integration_layout.tcl`` on the hand-off database (Runs, Integration figures)
 
 Views
@@ -158,14 +158,14 @@ Clock
      - final database
    * - insertion delay of ``clk`` (latest register or SRAM clock pin, SS)
      - 308.2 ps
-     - 292.5 ps
+     - 292.8 ps
    * - skew of ``clk``
      - 64.7 ps
-     - 63.7 ps
+     - 63.5 ps
 
 These are the record run's, measured by ``scripts/clock_tree.tcl`` at SS with the flow's ``BUFx8_ASAP7_75t_L`` driving the port, on the tree stage's database with its clock wires estimated on M5 and on the hand-off database with its SPEF (Runs, Clock tree). The insertion delay limit is 350 ps and the skew limit 80 ps. The figures give the spread of the block's sinks. The latest sink is an SRAM clock pin at the tree stage and a register's clock pin on the final database.
 
-The port budgets count from the mean clock arrival at the registers, which the hand-off SDC gives as a reference pin, the clock pin of the register nearest that mean at SS and FF together. The hand-off SDC has no driving cell on the clock ports, and a port path adds the reference pin's late arrival to a maximum external delay and its early arrival to a minimum one, both with the 5% derates. The timing models carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``, 201.4 and 270.0 ps at SS and 134.1 and 178.6 ps at FF for a rising edge (``apb_clk`` 73.1 and 90.2 ps, 51.8 and 60.6 ps), without the derates. OpenSTA adds them only when the parent is timed with ideal clocks.
+The port budgets count from the mean clock arrival at the registers, which the hand-off SDC gives as a reference pin, the clock pin of the register nearest that mean at SS and FF together. The hand-off SDC has no driving cell on the clock ports, and a port path adds the reference pin's late arrival to a maximum external delay and its early arrival to a minimum one, both with the 5% derates. The timing models carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``, 201.9 and 270.3 ps at SS and 134.5 and 178.9 ps at FF for a rising edge (``apb_clk`` 73.2 and 90.2 ps, 51.8 and 60.6 ps), without the derates. OpenSTA adds them only when the parent is timed with ideal clocks.
 
 .. list-table::
    :header-rows: 1
@@ -175,22 +175,22 @@ The port budgets count from the mean clock arrival at the registers, which the h
      - SS, late and early (ps)
      - FF, late and early (ps)
    * - ``clk``
-     - ``u_decode0/block_grant_left[3]$_SDFF_PP0_/CLK``
-     - 258.8, 223.3
-     - 169.8, 147.9
+     - ``u_map_table/old_map_tag[36]$_DFF_P_/CLK``
+     - 258.7, 224.2
+     - 170.0, 148.4
    * - ``apb_clk``
      - ``u_apb_regs/cluster_width_copy[0]$_SDFF_PP0_/CLK``
      - 88.7, 76.0
      - 60.2, 52.2
 
-The arrivals are the read-out's, with the hand-off SDC and SPEF and an ideal edge at the pin. Sign-off reports another figure of the same tree, ``clock_arrival_clk_func_SS_ns`` and ``clock_arrival_clk_func_FF_ns`` (0.250 and 0.162 ns in the record run). It is the mean over the block's registers, SRAMs left out, of each register's clock arrival midway between its early and late arrival, timed with the flow's SDC, which drives the clock port with ``BUFx8_ASAP7_75t_L``. The reference pin is chosen as the register nearest this mean. The read-out with that driving cell on the hand-off database gives the same means (249.58 ps at SS, 162.19 ps at FF), with the reference pin midway at 249.62 ps and 162.17 ps. Without the driving cell the midway arrival is 8.6 ps lower at SS (241.0 ps) and 3.3 ps lower at FF (158.9 ps), and the late arrival lies 17.8 ps (SS) and 11.0 ps (FF) above the midway one. The two figures therefore differ by the driving cell and by half the derates' spread, and must not be mixed. For ``apb_clk`` sign-off gives 0.094 and 0.061 ns, which the read-out with the driving cell also gives (93.74 ps and 60.56 ps).
+The arrivals are the read-out's, with the hand-off SDC and SPEF and an ideal edge at the pin. Sign-off reports another figure of the same tree, ``clock_arrival_clk_func_SS_ns`` and ``clock_arrival_clk_func_FF_ns`` (0.250 and 0.163 ns in the record run). It is the mean over the block's registers, SRAMs left out, of each register's clock arrival midway between its early and late arrival, timed with the flow's SDC, which drives the clock port with ``BUFx8_ASAP7_75t_L``. The reference pin is chosen as the register nearest this mean. The read-out with that driving cell on the hand-off database gives the same means (249.99 ps at SS, 162.51 ps at FF), with the reference pin midway at 250.01 ps and 162.49 ps. Without the driving cell the midway arrival is 8.6 ps lower at SS (241.4 ps) and 3.3 ps lower at FF (159.2 ps), and the late arrival lies 17.2 ps (SS) and 10.8 ps (FF) above the midway one. The two figures therefore differ by the driving cell and by half the derates' spread, and must not be mixed. For ``apb_clk`` sign-off gives 0.094 and 0.061 ns, which the read-out with the driving cell also gives (93.75 ps and 60.57 ps).
 
-The parent balances its tree to the reference pin's arrival, timed with the parent's own driver on the port. Midway between early and late, that arrival is 249.6 ps at SS and 162.2 ps at FF with a ``BUFx8_ASAP7_75t_L``. Balancing to the insertion delay instead would clock the block's registers about 25 ps before the parent's at SS (292.5 ps against the reference pin's late 267.9 ps with the same driver), which would take that much from every input budget and from the hold margin of every output.
+The parent balances its tree to the reference pin's arrival, timed with the parent's own driver on the port. Midway between early and late, that arrival is 250.0 ps at SS and 162.5 ps at FF with a ``BUFx8_ASAP7_75t_L``. Balancing to the insertion delay instead would clock the block's registers about 25 ps before the parent's at SS (292.8 ps against the reference pin's late 267.7 ps with the same driver), which would take that much from every input budget and from the hold margin of every output.
 
 Port budgets and timing views
 -----------------------------
 
-Every budget is an external delay against the mean clock arrival at the block's registers (the reference pin, section Clock), with the port driven by ``BUFx2_ASAP7_75t_L`` and loaded with 10 fF. The block meets every one at SS and FF in both modes, with a worst setup slack of +14.6 ps (function mode, SS) and a worst hold slack of +1.3 ps (FF) in the record run.
+Every budget is an external delay against the mean clock arrival at the block's registers (the reference pin, section Clock), with the port driven by ``BUFx2_ASAP7_75t_L`` and loaded with 10 fF. The block meets every one at SS and FF in both modes, with a worst setup slack of +14.8 ps (function mode, SS) and a worst hold slack of +8.8 ps (FF) in the record run. The closing ECO repairs hold inside the block to 10 ps in the flow's view, since a parent's flat timing can read hold inside a block a few picoseconds worse than the block alone.
 
 .. list-table::
    :header-rows: 1
@@ -232,7 +232,7 @@ The period of ``clk`` is 1,111 ps in the function mode and 10,000 ps in shift, a
 
 The views go with the modes as follows. The Liberty models are of the function mode only, a late (max) and an early (min) view for SS and for FF, each corner written in a session with only its own corner loaded. The SDC of each mode holds the budgets above with the derates, exceptions and case analysis of that mode, and times the block with ``renamer.v`` and ``renamer.spef``. The shift mode has no model, and the parent times scan shift flat or with the block's own SDC.
 
-The two views of a corner are read together, one corner a session: at SS ``read_liberty -corner slow -max renamer_slow_max.lib`` and ``read_liberty -corner slow -min renamer_slow_min.lib``, and at FF the same with ``-corner fast`` and the fast views. OpenSTA takes setup checks and late paths from the max view and hold checks and early paths from the min view. The max view holds the late clock-to-output and input-to-output arcs, and the min view the early ones, which serve the parent's hold checks at the block's outputs. Both carry the same setup and hold arcs. Every arc equals the routed block under the hand-off SDC, with its 5% early and late derates, at the 10 fF budget load plus the pin's own capacitance, and lies at most 0.01 ps to the safe side: setup, hold and late arcs are never shorter than the routed paths, and early arcs never longer (Runs, Hand-off views, section Late and early timing views). The views hold the block's derates already, so a parent that derates every cell must set the factors of the renamer instances back to 1.0. They bound the block only when the parent is timed with propagated clocks, and only at the budget load, since a heavier load adds wire delay after the output driver that the tables do not hold. The block meets its own output hold budget with at least 100.0 ps at SS and 48.7 ps at FF (``alloc_uop[165]``, hand-off run), and its early clock-to-output paths are 49.9 to 275.0 ps shorter than the late ones at SS and 29.2 to 145.6 ps at FF.
+The two views of a corner are read together, one corner a session: at SS ``read_liberty -corner slow -max renamer_slow_max.lib`` and ``read_liberty -corner slow -min renamer_slow_min.lib``, and at FF the same with ``-corner fast`` and the fast views. OpenSTA takes setup checks and late paths from the max view and hold checks and early paths from the min view. The max view holds the late clock-to-output and input-to-output arcs, and the min view the early ones, which serve the parent's hold checks at the block's outputs. Both carry the same setup and hold arcs. Every arc equals the routed block under the hand-off SDC, with its 5% early and late derates, at the 10 fF budget load plus the pin's own capacitance, and lies at most 0.01 ps to the safe side: setup, hold and late arcs are never shorter than the routed paths, and early arcs never longer (Runs, Hand-off views, section Late and early timing views). The views hold the block's derates already, so a parent that derates every cell must set the factors of the renamer instances back to 1.0. They bound the block only when the parent is timed with propagated clocks, and only at the budget load, since a heavier load adds wire delay after the output driver that the tables do not hold. The block meets its own output hold budget with at least 99.4 ps at SS and 48.4 ps at FF (``alloc_uop[165]``, hand-off run), and its early clock-to-output paths are 49.9 to 275.0 ps shorter than the late ones at SS and 29.2 to 145.6 ps at FF.
 
 The APB port has combinational paths from ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr`` and some ``apb_pwdata`` bits to ``apb_pready``, ``apb_pslverr`` and ``apb_prdata``, at most 249.6 ps from ``apb_psel`` to ``apb_pready`` in the late view at SS. The two 4,000 ps budgets leave them about 2 ns of the 10 ns period.
 
@@ -306,7 +306,7 @@ The parent's bumps must land on these points, or the block's drop figures do not
      - value
      - run
    * - power at the workload (TT, function mode)
-     - 95.15 mW
+     - 95.16 mW
      - record run
    * - static drop on ``VDD``, hand-off database
      - 3.32 mV (0.47%)
@@ -318,7 +318,7 @@ The parent's bumps must land on these points, or the block's drop figures do not
      - 21 mV
      -
 
-In the parent the drops of the levels add, so the parent's own drop from its bumps to the block's M9 straps comes on top of the block's. Within the 21 mV, the block's share leaves 21 - 3.32 = 17.68 mV on ``VDD`` and 21 - 12.92 = 8.08 mV on ``VSS`` to the parent. The power includes each SRAM's typical Liberty power at the workload and the allowance that the specification's limits add on top, 2.0 mW per queue bank and 4.5 mW per checkpoint SRAM. Counted this way, the SRAMs draw 70.30 mW of the 95.15 mW in the record run, 45.30 mW from their Liberty and 25.0 mW of allowance.
+In the parent the drops of the levels add, so the parent's own drop from its bumps to the block's M9 straps comes on top of the block's. Within the 21 mV, the block's share leaves 21 - 3.32 = 17.68 mV on ``VDD`` and 21 - 12.92 = 8.08 mV on ``VSS`` to the parent. The power includes each SRAM's typical Liberty power at the workload and the allowance that the specification's limits add on top, 2.0 mW per queue bank and 4.5 mW per checkpoint SRAM. Counted this way, the SRAMs draw 70.30 mW of the 95.16 mW in the record run, 45.30 mW from their Liberty and 25.0 mW of allowance.
 
 Keep-outs and routing layers
 ----------------------------
@@ -351,7 +351,30 @@ What rests on the typical-only SRAM views
 
 The SRAM timing comes from one typical view at every corner, derated by 10% early and late in the SDC where the logic has 5%. The block's internal paths into and out of the SRAMs are therefore estimates at SS and FF: the bank address and write paths, the bank read into slot alignment, the checkpoint write and the restore load. So are the 50 ps of hold that the SRAMs' Liberty asks at every input, which the hold buffers at the macro inputs cover. No port path of the block passes an SRAM, so none of the arcs of the timing models rests on these views (Runs, Hand-off views, section SRAM views).
 
-The power and drop figures rest on them too. The SRAMs' power at the workload is their typical Liberty power with the limits' allowance on top, and it is most of the block's power (section Power), so the 95.15 mW and the drop figures above are estimates in the same way.
+The power and drop figures rest on them too. The SRAMs' power at the workload is their typical Liberty power with the limits' allowance on top, and it is most of the block's power (section Power), so the 95.16 mW and the drop figures above are estimates in the same way.
+
+Taking release 1.3
+------------------
+
+Release 1.3 is the layout of 1.2 with 67 hold buffers added by the closing ECO, so that hold inside the block keeps a margin for the parent's flat timing. Its RTL, ports, registers, outline, pins, clock tree and scan chains are those of 1.2. An integrator of 1.2 replaces these views and figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view or figure
+     - change from 1.2
+   * - ``renamer.gds``, ``renamer.v``, ``renamer.spef``
+     - replaced. The netlist has 67 more ``BUFx2_ASAP7_75t_R`` cells, and 171 nets are routed again.
+   * - ``renamer.lef``
+     - unchanged, the same file to the byte
+   * - timing views and SDC
+     - replaced, with the same budgets, periods, uncertainties and derates. The worst hold slack inside the block is +8.8 ps, against +1.3 ps in 1.2, and the worst setup slack is +14.8 ps, against +14.6 ps.
+   * - reference pins
+     - ``u_map_table/old_map_tag[36]$_DFF_P_/CLK`` for ``clk``, since the mean arrival moved by 0.4 ps and another register now lies nearest it. Its late arrivals are 258.7 ps at SS and 170.0 ps at FF, against 258.8 ps and 169.8 ps at the reference pin of 1.2, so the parent's tree needs no change beyond that of the SDC. ``apb_clk`` keeps its reference pin and arrivals.
+   * - clock tree
+     - unchanged, with an insertion delay of 292.8 ps and a skew of 63.5 ps on the final database after the new extraction
+   * - power and drop
+     - 95.16 mW, 3.32 mV on ``VDD`` and 12.92 mV on ``VSS``, as in 1.2 to 0.01 mW and 0.01 mV
 
 Taking release 1.2
 ------------------

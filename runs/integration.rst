@@ -22,6 +22,62 @@ the reference pin's latency drops out and the ``BUFx2_ASAP7_75t_L`` on the
 port is counted. ``scripts/integration_layout.tcl`` reads the outline, rows,
 pins, supply straps and macros from the database.
 
+Release 1.3
+-----------
+
+The hand-off database of release 1.3 is that of the closing ECO of commit
+d6b3edf on the flow run of commit 1cfa39a (build ``run``, the flow stages
+kept from release 1.2). The ECO added the slew buffer of 1.2
+(``u_map_table/wire17352``) and 67 ``BUFx2_ASAP7_75t_R`` hold buffers, and
+sign-off's ``frozen`` check counted 68 cells added, none removed, resized
+or moved, and 171 nets routed again. The read-out ran at commit d6b3edf with
+the scripts unchanged, the build of the record run as ``build/run`` and the
+SDCs of the hand-off run, in the sessions given for 1.2 below, two at a time
+on 2 threads each. Every session ended with ``integration_figures: done``.
+
+Setup +14.75 ps and hold +31.77 ps at SS and hold +8.81 ps at FF in the
+function mode, and setup +1,545.14 ps (SS) and +1,732.38 ps (FF) in shift,
+are the record run's figures for ``renamer_eco``. Setup at FF in the
+function mode is +285.34 ps against sign-off's +285.09 ps. The reference
+pins::
+
+   integration_figures: SS clk, no driving cell, reference pin u_map_table/old_map_tag[36]$_DFF_P_/CLK, late 258.66 ps, early 224.22 ps, midway 241.44 ps
+   integration_figures: SS clk, BUFx8_ASAP7_75t_L driving, reference pin u_map_table/old_map_tag[36]$_DFF_P_/CLK, late 267.72 ps, early 232.30 ps, midway 250.01 ps
+   integration_figures: SS clk, BUFx8_ASAP7_75t_L driving, mean clock arrival of the registers (midway) 249.99 ps
+   integration_figures: FF clk, no driving cell, reference pin u_map_table/old_map_tag[36]$_DFF_P_/CLK, late 169.97 ps, early 148.43 ps, midway 159.20 ps
+   integration_figures: FF clk, BUFx8_ASAP7_75t_L driving, reference pin u_map_table/old_map_tag[36]$_DFF_P_/CLK, late 173.45 ps, early 151.54 ps, midway 162.49 ps
+   integration_figures: FF clk, BUFx8_ASAP7_75t_L driving, mean clock arrival of the registers (midway) 162.51 ps
+   integration_figures: SS apb_clk, no driving cell, reference pin u_apb_regs/cluster_width_copy[0]$_SDFF_PP0_/CLK, late 88.65 ps, early 76.03 ps, midway 82.34 ps
+   integration_figures: SS apb_clk, BUFx8_ASAP7_75t_L driving, mean clock arrival of the registers (midway) 93.75 ps
+   integration_figures: FF apb_clk, no driving cell, reference pin u_apb_regs/cluster_width_copy[0]$_SDFF_PP0_/CLK, late 60.19 ps, early 52.21 ps, midway 56.20 ps
+   integration_figures: FF apb_clk, BUFx8_ASAP7_75t_L driving, mean clock arrival of the registers (midway) 60.57 ps
+
+The clock tree is the flow's (``frozen``: ``clock_tree`` 0 changes), but
+the mean arrival of ``clk`` moved from 249.58 to 249.99 ps at SS with the
+new extraction, and the hand-off SDC's reference pin moved with it. The
+read-out did not separate which clock wires the ECO's route changed. The
+record run's own checks give::
+
+   clock_tree: clk, 11575 clock pins, insertion delay 292.8 ps, skew 63.5 ps (earliest 229.3 ps)
+   total 95.16 mW on the run test=workload, mode func, corner TT
+   drop/VDD 0.47471 % (at most 3), 3.32 mV at clk_leaf_sram_0 (161.946, 55.35)
+   drop/VSS 1.8454 % (at most 3), 12.9 mV at u_queue1/g_bank[1].u_bank/u_macro (136.15, 120.096)
+   hold/func/FF 0.008811 ns (at least 0), u_checkpoint/g_record[15].fields[8]$_DFF_P_/QN to u_checkpoint/g_record[49].fields[14]$_DFF_P_/SI
+
+The hand-off run's model checks give, for the early views at SS and FF::
+
+   clock_early: 1102 arcs, model less routed -0.01 to -0.00 ps, least slack 99.4 ps routed at alloc_uop[165] ...
+   clock_early: 1102 arcs, model less routed -0.01 to -0.00 ps, least slack 48.4 ps routed at alloc_uop[165] ...
+
+``apb_psel`` to ``apb_pready`` in the late view at SS is 249.61 ps, and the
+late less the early clock-to-output delay of the routed arcs is 49.9 to
+275.0 ps at SS and 29.2 to 145.6 ps at FF over 1,102 pairs, as in 1.2. The
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` are
+201.87 and 270.27 ps at SS and 134.47 and 178.89 ps at FF, and those of
+``apb_clk`` 73.16, 90.16, 51.81 and 60.61 ps, all for a rising edge. The
+scan enable and the layout read as for 1.2 below, and the hand-off run's
+``renamer.lef`` is byte for byte that of 1.2 (``cmp``).
+
 Release 1.2
 -----------
 

@@ -292,3 +292,25 @@ Every run that decided something, in order. Timing is setup at the SS corner wit
      - 75,912 placed, 82,446 at sign-off
      - 11,671 of standard cells (sign-off) and 3,929 of macros
      - ``signoff.csv``, Release run (release_1_2)
+   * - trials of the hold repair on the routed database of 1cfa39a, ECO edits without the route, 8 and 10 ps margins
+     - commit 65f1796 with the trial's edits
+     - edits only: 13 and 67 hold buffers
+     - +15.7 in the ECO's view
+     - 0.0
+     - +8.0 and +10.0 ps in the ECO's view
+     - not routed
+     - not routed
+     - as 1.2
+     - as 1.2
+     - Fix (release_1_3)
+   * - release 1.3, ``make signoff BUILD=build/run NUM_CORES=12 SIGNOFF_ARGS=--record`` on a copy of the 1.2 build, flow stages kept by their stamps, 1 h 48 min
+     - commit d6b3edf
+     - 18 of 19 steps; flow's database ``SIGNOFF FAIL renamer`` as in 1.2; closing ECO 68 buffers, route restarted once after DRT-1231; ``SIGNOFF PASS renamer_eco: 29 passed``
+     - +14.75 at sign-off
+     - 0.0
+     - +8.8 ps at sign-off (FF)
+     - as 1.2
+     - 0 after the ECO's detailed route
+     - 75,912 placed, 82,513 at sign-off
+     - 11,676 of standard cells (sign-off) and 3,929 of macros
+     - ``signoff.csv``, Record run (release_1_3)

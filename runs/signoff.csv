@@ -37,16 +37,16 @@ renamer_eco,bench_cycles,2768
 renamer_eco,bench_redirect_latency_cycles,8
 renamer_eco,bench_rename_latency_cycles,7
 renamer_eco,bench_uops_per_cycle,6
-renamer_eco,cell_area_um2,11671.1
+renamer_eco,cell_area_um2,11676
 renamer_eco,core_area_um2,28583.2
 renamer_eco,die_area_um2,29333.7
 renamer_eco,excepted_endpoints,37006
 renamer_eco,exceptions,11
-renamer_eco,hold_slack_ns,0.001258
+renamer_eco,hold_slack_ns,0.008811
 renamer_eco,max_delays_ns,11.111
 renamer_eco,period_ns,1.111
-renamer_eco,power_mw,95.1499
-renamer_eco,setup_slack_ns,0.014607
+renamer_eco,power_mw,95.1628
+renamer_eco,setup_slack_ns,0.01475
 renamer_eco,synth_cells,76207
 renamer_eco,timed_endpoints,65365
-renamer_eco,wire_length_um,675495
+renamer_eco,wire_length_um,675630
