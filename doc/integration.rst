@@ -15,7 +15,7 @@ The figures are of release 1.3. Its layout was built by the flow at commit 1cfa3
      - 1cfa39a
      - ``make build/renamer/final.gds BUILD=build/run NUM_CORES=12`` from synthesis to GDS
    * - record run
-     - d6b3edf, on the flow run's build, its figures committed in RECORDS
+     - d6b3edf, on the flow run's build, its figures committed in 1487c4d
      - ``make signoff BUILD=build/run NUM_CORES=12 SIGNOFF_ARGS=--record``, which runs the closing ECO ``eco/signoff_misses.tcl``, signs the hand-off database as ``renamer_eco`` and whose own checks include the clock tree and the scan shift
    * - hand-off run
      - d6b3edf

@@ -127,8 +127,20 @@ on the ECO's database reads +5.9 ps at FF, on the scan input of chain 21
 from its port (``scan_in[21]`` to ``g_record[63].fields[25]``), a path that
 the ECO did not touch and that sign-off reads at +33.4 ps. The hand-off
 SDC gives sign-off's figure (``worst slack min 8.81`` in the hand-off run).
-The difference between the two views of that port path was not traced.
+A session with only the FF corner loaded, the flow's SDC and the final SPEF
+reads that path at +18.4 ps. Where the three views of this port path part
+was not traced.
 
 ``make handoff BUILD=build/run NUM_CORES=4`` wrote and checked the views in
 14 min 43 s, beside the end of the record run: ``check_lef_pins: PASS``,
 1,010 pins, and each timing view within 0.01 ps of 3,326 routed arcs.
+
+At commit 1487c4d, which holds this run's ``runs/signoff.csv``, the same
+clone ran ``signoff run signoff/renamer_eco.toml --release -j 12 --out
+build/signoff/release`` from 06:11 to 06:30 UTC::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS renamer_eco: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
+In the main checkout, ``signoff run signoff/renamer_eco.toml --only lock``
+passed 1 of 1.

@@ -6,7 +6,7 @@
 
 Routed layout of release 1.3, the hand-off database of the record run of commit d6b3edf (`flow/picture.tcl` on the closing ECO's `6_final.odb`, signal layers M1 to M7 only): the four queue-bank pairs along the north edge, each pair's pins facing a shared channel, and the two checkpoint SRAMs on the east side with their pins facing west.
 
-**Status: release 1.3 is signed off and released (`SIGNOFF PASS renamer_eco: 30 passed` with `--release` on the hand-off database, nothing open, section Release 1.3).** It is release 1.2 with hold margin added inside the block: the closing ECO `eco/signoff_misses.tcl` now also repairs hold to 10 ps on the routed database, which took the worst hold slack at FF from +1.3 ps to +8.8 ps with 67 buffers. The RTL, the flow and the flow's database are those of 1.2 (the run of commit 1cfa39a). The record run, `make signoff BUILD=build/run NUM_CORES=12 SIGNOFF_ARGS=--record` of commit d6b3edf on a copy of 1.2's build, kept every flow stage by its stamps and redid the flow database's sign-off, the closing ECO, its sign-off and the own checks (1 h 48 min). The flow's own database misses the slew limit at 21 pins as in 1.2, so that step of `make signoff` fails, and the ECO mends it. The figures below are of that run and of the hand-off run on the same build, committed in RECORDS. Releases 1.0 to 1.2 are described at the end.
+**Status: release 1.3 is signed off and released (`SIGNOFF PASS renamer_eco: 30 passed` with `--release` on the hand-off database, nothing open, section Release 1.3).** It is release 1.2 with hold margin added inside the block: the closing ECO `eco/signoff_misses.tcl` now also repairs hold to 10 ps on the routed database, which took the worst hold slack at FF from +1.3 ps to +8.8 ps with 67 buffers. The RTL, the flow and the flow's database are those of 1.2 (the run of commit 1cfa39a). The record run, `make signoff BUILD=build/run NUM_CORES=12 SIGNOFF_ARGS=--record` of commit d6b3edf on a copy of 1.2's build, kept every flow stage by its stamps and redid the flow database's sign-off, the closing ECO, its sign-off and the own checks (1 h 48 min). The flow's own database misses the slew limit at 21 pins as in 1.2, so that step of `make signoff` fails, and the ECO mends it. The figures below are of that run and of the hand-off run on the same build, committed in 1487c4d. Releases 1.0 to 1.2 are described at the end.
 
 ## Targets and results
 
@@ -60,7 +60,7 @@ Known weaknesses:
 
 ## Release 1.3
 
-Release 1.3 is commit RECORDS. It adds hold margin inside the block and changes nothing else: RTL, ports, registers, outline, pins, LEF abstract, clock tree and scan chains are those of 1.2.
+Release 1.3 is commit 1487c4d. It adds hold margin inside the block and changes nothing else: RTL, ports, registers, outline, pins, LEF abstract, clock tree and scan chains are those of 1.2.
 
 Sign-off of 1.2 read hold at FF as +1.3 ps. The flow repairs hold with 12 ps of margin on estimated wires, and the detailed route took the rest on a few paths between distant clock-gate clones. A parent that times the copies flat can read hold inside a block a few picoseconds worse than the block alone, so the closing ECO `eco/signoff_misses.tcl` now ends with `repair_timing -hold -hold_margin 10` on the routed database (commit d6b3edf). It inserted 67 `BUFx2_ASAP7_75t_R` cells, and sign-off reads hold at FF as +8.8 ps, setup unchanged at +14.75 ps (`runs/release_1_3.rst`).
 
@@ -68,10 +68,10 @@ Sign-off of 1.2 read hold at FF as +1.3 ps. The flow repairs hold with 12 ps of 
 |---|---|---|---|---|
 | record run | `make signoff BUILD=build/run NUM_CORES=12 SIGNOFF_ARGS=--record` in a clean clone whose build was a copy of 1.2's release build, every flow stage kept by its stamps | d6b3edf | 04:17 to 06:05 | flow to GDS 0 s; flow's database `SIGNOFF FAIL renamer` (electrical, as in 1.2); closing ECO 68 buffers, route restarted once after DRT-1231, 0 violations; `SIGNOFF PASS renamer_eco: 29 passed`; own checks all pass; 18 of 19 steps |
 | hand-off | `make handoff BUILD=build/run NUM_CORES=4` | d6b3edf | 05:46 to 06:00 | every view written and checked: 1,010 LEF pins (the abstract is byte for byte that of 1.2), SDC setup and hold as sign-off, four timing views within 0.01 ps of the routed arcs |
-| release run | `signoff run signoff/renamer_eco.toml --release -j 12 --out build/signoff/release` in the clone | RECORDS | RELEASE_TIME | RELEASE_RESULT |
-| CI dry run | `.ci/run` on a fresh clone with an empty HOME | CI_COMMIT | CI_TIME | CI_RESULT |
+| release run | `signoff run signoff/renamer_eco.toml --release -j 12 --out build/signoff/release` in the clone | 1487c4d | 06:11 to 06:30 | `SIGNOFF PASS renamer_eco: 30 passed`, nothing open, record holding 19 of 19 figures; the lock check, not applicable in a clone, passes in the main checkout (`--only lock`) |
+| CI dry run | `.ci/run` on a fresh clone with an empty HOME | 1487c4d | 06:32 to 06:49 | 9 of 9 steps in 17 min 10 s |
 
-To rebuild from a clean checkout, the commands of Release 1.2 below apply unchanged; the flow then runs from synthesis, and the closing ECO adds the hold buffers. Integration notes for taking 1.3 in place of 1.2 are in Renamer integration, section Taking release 1.3.
+To rebuild from a clean checkout, the commands of Release 1.2 below apply unchanged; the flow then runs from synthesis, and the closing ECO adds the hold buffers. No such rebuild was run at 1.3's commits; the flow's files are those of 1cfa39a, whose run gave the flow database. Integration notes for taking 1.3 in place of 1.2 are in Renamer integration, section Taking release 1.3.
 
 ## Release 1.2
 
