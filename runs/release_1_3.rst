@@ -144,3 +144,18 @@ build/signoff/release`` from 06:11 to 06:30 UTC::
 
 In the main checkout, ``signoff run signoff/renamer_eco.toml --only lock``
 passed 1 of 1.
+
+Rebuild from synthesis
+----------------------
+
+The record run kept the flow stages of 1.2's build. To show that the flow
+database rebuilds from the sources, ``make build/renamer/final.gds
+BUILD=build/run NUM_CORES=12`` ran at commit 44efa82 in a clean clone with
+an empty build, from 06:51 to 08:41 UTC (1 h 50 min). Its ``1_2_yosys.v``, ``2_floorplan.odb``,
+``3_place.odb``, ``4_cts.odb``, ``5_route.odb``, ``6_final.odb`` and
+``6_final.v`` have the SHA-1 of the files of the run of 1cfa39a. Its
+``5_1_grt.odb`` and ``6_final.gds`` differ in their bytes, with the same
+global-route figures (19 buffers, 248 hold buffers) and the same final
+report (setup +15.68 ps and hold +0.82 ps in the flow's view, 186,854
+instances). The closing ECO on this build was started after it, and its
+result is not recorded here.

@@ -314,3 +314,14 @@ Every run that decided something, in order. Timing is setup at the SS corner wit
      - 75,912 placed, 82,513 at sign-off
      - 11,676 of standard cells (sign-off) and 3,929 of macros
      - ``signoff.csv``, Record run (release_1_3)
+   * - rebuild of the flow from synthesis in a clean clone with an empty build, ``make build/renamer/final.gds BUILD=build/run NUM_CORES=12``, 1 h 50 min
+     - commit 44efa82
+     - GDS; synthesis, floorplan, placement, tree, routed and final databases and the final netlist byte for byte those of the run of 1cfa39a
+     - +15.68 in the flow's final report
+     - 0.0
+     - +0.82 ps in the flow's final report
+     - as 1.2
+     - 0
+     - 75,912 placed
+     - as 1.2
+     - Rebuild from synthesis (release_1_3)
