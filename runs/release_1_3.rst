@@ -157,5 +157,9 @@ an empty build, from 06:51 to 08:41 UTC (1 h 50 min). Its ``1_2_yosys.v``, ``2_f
 ``5_1_grt.odb`` and ``6_final.gds`` differ in their bytes, with the same
 global-route figures (19 buffers, 248 hold buffers) and the same final
 report (setup +15.68 ps and hold +0.82 ps in the flow's view, 186,854
-instances). The closing ECO on this build was started after it, and its
-result is not recorded here.
+instances). The closing ECO, ``make build/renamer_eco/final.gds BUILD=build/run
+NUM_CORES=12 ECO_EDITS=eco/signoff_misses.tcl`` on the same build, ran from
+08:41 to 09:14 UTC, stopped its first route on the same DRT-1231 and routed
+clean in its second attempt. Its ``6_final.odb`` and ``6_final.v`` have the
+SHA-1 of the signed hand-off database and netlist of the record run; its
+SPEF differs in its bytes. Sign-off was not run again on this build.

@@ -71,7 +71,7 @@ Sign-off of 1.2 read hold at FF as +1.3 ps. The flow repairs hold with 12 ps of 
 | release run | `signoff run signoff/renamer_eco.toml --release -j 12 --out build/signoff/release` in the clone | 1487c4d | 06:11 to 06:30 | `SIGNOFF PASS renamer_eco: 30 passed`, nothing open, record holding 19 of 19 figures; the lock check, not applicable in a clone, passes in the main checkout (`--only lock`) |
 | CI dry run | `.ci/run` on a fresh clone with an empty HOME | 1487c4d | 06:32 to 06:49 | 9 of 9 steps in 17 min 10 s |
 
-To rebuild from a clean checkout, the commands of Release 1.2 below apply unchanged; the flow then runs from synthesis, and the closing ECO adds the hold buffers. A rebuild of the flow from synthesis at commit 44efa82 in a clean clone with an empty build (`make build/renamer/final.gds BUILD=build/run NUM_CORES=12`, 06:51 to 08:41 UTC) gave a synthesized netlist, floorplan, placement, tree database, routed database and final netlist byte for byte those of the run of 1cfa39a; only the GDS file differs in its bytes. Integration notes for taking 1.3 in place of 1.2 are in Renamer integration, section Taking release 1.3.
+To rebuild from a clean checkout, the commands of Release 1.2 below apply unchanged; the flow then runs from synthesis, and the closing ECO adds the hold buffers. A rebuild of the flow from synthesis at commit 44efa82 in a clean clone with an empty build (`make build/renamer/final.gds BUILD=build/run NUM_CORES=12`, 06:51 to 08:41 UTC) gave a synthesized netlist, floorplan, placement, tree database, routed database and final netlist byte for byte those of the run of 1cfa39a; only the GDS file differs in its bytes. The closing ECO on that build (08:41 to 09:14 UTC) gave the signed hand-off database and netlist byte for byte; sign-off was not run again on it. Integration notes for taking 1.3 in place of 1.2 are in Renamer integration, section Taking release 1.3.
 
 ## Release 1.2
 
