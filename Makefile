@@ -53,7 +53,7 @@ $(eval $(call stamp,sdc,$(SDC)))
 $(eval $(call stamp,floorplan,flow/stages/floorplan.mk flow/floorplan.py flow/pins.py flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl))
 $(eval $(call stamp,place,flow/stages/place.mk flow/clusters.tcl flow/scan_enable.tcl flow/scan_stitch.tcl flow/global_connect.tcl))
 $(eval $(call stamp,cts,flow/stages/cts.mk flow/clusters.tcl flow/scan_enable.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/clock_pins.tcl))
-$(eval $(call stamp,route,flow/stages/route.mk))
+$(eval $(call stamp,route,flow/stages/route.mk flow/grt_slew.tcl flow/global_connect.tcl))
 $(eval $(call stamp,eco,flow/eco.tcl flow/eco_open.tcl))
 $(eval $(call stamp,final,flow/final_pre.tcl))
 
