@@ -501,3 +501,141 @@ sign-off command and the project's own checks (52.7 min in all)::
 
 The worst pin is 0.7 ps inside the limit, so the cause in
 ``flow/scan_enable.tcl`` stays listed in the README's known weaknesses.
+
+Nets of many loads at global route: run of 37c98b5
+---------------------------------------------------
+
+A rebuild of commit 985618c from synthesis in an empty build
+(``make build/renamer/final.gds BUILD=build/run NUM_CORES=12``, 2026-12-25,
+13:59 to 15:35 UTC) gave the flow database of release 1.3 again, and
+``signoff run signoff/renamer.toml -j 3 --only electrical`` on it failed
+six items, the slew at SS, TT and FF in both modes::
+
+   fail slew/func/SS: 21 pins over; worst u_map_table/_30517_/A 0.3338 ns (at most 0.32), u_map_table/_30537_/A 0.3337 ns (at most 0.32)
+   fail slew/func/TT: 20 pins over; worst u_map_table/_30517_/A 0.3314 ns (at most 0.32), u_map_table/_30537_/A 0.3314 ns (at most 0.32)
+   fail slew/func/FF: 24 pins over; worst u_map_table/_30517_/A 0.347 ns (at most 0.32), u_map_table/_30537_/A 0.347 ns (at most 0.32)
+
+and the same three in the shift mode. Every pin is a load of one net,
+``u_map_table/net7863``: a ``BUFx10_ASAP7_75t_L`` at (144, 28) µm driving
+106 inputs (mostly ``OR3x1_ASAP7_75t_SL``) spread over x = 144 to 157 µm
+and y = 11 to 30 µm, with the pins over the limit in the cluster at the
+far south end. Scratch sessions with the flow's libraries and SDC read the
+net on the global-route database (``estimate_parasitics -global_routing``)
+and on the final database with the flow's own SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - global-route estimate
+     - routed and extracted
+   * - wire capacitance
+     - 23.9 fF
+     - 25.8 fF
+   * - slew at the driver's output, SS and FF
+     - 123.3 and 56.6 ps
+     - 118.5 and 28.6 ps
+   * - slew at ``_30517_/A``, SS and FF
+     - 232.2 and 227.5 ps
+     - 333.8 and 347.0 ps
+
+The wire capacitance and the driver's slew came out as estimated, but the
+rise from the driver to the far loads doubled (109 to 215 ps at SS): the
+resistance of the routed tree to that cluster is about twice the estimate's.
+The stage's repair asks for 240 ps (``SLEW_MARGIN`` 25), so the estimate of
+232.2 ps left the net alone. Both views were dumped for every pin above
+150 ps (``report_check_types -max_slew`` under a 150 ps limit, the worst of
+SS and FF). Of the 32,382 pins above it in both, the routed slew was 0.80
+to 1.53 times the estimate; 9,060 more were above it only in the routed
+view, and their ratio was not read. Only this net came within 43 ps of the
+limit (next, 276.6 ps at ``u_map_table/place8813/A``, a net of 10 loads).
+Of the 72 nets of 64 loads or more in both dumps, this one read up to 1.50
+times its estimate, the next ``u_queue1/net9346`` (110 loads) 1.37.
+
+Two repairs of the global-route database of that run were tried in scratch
+sessions (``repair_design -slew_margin 35``, incremental global route and
+detailed placement), with the stage's view after each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets repaired
+     - cells added
+     - setup
+     - hold
+     - pins over 208 ps left
+   * - none (the stage's database)
+     - 0
+     - +10.37 ps
+     - +11.88 ps
+     - 1,347
+   * - every net
+     - 159
+     - +10.62 ps
+     - -12.53 ps
+     - 58
+   * - nets of 16 loads or more
+     - 47
+     - +10.37 ps
+     - +7.36 ps
+     - 500
+   * - nets of 64 loads or more
+     - 11
+     - +10.37 ps
+     - +11.88 ps
+     - 980
+
+A margin of 35% (208 ps) holds the largest ratio seen, 1.53, under the
+limit. On every net it costs hold at this stage, where the stage's own
+timing repair has already run, so ``flow/grt_slew.tcl`` now repairs the
+nets of 64 loads or more to that margin at the end of the global-route
+stage (``POST_GLOBAL_ROUTE_TCL``), and the stage's own repair at 25% stands
+for the rest (commit 37c98b5).
+
+``make signoff BUILD=build/run NUM_CORES=12 SIGNOFF_ARGS=--record`` of
+commit 37c98b5 then ran on the same build from 15:46 to 18:25 UTC. The
+stages up to the tree kept their stamps, and the global-route stage
+printed::
+
+   grt_slew: 80 nets of 64 loads or more, slew margin 35%
+   [INFO RSZ-0034] Found 11 slew violations.
+   [INFO RSZ-0038] Inserted 11 buffers in 11 nets.
+   grt_slew: 11 cells added
+   worst slack max 10.37
+   worst slack min 11.88
+
+Global route used 29.93% of the M2 to M7 resources with no overflow, and
+the detailed route ended with 0 violations (49,223, 12,744, 10,989, 699, 48, 6, 6 and 0
+after its passes). The flow to GDS took 74.7 min. A scratch session on the
+final database with the flow's own SPEF read no pin over the limit, the
+worst 270.6 ps at ``u_map_table/_20010_/A1``. The sign-off of the flow's
+database passed ``electrical`` and failed on hold alone::
+
+   PASS  electrical   13 of 13 items passed, 239 s
+   FAIL  slack        40 of 42 items passed, 252 s
+           fail hold/func/FF: -0.001602 ns (at least 0), u_rename_stage/n_payload[11]$_DFF_P_/QN to u_alloc_port/head[135]$_SDFF_PP0_/SI; 2 of 25614 endpoints miss, by 0.001903 ns in all
+   SIGNOFF FAIL renamer (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, record
+
+(and the same hold item in the shift mode). Setup on the flow's database
+read +8.83 ps at SS, on the path that read +15.7 ps on 1.3's. The closing
+ECO read ``eco: routed setup WNS 8.8 ps, hold WNS -1.6 ps, slew 0,
+capacitance 0``, inserted 73 ``BUFx2_ASAP7_75t_R`` hold buffers, and
+stopped its route on DRT-1231 twice, at the ``SE`` pins
+``u_checkpoint/g_record[18].fields[6]`` (net ``scan_enable_leaf_218_y``)
+and ``g_record[63].fields[0]`` (``scan_enable_leaf_320_y``); the third
+attempt routed clean. Sign-off of the ECO's database::
+
+   SIGNOFF PASS renamer_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+with 73 cells added, none removed, resized or moved, 178 nets routed
+again, setup +8.08 ps at SS, hold +8.98 ps at FF (+30.9 at SS, +16.8 at
+TT), worst slew 270.6 ps, 95.16 mW and 12.9 mV of drop. The own checks
+passed: SLVT 22.3% of 85,677, insertion delay 295.9 ps and skew 67.1 ps on
+the final database, 24 chains shifted, 1,538 reset checks, no excluded cell.
+
+The flow database's hold miss is listed in ``signoff/pending``. With those
+rows, ``signoff run signoff/renamer.toml -j 6 --out
+build/signoff/renamer_open`` on the same database (18:04 to 18:29 UTC)
+read::
+
+   SIGNOFF OPEN renamer (not signed off): 29 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels

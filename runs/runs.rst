@@ -325,3 +325,47 @@ Every run that decided something, in order. Timing is setup at the SS corner wit
      - 75,912 placed
      - as 1.2
      - Rebuild from synthesis (release_1_3)
+   * - rebuild of release 1.3's flow from synthesis in an empty build on a new machine, ``make build/renamer/final.gds BUILD=build/run NUM_CORES=12``, 1 h 36 min, then ``signoff run signoff/renamer.toml -j 3 --only electrical``
+     - commit 985618c
+     - GDS, 0 router violations; ``electrical`` failed six items: 21 pins over the slew limit at SS (20 at TT, 24 at FF) in each mode, all loads of ``u_map_table/net7863``
+     - +15.68 in the flow's final report
+     - 0.0
+     - not judged
+     - none (29.93% used)
+     - 0
+     - 75,912 placed
+     - as 1.2
+     - Nets of many loads at global route (routing)
+   * - trials of a slew repair at 35% margin on the global-route database of that rebuild: every net, nets of 16 loads or more, nets of 64 loads or more
+     - commit 985618c with the trial's script
+     - edits only: 159, 47 and 11 cells
+     - +10.62, +10.37 and +10.37 in the stage's view
+     - 0.0
+     - -12.53, +7.36 and +11.88 ps in the stage's view
+     - not routed
+     - not routed
+     - as 1.2
+     - as 1.2
+     - Nets of many loads at global route (routing)
+   * - ``make signoff BUILD=build/run NUM_CORES=12 SIGNOFF_ARGS=--record`` on that build, stages up to the tree kept by their stamps, from global route on
+     - commit 37c98b5
+     - 18 of 19 steps in 2 h 39 min; flow from global route to GDS 74.7 min, 0 router violations; flow's database ``SIGNOFF FAIL renamer`` (slack: hold at FF; electrical 13 of 13); closing ECO 73 hold buffers, route restarted twice after DRT-1231; ``SIGNOFF PASS renamer_eco: 30 passed``; own checks all pass
+     - +10.37 after the global-route slew repair, +8.8 at sign-off
+     - 0.0
+     - -1.6 ps at sign-off on the flow's database (FF), +8.98 ps after the closing ECO
+     - none (29.93% used)
+     - 0 after the detailed route and after the ECO's
+     - 75,912 placed, 82,529 at sign-off
+     - 11,674 of standard cells on the flow's database (sign-off) and 3,929 of macros
+     - ``signoff.csv``, Nets of many loads at global route (routing)
+   * - sign-off of that flow database with its hold miss in ``signoff/pending``, ``signoff run signoff/renamer.toml -j 6 --out build/signoff/renamer_open``
+     - commit 37c98b5 with the pending rows
+     - ``SIGNOFF OPEN renamer: 29 passed; open: slack``
+     - +8.83 at sign-off
+     - 0.0
+     - -1.6 ps at FF, listed
+     - as the record run
+     - as the record run
+     - as the record run
+     - as the record run
+     - Nets of many loads at global route (routing)

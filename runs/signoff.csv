@@ -3,19 +3,19 @@ renamer,bench_cycles,2768
 renamer,bench_redirect_latency_cycles,8
 renamer,bench_rename_latency_cycles,7
 renamer,bench_uops_per_cycle,6
-renamer,cell_area_um2,11670.8
+renamer,cell_area_um2,11674.3
 renamer,core_area_um2,28583.2
 renamer,die_area_um2,29333.7
 renamer,excepted_endpoints,37006
 renamer,exceptions,11
-renamer,hold_slack_ns,0.001243
+renamer,hold_slack_ns,-0.001602
 renamer,max_delays_ns,11.111
 renamer,period_ns,1.111
-renamer,power_mw,95.1501
-renamer,setup_slack_ns,0.015684
+renamer,power_mw,95.1472
+renamer,setup_slack_ns,0.008826
 renamer,synth_cells,76207
 renamer,timed_endpoints,65365
-renamer,wire_length_um,675489
+renamer,wire_length_um,675378
 renamer_1_1,bench_cycles,2768
 renamer_1_1,bench_redirect_latency_cycles,8
 renamer_1_1,bench_rename_latency_cycles,7
@@ -37,16 +37,16 @@ renamer_eco,bench_cycles,2768
 renamer_eco,bench_redirect_latency_cycles,8
 renamer_eco,bench_rename_latency_cycles,7
 renamer_eco,bench_uops_per_cycle,6
-renamer_eco,cell_area_um2,11676
+renamer_eco,cell_area_um2,11679.6
 renamer_eco,core_area_um2,28583.2
 renamer_eco,die_area_um2,29333.7
 renamer_eco,excepted_endpoints,37006
 renamer_eco,exceptions,11
-renamer_eco,hold_slack_ns,0.008811
+renamer_eco,hold_slack_ns,0.00898
 renamer_eco,max_delays_ns,11.111
 renamer_eco,period_ns,1.111
-renamer_eco,power_mw,95.1628
-renamer_eco,setup_slack_ns,0.01475
+renamer_eco,power_mw,95.1604
+renamer_eco,setup_slack_ns,0.00808
 renamer_eco,synth_cells,76207
 renamer_eco,timed_endpoints,65365
-renamer_eco,wire_length_um,675630
+renamer_eco,wire_length_um,675495

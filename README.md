@@ -4,13 +4,13 @@
 
 ![routed layout](doc/figures/layout.png)
 
-Routed layout of release 1.3, the hand-off database of the record run of commit d6b3edf (`flow/picture.tcl` on the closing ECO's `6_final.odb`, signal layers M1 to M7 only): the four queue-bank pairs along the north edge, each pair's pins facing a shared channel, and the two checkpoint SRAMs on the east side with their pins facing west.
+Routed layout of the hand-off database of the record run of commit 37c98b5 (`flow/picture.tcl` on the closing ECO's `6_final.odb`, signal layers M1 to M7 only): the four queue-bank pairs along the north edge, each pair's pins facing a shared channel, and the two checkpoint SRAMs on the east side with their pins facing west.
 
-**Status: release 1.3 is signed off and released (`SIGNOFF PASS renamer_eco: 30 passed` with `--release` on the hand-off database, nothing open, section Release 1.3).** It is release 1.2 with hold margin added inside the block: the closing ECO `eco/signoff_misses.tcl` now also repairs hold to 10 ps on the routed database, which took the worst hold slack at FF from +1.3 ps to +8.8 ps with 67 buffers. The RTL, the flow and the flow's database are those of 1.2 (the run of commit 1cfa39a). The record run, `make signoff BUILD=build/run NUM_CORES=12 SIGNOFF_ARGS=--record` of commit d6b3edf on a copy of 1.2's build, kept every flow stage by its stamps and redid the flow database's sign-off, the closing ECO, its sign-off and the own checks (1 h 48 min). The flow's own database misses the slew limit at 21 pins as in 1.2, so that step of `make signoff` fails, and the ECO mends it. The figures below are of that run and of the hand-off run on the same build, committed in 1487c4d. Releases 1.0 to 1.2 are described at the end.
+**Status: `make signoff` of commit 37c98b5 signs the hand-off database (`SIGNOFF PASS renamer_eco: 30 passed`). The flow's own database misses hold at FF by 1.6 ps on one path, which the closing ECO mends; with that miss listed in `signoff/pending` its sign-off reads `SIGNOFF OPEN renamer`, and the other 18 steps of `make signoff` passed in the record run. Release 1.3 (commit 1487c4d) is still the latest release: the layout that main builds now has had no release run, no hand-off views and no integration read-out (section Global-route slew repair).** Since release 1.3 the global-route stage repairs the nets of 64 loads or more to a slew margin of 35% (`flow/grt_slew.tcl`). On 1.3's flow database one such net of the map table, a `BUFx10` driving 106 loads, routed 44% above its global-route estimate at SS and 53% at FF, and 21 of its loads missed the 320 ps slew limit, so the flow database's sign-off, the first sign-off step of `make signoff`, failed `electrical`. In the record run of 37c98b5 the repair added 11 buffers, and `electrical` passes on the flow's database (13 of 13 items). That run's detailed route left hold at FF 1.6 ps short on the path that read +1.3 ps on release 1.2's; the miss stands in `signoff/pending` with its figure, and the closing ECO repaired hold to 10 ps with 73 buffers. The figures below are of that record run (`make signoff BUILD=build/run NUM_CORES=12 SIGNOFF_ARGS=--record`, 2026-12-25), committed in @FIG_COMMIT@; release 1.3's are in section Release 1.3. Releases 1.0 to 1.2 are described at the end.
 
 ## Targets and results
 
-| target | limit | measured, release 1.3 | state |
+| target | limit | measured, record run of 37c98b5 | state |
 |---|---|---|---|
 | throughput on the workload | at least 6.0 uops per cycle | 6.0 on RTL and on the final netlist | met |
 | rename latency into an empty queue | at most 8 cycles | 7 (8 for a uop sent right after a redirect) | met |
@@ -22,33 +22,36 @@ Routed layout of release 1.3, the hand-off database of the record run of commit 
 | crossings | every crossing listed | 11 of 11 | met |
 | four-state reset simulation | no unknown control output | passes (1,538 checks), and fails on a removed reset | met |
 | scan shift through every chain | every chain flushes | 24 chains, 11,603 scan flops, pass on the final netlist | met |
-| planned size | about 50,000 placed instances | 75,912 placed, 82,513 at sign-off with the tree, repair and hold buffers; by unit in the specification | corrected to about 80,000 before the tree in the specification |
-| setup at SS, both modes | no negative slack | WNS +14.75 ps (func), the redirect event of the checkpoint unit to a clock-gate enable of `g_record[12]` | met |
-| hold at SS and FF, both modes | no negative slack | +8.8 ps at FF, `u_checkpoint/g_record[15].fields[8]` to the scan input of `g_record[49].fields[14]` | met, repaired to 10 ps in the closing ECO's view |
-| scan enable in shift | timed | setup +4,363.1 ps at SS from `scan_en`, no hold miss in shift | met |
-| SLVT share | at most 35% of instances | 22.3% of 85,661 | met |
+| planned size | about 50,000 placed instances | 75,912 placed, 82,529 at sign-off with the tree, repair and hold buffers; by unit in the specification | corrected to about 80,000 before the tree in the specification |
+| setup at SS, both modes | no negative slack | WNS +8.08 ps (func) on the hand-off database, +8.83 ps on the flow's, the redirect event of the checkpoint unit to a clock-gate enable of `g_record[12]` | met |
+| hold at SS and FF, both modes | no negative slack | +8.98 ps at FF on the hand-off database, `u_checkpoint/g_record[15].fields[8]` to the scan input of `g_record[49].fields[14]`; -1.6 ps at FF on the flow's own database (`u_rename_stage/n_payload[11]` to the scan input of `u_alloc_port/head[135]`) | met on the hand-off database, repaired to 10 ps in the closing ECO's view; the flow database's miss is listed in `signoff/pending` |
+| scan enable in shift | timed | setup +4,366.2 ps at SS from `scan_en`, no hold miss in shift on the hand-off database | met |
+| SLVT share | at most 35% of instances | 22.3% of 85,677 | met |
 | excluded cells | zero in every netlist | zero from synthesis to the ECO's database and netlist | met |
 | outline | 1.5:1 at 52% starting utilization, die 29,333.0 to 29,334.5 µm² | die 209.74 x 139.86 µm (29,333.7 µm²), 52.0% in the floorplan | met, fixed at RTL freeze |
-| clock insertion delay | at most 350 ps | 308.2 ps at the tree stage, 292.8 ps on the final database with its extracted wires | met |
-| clock skew | at most 80 ps | 64.7 ps at the tree stage, 63.5 ps on the final database | met |
-| clock slew at the registers | 60 ps at TT (sign-off's bar for the kit) | 40.3 ps | met |
-| routing | no overflow, clean detailed route on M2 to M7 | global route 0 overflow (29.93% used); detailed route (run of 1cfa39a) and the ECO's route 0 violations; sign-off DRC, LVS and routing pass | met |
+| clock insertion delay | at most 350 ps | 308.2 ps at the tree stage, 295.9 ps on the final database with its extracted wires | met |
+| clock skew | at most 80 ps | 64.7 ps at the tree stage, 67.1 ps on the final database | met |
+| clock slew at the registers | 60 ps at TT (sign-off's bar for the kit) | 40.6 ps | met |
+| routing | no overflow, clean detailed route on M2 to M7 | global route 0 overflow (29.93% used); detailed route and the ECO's route 0 violations; sign-off DRC, LVS and routing pass | met |
 | static IR drop | 3% per rail (21 mV) | 12.9 mV worst rail (VSS), 3.3 mV on VDD, at 95.16 mW | met |
-| electrical limits | Liberty slew and capacitance, buffered ports | 0 pins over after the closing ECO; worst slew 276.9 ps at SS; capacitance at most 18.9 of 23.0 fF; every port buffered | met |
-| sign-off | SIGNOFF PASS | `SIGNOFF PASS renamer_eco: 29 passed` on the hand-off database, 30 with `--release` | met |
+| electrical limits | Liberty slew and capacitance, buffered ports | 0 pins over on the flow's database and on the hand-off database; worst slew 270.6 ps at SS; capacitance at most 19.1 of 23.0 fF; every port buffered | met |
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS renamer_eco: 30 passed` on the hand-off database; the flow's database `SIGNOFF OPEN renamer` (its hold miss listed) | met on the hand-off database |
 
-Every figure is from the record run of commit d6b3edf in build `run` (`make signoff BUILD=build/run NUM_CORES=12 SIGNOFF_ARGS=--record`): the sign-off of the hand-off database as `renamer_eco`, the own checks of `flow/signoff.sh` (clock tree, scan shift, reset simulation, SLVT share, floorplan, excluded cells), and the flow's logs of the run of 1cfa39a whose stages it kept (placed instances, tree stage, global route). The bench, coverage, mutants and faults ran inside that sign-off on the sources of that commit.
+Every figure is from the record run of commit 37c98b5 in build `run` (`make signoff BUILD=build/run NUM_CORES=12 SIGNOFF_ARGS=--record`, 2026-12-25, 15:46 to 18:25 UTC): the sign-off of the hand-off database as `renamer_eco` and of the flow's database as `renamer`, the own checks of `flow/signoff.sh` (clock tree, scan shift, reset simulation, SLVT share, floorplan, excluded cells), and the flow's logs (placed instances, tree stage, global route). The stages up to the tree were those of a rebuild from synthesis at 985618c in the same build, kept by their stamps, whose inputs are those of 37c98b5. The bench, coverage, mutants and faults ran inside the sign-off on the sources of that commit.
 
 ## Closed and open
 
-Closed: the interface and specification with every case of the second plan review settled (review rows R14 to R18, each earlier rule kept as a `[[fault]]` that the bench catches), the staging cycle of the queues reviewed by reading with its cases shown in the redirect and core-reset runs (review row R13), the reference model, the two Murphi models, the whole RTL at full size with its size by unit (specification, section Measured size), the self-checking testbench with twelve runs, coverage and mutants in CI, the cell list with its removal report, bound in every stage and in the routed-ECO session, constraints by mode with `scan_en` timed in shift, the flow from synthesis to GDS with content stamps per stage, the outline held at the size fixed at RTL freeze, the scan-enable tree built on the legal placement and sized from its loads, a clock tree with every register and gate on it (the tree stage stops otherwise), a clean detailed route and GDS of the full design, the closing ECO that mends the last misses on the routed database, repairs hold inside the block to 10 ps and restarts its route in a new session after DRT-1231 (exercised in the runs of 1.2 and 1.3), the hand-off views with their checks and the integration notes, the clock-tree and scan-shift scripts with their failing cases, the floorplan and placement checks in CI, the static IR drop on the routed database (review row R10), the clock skew and insertion delay at the tree stage and on the final database (review rows R8 and R9), the clock slew at every register clock pin, and releases 1.0, 1.0.1, 1.1, 1.2 and 1.3 each signed off with SIGNOFF PASS.
+Closed: the interface and specification with every case of the second plan review settled (review rows R14 to R18, each earlier rule kept as a `[[fault]]` that the bench catches), the staging cycle of the queues reviewed by reading with its cases shown in the redirect and core-reset runs (review row R13), the reference model, the two Murphi models, the whole RTL at full size with its size by unit (specification, section Measured size), the self-checking testbench with twelve runs, coverage and mutants in CI, the cell list with its removal report, bound in every stage and in the routed-ECO session, constraints by mode with `scan_en` timed in shift, the flow from synthesis to GDS with content stamps per stage, the outline held at the size fixed at RTL freeze, the scan-enable tree built on the legal placement and sized from its loads, a clock tree with every register and gate on it (the tree stage stops otherwise), a clean detailed route and GDS of the full design, the closing ECO that mends the last misses on the routed database, repairs hold inside the block to 10 ps and restarts its route in a new session after DRT-1231 (exercised in the runs of 1.2 and 1.3), the hand-off views with their checks and the integration notes, the clock-tree and scan-shift scripts with their failing cases, the floorplan and placement checks in CI, the static IR drop on the routed database (review row R10), the clock skew and insertion delay at the tree stage and on the final database (review rows R8 and R9), the clock slew at every register clock pin, the slew of the nets of many loads repaired with a margin of their own at global route, so that the flow's own database meets the slew limit (commit 37c98b5), and releases 1.0, 1.0.1, 1.1, 1.2 and 1.3 each signed off with SIGNOFF PASS.
 
 Open:
 
-- Setup margin. Setup is +14.75 ps at SS on 1.3 (+14.6 ps on 1.2), against +25.9 ps on the run of 8a513e2; the worst path is again the redirect event of the checkpoint unit into a clock-gate enable. The cause of the earlier difference between runs (the tree stage's hold buffers or the router's thread count) was not separated.
+- Hold on the flow's own database. In the record run of 37c98b5 the flow's database misses hold at FF by 1.6 ps on `u_rename_stage/n_payload[11]` to the scan input of `u_alloc_port/head[135]` (2 endpoints, in both modes), the path that read +1.3 ps on 1.2's. The flow repairs hold to 12 ps on estimated wires, and the detailed route takes the rest. The two items stand in `signoff/pending`, so the flow database's sign-off in `make signoff` ends `SIGNOFF OPEN renamer`; the closing ECO repairs hold to 10 ps, and the hand-off database reads +8.98 ps. A larger hold margin at global route, which would close it in the flow, was not run.
+- The layout that main builds since 37c98b5 is not released: no `--release` run, no hand-off views and no integration read-out were made of it, and the integration notes hold release 1.3's figures.
+- Setup margin. Setup is +8.08 ps at SS on the hand-off database of 37c98b5 (+14.75 ps on 1.3, +25.9 ps on the run of 8a513e2); the worst path is again the redirect event of the checkpoint unit into a clock-gate enable. Its wires after the new detailed route were not compared with 1.3's, and the cause of the earlier difference between runs (the tree stage's hold buffers or the router's thread count) was not separated.
 
 Known weaknesses:
 
+- The closing ECO's route stopped on DRT-1231 at a scan-enable pin that it did not touch in two of its attempts in the record run of 37c98b5 and routed clean in the third; `make eco` stops after a fourth.
 - The first two passes of an ECO's detailed route sweep the whole die, so the one-buffer ECO of 1.2 took 35 min at 12 threads and 35.1 GB, and the 68-buffer ECO of 1.3 took 56 min over two attempts and 35.5 GB, and it can't run beside a full run's router.
 - One mutant survives: `dec_valid[2]` stuck at 0 in the payload clock-gate enable of `decode_port` changes nothing for the prefix-valid inputs that the interface allows.
 - The scan shift simulation uses its own models of the scan flop and clock gate, and is zero-delay.
@@ -57,6 +60,22 @@ Known weaknesses:
 - The grid variants were chosen with scratch solves on the routed database of 2562ab4 (`runs/ir_floorplan.rst`); the scratch script is not kept in the repository.
 - The replay copy of the dependence logic in the rename stage synthesizes to 858 cells, of which 385 drive nothing and are removed at the floorplan (specification, section Measured size).
 - SRAM timing and power rest on the kit's typical-only views, so the figures that involve them are estimates.
+
+## Global-route slew repair
+
+Commit 37c98b5 changes the flow from global route on and nothing else: RTL, constraints, floorplan, placement and clock tree are those of 1.3, and their databases were kept by their stamps in the record run.
+
+Release 1.3's flow database, rebuilt from synthesis on this machine, failed the slew limit at the loads of one map-table net, `u_map_table/net7863`: 333.8 ps at SS and 347.0 ps at FF at the far loads, where the global-route estimate had read 232.2 and 227.5 ps, under the 240 ps to which the stage repairs (`SLEW_MARGIN` 25). The routed wire capacitance was as estimated (25.8 against 23.9 fF); the rise from the driver to the far cluster of loads doubled. Over all pins above 150 ps in both views, the routed slew was 0.80 to 1.53 times the estimate, and a margin of 35% (208 ps) holds 1.53 under the limit. Applied to every net at the end of the stage, that margin added 159 cells and took hold in the stage's view from +11.9 to -12.5 ps; applied to the nets of 64 loads or more, it added 11 cells and left setup and hold unchanged. `flow/grt_slew.tcl` does the latter (`runs/routing.rst`, section Nets of many loads at global route).
+
+| step | command | commit | time (UTC, 2026-12-25) | result |
+|---|---|---|---|---|
+| rebuild of 1.3's flow | `make build/renamer/final.gds BUILD=build/run NUM_CORES=12` in an empty build | 985618c | 13:59 to 15:35 | GDS, 0 router violations |
+| its electrical check | `signoff run signoff/renamer.toml -j 3 --only electrical --out build/signoff/base_elec` | 985618c | 15:38 to 15:44 | `FAIL electrical`: slew at SS, TT and FF in both modes, 21, 20 and 24 pins over, worst 333.8, 331.4 and 347.0 ps at `u_map_table/_30517_/A` |
+| record run | `make signoff BUILD=build/run NUM_CORES=12 SIGNOFF_ARGS=--record` on that build | 37c98b5 | 15:46 to 18:25 | flow from global route to GDS in 74.7 min, 0 router violations; flow's database `SIGNOFF FAIL renamer`: electrical 13 of 13, slack failed on hold at FF (-1.6 ps, 2 endpoints); closing ECO 73 hold buffers, route restarted twice after DRT-1231, 0 violations; `SIGNOFF PASS renamer_eco: 30 passed`; own checks all pass; 18 of 19 steps (the flow database's sign-off, run before its miss was listed) |
+| flow's database with the pending rows | `signoff run signoff/renamer.toml -j 6 --out build/signoff/renamer_open` | 37c98b5 with the two rows of `signoff/pending` | 18:04 to 18:29 | `SIGNOFF OPEN renamer: 29 passed; open: slack`, the two hold items shown with their rows; electrical 13 of 13, worst slew 270.6 ps at SS |
+| CI dry run | `.ci/run` on a fresh clone with an empty HOME | 37c98b5 | 16:02 to 16:24 | 9 of 9 steps in 21 min 16 s, beside the record run's detailed route |
+
+The setup margin on the flow's database fell from +15.7 to +8.8 ps at SS on the same path (the redirect event of the checkpoint unit into a clock-gate enable of `g_record[12]`); the detailed route differs after the 11 buffers, and the path's wires were not compared.
 
 ## Release 1.3
 
@@ -71,7 +90,7 @@ Sign-off of 1.2 read hold at FF as +1.3 ps. The flow repairs hold with 12 ps of 
 | release run | `signoff run signoff/renamer_eco.toml --release -j 12 --out build/signoff/release` in the clone | 1487c4d | 06:11 to 06:30 | `SIGNOFF PASS renamer_eco: 30 passed`, nothing open, record holding 19 of 19 figures; the lock check, not applicable in a clone, passes in the main checkout (`--only lock`) |
 | CI dry run | `.ci/run` on a fresh clone with an empty HOME | 1487c4d | 06:32 to 06:49 | 9 of 9 steps in 17 min 10 s |
 
-To rebuild from a clean checkout, the commands of Release 1.2 below apply unchanged; the flow then runs from synthesis, and the closing ECO adds the hold buffers. A rebuild of the flow from synthesis at commit 44efa82 in a clean clone with an empty build (`make build/renamer/final.gds BUILD=build/run NUM_CORES=12`, 06:51 to 08:41 UTC) gave a synthesized netlist, floorplan, placement, tree database, routed database and final netlist byte for byte those of the run of 1cfa39a; only the GDS file differs in its bytes. The closing ECO on that build (08:41 to 09:14 UTC) gave the signed hand-off database and netlist byte for byte; sign-off was not run again on it. Integration notes for taking 1.3 in place of 1.2 are in Renamer integration, section Taking release 1.3.
+To rebuild release 1.3 from a clean checkout of commit 1487c4d, the commands of Release 1.2 below apply unchanged; the flow then runs from synthesis, and the closing ECO adds the hold buffers. A rebuild of the flow from synthesis at commit 44efa82 in a clean clone with an empty build (`make build/renamer/final.gds BUILD=build/run NUM_CORES=12`, 06:51 to 08:41 UTC) gave a synthesized netlist, floorplan, placement, tree database, routed database and final netlist byte for byte those of the run of 1cfa39a; only the GDS file differs in its bytes. The closing ECO on that build (08:41 to 09:14 UTC) gave the signed hand-off database and netlist byte for byte; sign-off was not run again on it. Integration notes for taking 1.3 in place of 1.2 are in Renamer integration, section Taking release 1.3.
 
 ## Release 1.2
 
