@@ -5,6 +5,8 @@ The renamer is handed to the application processor as a hardened block, which th
 
 The figures are of release 1.3. Its layout was built by the flow at commit 1cfa39a (build ``run``), and the closing ECO of commit d6b3edf added one slew buffer and 67 hold buffers to it, which gives the hand-off database. Each figure names one of the runs below, and every run after the flow run is on the hand-off database.
 
+Since commit 37c98b5 the flow builds a different layout (11 slew buffers at global route, a new detailed route, and 73 hold buffers from the closing ECO). That layout is not released, and no figure here is of it.
+
 .. list-table::
    :header-rows: 1
 

@@ -6,7 +6,7 @@
 
 Routed layout of the hand-off database of the record run of commit 37c98b5 (`flow/picture.tcl` on the closing ECO's `6_final.odb`, signal layers M1 to M7 only): the four queue-bank pairs along the north edge, each pair's pins facing a shared channel, and the two checkpoint SRAMs on the east side with their pins facing west.
 
-**Status: `make signoff` of commit 37c98b5 signs the hand-off database (`SIGNOFF PASS renamer_eco: 30 passed`). The flow's own database misses hold at FF by 1.6 ps on one path, which the closing ECO mends; with that miss listed in `signoff/pending` its sign-off reads `SIGNOFF OPEN renamer`, and the other 18 steps of `make signoff` passed in the record run. Release 1.3 (commit 1487c4d) is still the latest release: the layout that main builds now has had no release run, no hand-off views and no integration read-out (section Global-route slew repair).** Since release 1.3 the global-route stage repairs the nets of 64 loads or more to a slew margin of 35% (`flow/grt_slew.tcl`). On 1.3's flow database one such net of the map table, a `BUFx10` driving 106 loads, routed 44% above its global-route estimate at SS and 53% at FF, and 21 of its loads missed the 320 ps slew limit, so the flow database's sign-off, the first sign-off step of `make signoff`, failed `electrical`. In the record run of 37c98b5 the repair added 11 buffers, and `electrical` passes on the flow's database (13 of 13 items). That run's detailed route left hold at FF 1.6 ps short on the path that read +1.3 ps on release 1.2's; the miss stands in `signoff/pending` with its figure, and the closing ECO repaired hold to 10 ps with 73 buffers. The figures below are of that record run (`make signoff BUILD=build/run NUM_CORES=12 SIGNOFF_ARGS=--record`, 2026-12-25), committed in @FIG_COMMIT@; release 1.3's are in section Release 1.3. Releases 1.0 to 1.2 are described at the end.
+**Status: `make signoff` of commit 37c98b5 signs the hand-off database (`SIGNOFF PASS renamer_eco: 30 passed`). The flow's own database misses hold at FF by 1.6 ps on one path, which the closing ECO mends; with that miss listed in `signoff/pending` its sign-off reads `SIGNOFF OPEN renamer`, and the other 18 steps of `make signoff` passed in the record run. Release 1.3 (commit 1487c4d) is still the latest release: the layout that main builds now has had no release run, no hand-off views and no integration read-out (section Global-route slew repair).** Since release 1.3 the global-route stage repairs the nets of 64 loads or more to a slew margin of 35% (`flow/grt_slew.tcl`). On 1.3's flow database one such net of the map table, a `BUFx10` driving 106 loads, routed 44% above its global-route estimate at SS and 53% at FF, and 21 of its loads missed the 320 ps slew limit, so the flow database's sign-off, the first sign-off step of `make signoff`, failed `electrical`. In the record run of 37c98b5 the repair added 11 buffers, and `electrical` passes on the flow's database (13 of 13 items). That run's detailed route left hold at FF 1.6 ps short on the path that read +1.3 ps on release 1.2's; the miss stands in `signoff/pending` with its figure, and the closing ECO repaired hold to 10 ps with 73 buffers. The figures below are of that record run (`make signoff BUILD=build/run NUM_CORES=12 SIGNOFF_ARGS=--record`, 2026-12-25), committed in d738405; release 1.3's are in section Release 1.3. Releases 1.0 to 1.2 are described at the end.
 
 ## Targets and results
 
@@ -108,7 +108,7 @@ The sources hold 1.1's RTL and bench (commit c9c6b94) and these mends, and the r
 | release run | `signoff run signoff/renamer_eco.toml --release -j 12 --out build/signoff/release` in the clone | 42e604d | 02:42 to 03:00 | `SIGNOFF PASS renamer_eco: 30 passed`, nothing open, record holding 19 of 19 figures; the lock check, not applicable in a clone, passes in the main checkout (`--only lock`) |
 | CI dry run | `.ci/run` on a fresh clone with an empty HOME | 1cfa39a | 23:49 to 00:00 | 9 of 9 steps in 10 min 41 s |
 
-The hand-off database is the closing ECO's (`results/asap7/renamer/eco/6_final.odb`), signed as `renamer_eco` against the flow's database under a `[frozen]` table: 1 cell added, none removed, resized or moved, 42 nets routed again, ports, logic, tree, placement, pins and outline unchanged. `runs/signoff.csv` holds both sign-offs' figures. To rebuild and hand off from a clean checkout (35 GB for the router):
+The hand-off database is the closing ECO's (`results/asap7/renamer/eco/6_final.odb`), signed as `renamer_eco` against the flow's database under a `[frozen]` table: 1 cell added, none removed, resized or moved, 42 nets routed again, ports, logic, tree, placement, pins and outline unchanged. `runs/signoff.csv` holds both sign-offs' figures. To rebuild and hand off release 1.2 from a clean checkout of commit 42e604d (35 GB for the router):
 
     ln -s /var/cache/renamer-build build        # any empty folder with room for 30 GB
     make signoff BUILD=build/run NUM_CORES=12     # flow to GDS, sign-off, closing ECO and its sign-off, own checks
