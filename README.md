@@ -45,13 +45,13 @@ Closed: the interface and specification with every case of the second plan revie
 
 Open:
 
-- Hold on the flow's own database. In the record run of 37c98b5 the flow's database misses hold at FF by 1.6 ps on `u_rename_stage/n_payload[11]` to the scan input of `u_alloc_port/head[135]` (2 endpoints, in both modes), the path that read +1.3 ps on 1.2's. The flow repairs hold to 12 ps on estimated wires, and the detailed route takes the rest. The two items stand in `signoff/pending`, so the flow database's sign-off in `make signoff` ends `SIGNOFF OPEN renamer`; the closing ECO repairs hold to 10 ps, and the hand-off database reads +8.98 ps. A larger hold margin at global route, which would close it in the flow, was not run.
+- Hold on the flow's own database. In the record run of 37c98b5 the flow's database misses hold at FF by 1.6 ps on `u_rename_stage/n_payload[11]` to the scan input of `u_alloc_port/head[135]` (2 endpoints, in both modes), the path that read +1.3 ps on 1.2's. The flow repairs hold to 12 ps on estimated wires, and the detailed route takes the rest. The two items stand in `signoff/pending`, so the flow database's sign-off in `make signoff` ends `SIGNOFF OPEN renamer`; the closing ECO repairs hold to 10 ps, and the hand-off database reads +8.98 ps. A larger hold margin at global route, which might close it in the flow, was not tried.
 - The layout that main builds since 37c98b5 is not released: no `--release` run, no hand-off views and no integration read-out were made of it, and the integration notes hold release 1.3's figures.
 - Setup margin. Setup is +8.08 ps at SS on the hand-off database of 37c98b5 (+14.75 ps on 1.3, +25.9 ps on the run of 8a513e2); the worst path is again the redirect event of the checkpoint unit into a clock-gate enable. Its wires after the new detailed route were not compared with 1.3's, and the cause of the earlier difference between runs (the tree stage's hold buffers or the router's thread count) was not separated.
 
 Known weaknesses:
 
-- The closing ECO's route stopped on DRT-1231 at a scan-enable pin that it did not touch in two of its attempts in the record run of 37c98b5 and routed clean in the third; `make eco` stops after a fourth.
+- The closing ECO's route stopped on DRT-1231 at a scan-enable pin that it did not touch in two of its attempts in the record run of 37c98b5 and routed clean in the third; `make eco` gives up when a fourth attempt stops too.
 - The first two passes of an ECO's detailed route sweep the whole die, so the one-buffer ECO of 1.2 took 35 min at 12 threads and 35.1 GB, and the 68-buffer ECO of 1.3 took 56 min over two attempts and 35.5 GB, and it can't run beside a full run's router.
 - One mutant survives: `dec_valid[2]` stuck at 0 in the payload clock-gate enable of `decode_port` changes nothing for the prefix-valid inputs that the interface allows.
 - The scan shift simulation uses its own models of the scan flop and clock gate, and is zero-delay.
