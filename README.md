@@ -74,6 +74,7 @@ Release 1.3's flow database, rebuilt from synthesis on this machine, failed the 
 | record run | `make signoff BUILD=build/run NUM_CORES=12 SIGNOFF_ARGS=--record` on that build | 37c98b5 | 15:46 to 18:25 | flow from global route to GDS in 74.7 min, 0 router violations; flow's database `SIGNOFF FAIL renamer`: electrical 13 of 13, slack failed on hold at FF (-1.6 ps, 2 endpoints); closing ECO 73 hold buffers, route restarted twice after DRT-1231, 0 violations; `SIGNOFF PASS renamer_eco: 30 passed`; own checks all pass; 18 of 19 steps (the flow database's sign-off, run before its miss was listed) |
 | flow's database with the pending rows | `signoff run signoff/renamer.toml -j 6 --out build/signoff/renamer_open` | 37c98b5 with the two rows of `signoff/pending` | 18:04 to 18:29 | `SIGNOFF OPEN renamer: 29 passed; open: slack`, the two hold items shown with their rows; electrical 13 of 13, worst slew 270.6 ps at SS |
 | CI dry run | `.ci/run` on a fresh clone with an empty HOME | 37c98b5 | 16:02 to 16:24 | 9 of 9 steps in 21 min 16 s, beside the record run's detailed route |
+| CI dry run | the same, on an idle machine | 6c8d485 (the pending rows and records) | 18:35 to 18:47 | 9 of 9 steps in 12 min 4 s |
 
 The setup margin on the flow's database fell from +15.7 to +8.8 ps at SS on the same path (the redirect event of the checkpoint unit into a clock-gate enable of `g_record[12]`); the detailed route differs after the 11 buffers, and the path's wires were not compared.
 
